@@ -1,0 +1,23 @@
+// ============================================================================
+// mlb_reset_sync.sv    Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module mlb_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b1;
+      rst    <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      rst    <= stage1;
+    end
+  end
+
+endmodule
