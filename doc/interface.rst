@@ -117,9 +117,9 @@ beat E, the copy counts once in ``LENGTH_ERRORS``. A late ``mir_tlast``
 still ends the copy on the port, so the next beat is a first beat. Bytes of
 the last output beat past L are zero, with ``lb_tkeep`` low.
 
-A copy that needs more output beats than it has input beats (P mod 64 from
-1 to 16, or padding) costs the intake one cycle of ``mir_tready`` low per
-extra beat.
+A copy that needs more output beats than it keeps input beats (L mod 64
+from 1 to 16, or padding) costs the intake one cycle of ``mir_tready`` low
+per extra beat.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
