@@ -102,8 +102,8 @@ little-endian in each field.
 ========== ======== ==================================================
 Bytes      Bits     Field
 ========== ======== ==================================================
-0 to 7     63:0     time of day in ns, sampled when the first beat is
-                    taken by the intake register
+0 to 7     63:0     time of day in ns, sampled when the first beat
+                    leaves the intake's input register
 8 to 9     79:64    original length, from ``mir_tuser[32:17]``
 10         87:80    session, zero-extended to 8 bits
 11         95:88    source port, from ``mir_tuser[13:6]``
@@ -117,9 +117,12 @@ beat E, the copy counts once in ``LENGTH_ERRORS``. A late ``mir_tlast``
 still ends the copy on the port, so the next beat is a first beat. Bytes of
 the last output beat past L are zero, with ``lb_tkeep`` low.
 
-A copy that needs more output beats than it keeps input beats (L mod 64
-from 1 to 16, or padding) costs the intake one cycle of ``mir_tready`` low
-per extra beat.
+A copy that needs more output beats than the input beats that it keeps
+(L mod 64 from 1 to 16 with a payload, or padding) costs the intake one
+cycle of ``mir_tready`` low per extra beat. This holds for dropped and
+disabled copies too, because the intake decides it before admission.
+Length errors are counted for every copy, whatever its session or
+admission.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
@@ -153,16 +156,21 @@ between copies.
 The scheduler picks among classes that hold a whole first cell, are
 eligible by their token bucket and have round-robin credit. Each class has
 a credit of ``CLASS_WEIGHT`` copies per round; a weight of 0 counts as 1.
-When no class with a copy waiting has credit, every credit is reloaded from
-its weight. Among classes with credit the pick goes round robin from the
-class after the last one picked.
+A class is eligible when it holds a whole first cell and its bucket allows
+it. When no eligible class has credit, every credit is reloaded from its
+weight, and a new weight takes effect there. Among eligible classes with
+credit the pick goes round robin from the class after the last one
+picked. The next copy is picked while the current one is read, and a
+class that becomes eligible later does not replace that pick.
 
 A class's token bucket is on when its bit in ``BUCKET_ENABLE`` is set. The
 bucket is a signed count of bytes. Each cycle it gains ``rate / 256``
 bytes, capped at the burst, and a copy of the class is eligible only while
 the bucket is at or above zero. The copy length L is taken from the bucket
-when the copy is picked, so the bucket can go negative. A class whose
-bucket is off is always eligible.
+three cycles after the copy is picked, when its link entry has been read,
+so picks in those cycles still see the level before the charge, and the
+bucket can go negative. A class whose bucket is off is always eligible,
+and its bucket is held at the burst. Buckets are zero after a core reset.
 
 3.2 Slot requests and grants
 ----------------------------
@@ -303,13 +311,19 @@ tod_rst_n     load in flight abandoned                    a load already seen by
   abandon any partial copy. The first beat that the block accepts after the
   reset is a first beat, and the first beat that it sends is a first beat.
   A copy cut off on ``lb_`` by the reset never gets ``lb_tlast``.
-- Grants owed by the port scheduler when the block alone is reset are
-  counted in ``STRAY_GRANTS`` and do not put a beat on ``lb_``.
+- Grants owed by the port scheduler when the block alone is reset never
+  put a beat on ``lb_``. Those that arrive while the core is in reset are
+  ignored, and those that arrive after it are counted in
+  ``STRAY_GRANTS``. With the minimum reset length and a grant latency of
+  at most 3, every owed grant arrives during the reset.
 - A core-side read that the slave has accepted is always answered. If the
   core domain enters reset before the value is returned, the read is
   answered with SLVERR and data 0.
-- A time load accepted before a core reset takes effect once the core
-  domain has left reset and finished the statistics clear.
+- A core reset zeroes the time, so software loads the time again once
+  ``STATUS[0]`` is high. A time load that the core has not applied when
+  the core reset comes takes effect once the core domain has left reset
+  and finished the statistics clear. One that the core has applied is
+  lost with the time.
 - A time load whose request the core has already seen completes with the
   held value if ``tod_rst_n`` is then asserted; otherwise it is abandoned.
   After a time-of-day reset ``tod_load_ready`` stays low until the core's

@@ -95,7 +95,9 @@ Signal                   Width Meaning
 ``intake_length_error``  1     pulse, once per copy whose tlast disagreed
 ======================== ===== ======================================================
 
-The fields other than data are valid on every beat of a copy.
+The fields other than data are registered, loaded on the first beat and
+held for the whole copy. ``intake_data`` is the realign wiring and the
+tail mask, one gate level after the intake's registers.
 
 5 Admission to buffer manager (mlb_admit to mlb_bufmgr)
 =======================================================
@@ -129,6 +131,14 @@ reserved-rate bucket, and picks one copy ahead. The output owns the skid,
 the request and grant counters and the output register. Their mutual
 signals are internal to that group.
 
+The scheduler also takes ``admit_valid``, ``admit_first`` and
+``admit_class`` directly, so a copy can be picked in the cycle in which its
+first cell is written. A few signals inside this group (``sched_start_ok``,
+``sched_beat_ok``, ``output_space_ok`` and the per-class copy flags) are one
+or two gates from registers, and ``bufmgr_read_issue`` and
+``bufmgr_copy_start`` come from the link macro's read data late in the
+cycle, so their users only select or register them.
+
 mlb_output to the ports: ``lb_*``. Counter: ``output_stray_grants`` (32).
 
 7 Statistics (mlb_sched to mlb_stats)
@@ -140,8 +150,8 @@ Signal                   Width Meaning
 ``sched_count_valid``    1     count one copy
 ``sched_count_session``  6
 ``sched_count_bytes``    13    copy length L
-``stats_stall``          1     from mlb_stats: no count may be presented in the next
-                               cycle
+``stats_stall``          1     from mlb_stats: no copy may start in this cycle, so
+                               no count arrives three cycles later
 ======================== ===== ======================================================
 
 8 Core-side reads (mlb_csr to mlb_stats and counters)
