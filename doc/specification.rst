@@ -1,0 +1,664 @@
+.. ===========================================================================
+.. specification.rst    MLB block specification
+.. ===========================================================================
+
+=======================
+MLB block specification
+=======================
+
+1 Design
+========
+
+The MLB (mirror truncation and loopback reinjection unit) takes mirror
+copies from the traffic manager, cuts each copy to its session's snap
+length, puts a 16-byte stamp in front of it and stores it in a linked-list
+cell buffer. A scheduler with weighted round robin and a token bucket per
+class sends the copies back into the ingress pipeline on a loopback stream,
+paced by slot grants from the ingress pipeline's port scheduler. The switch
+has four pipelines and one MLB in each, so this block is one of four
+identical instances.
+
+The block is implemented flat as one level, ``mlb``, in ASAP7 at
+1.125 GHz, with about 48,000 placed standard cells and ten SRAM macros. It
+carries a single-beat copy every cycle in each direction, which is
+576 Gb/s on its 512-bit streams.
+
+The parameter ``SESSIONS`` (32 to 64, planned at 64) sets how many
+sessions have configuration flops and sequence counters. The statistics
+macro stays 64 entries deep at every setting. The value is fixed after
+trial synthesis (Section 11.3).
+
+Ports, registers, ordering rules and resets are specified in the MLB
+interface and register reference, and the units and their internal signals
+in MLB units and interfaces. Their tables are not repeated here.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The block has three clocks, listed below. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps.
+
+========= ===================== ============================== =========== ============================================
+Clock     Period                Source                         Setup       Logic
+                                                               uncertainty
+========= ===================== ============================== =========== ============================================
+core_clk  0.8889 ns (1.125 GHz) top spine, core PLL            26.7 ps     datapath, buffer, scheduler, statistics,
+                                                                           time counter, core half of the control unit
+cfg_clk   1.7778 ns (562.5 MHz) core PLL divided by 2 at the   53.3 ps     AXI4-Lite slave, configuration registers
+                                top, rising edges aligned
+                                with core_clk
+tod_clk   3.2 ns (312.5 MHz)    chip timing unit, asynchronous 96 ps       time-load capture
+========= ===================== ============================== =========== ============================================
+
+``core_clk`` and ``cfg_clk`` are synchronous. Paths between them are timed
+as single-cycle paths of ``core_clk``, and the ``cfg_clk`` tree is balanced
+to the ``core_clk`` tree within 30 ps. A ``cfg_clk`` value is seen by two
+``core_clk`` edges, and a ``core_clk`` value that lasts one cycle can fall
+between two ``cfg_clk`` edges. Signals between the two domains are
+therefore levels held for at least two ``core_clk`` cycles, never
+one-cycle pulses (Section 5.9).
+
+``tod_clk`` is asynchronous to both. Two things cross to and from it: the
+time-load handshake and the core running state. Each crosses through
+two-flop synchronizers (``mlb_sync``).
+
+2.2 Modes
+---------
+
+Two modes are signed off. Their names, listed below, are used in the
+constraints, the sign-off configuration and the limits.
+
+====== ======================================================== ==============
+Mode   Clocks                                                   Case analysis
+====== ======================================================== ==============
+func   as in Section 2.1                                        scan_en = 0
+shift  all three at 5.0 ns (200 MHz), setup uncertainty 150 ps  scan_en = 1
+====== ======================================================== ==============
+
+3 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer (``mlb_reset_sync``) of its
+own clock. Functional flops use the synchronized reset synchronously,
+because the ASAP7 scan flops have no asynchronous reset. Every clock gate's
+enable includes its domain's reset, so gated registers are reset as well.
+What each reset does alone, the rules across a reset and each reset's
+minimum length are given in the MLB interface and register reference,
+Section 6.
+
+The core reset state reaches the ``cfg_clk`` domain as the ``core_clk``
+register ``stats_run`` and the ``tod_clk`` domain through a synchronizer.
+The synchronizer output ``core_rst`` asserts asynchronously, so it never
+feeds logic of another clock.
+
+Registers that hold only data (the 512-bit data of the intake, admission,
+skid and output stages) are not reset. Valid bits, which are reset, qualify
+them, so every control output is known after reset.
+
+After a reset is released, its ports accept again within the bounds below.
+In the reset tests, the first cycle after a reset is the first cycle in
+which its ports accept.
+
+============ ================================ =====================================================
+Reset        Ports accept again, at most      Made up of
+============ ================================ =====================================================
+core_rst_n   70 core_clk cycles after release 3 synchronizer, 64 statistics clear, 3 registers
+                                              between the clear and the ports
+cfg_rst_n    4 cfg_clk cycles after release   3 synchronizer, 1 ready register
+tod_rst_n    6 tod_clk cycles after release,  3 synchronizer, 2 for the synchronizer of the core
+             with the core running            state to refill, 1 ready register
+============ ================================ =====================================================
+
+4 Interfaces and port budgets
+=============================
+
+The interfaces, their edges and the delays outside the block are listed
+below. Outside delays are counted from the mean clock arrival at the
+block's registers. The inside budget is the period less the setup
+uncertainty and the outside delay. It holds the port register's
+clock-to-output and the wire to the pin, or the wire from the pin to the
+port register, derated by 5%, so every port register is placed next to
+its pin.
+
+========================================== ========== ====== ============ ========= ========
+Interface                                  Prefix     Edge   Clock        Outside   Inside
+========================================== ========== ====== ============ ========= ========
+Mirror intake inputs, AXI4-Stream slave    mir\_      south  core_clk     355 ps    507.2 ps
+``mir_tready``                             mir\_      south  core_clk     355 ps    507.2 ps
+Loopback outputs and ``lb_slot_req``       lb\_       north  core_clk     400 ps    462.2 ps
+``lb_slot_grant``, ``lb_fp_demand``        lb\_       north  core_clk     445 ps    417.2 ps
+Control, AXI4-Lite slave                   axil\_     west   cfg_clk      980 ps    744.5 ps
+Time-of-day load                           tod_load\_ west   tod_clk      1,120 ps  1,984 ps
+Scan, shift mode                           scan\_     west   chain clock  2,500 ps  2,350 ps
+========================================== ========== ====== ============ ========= ========
+
+``core_clk``, ``cfg_clk`` and ``core_rst_n`` enter at the middle of the
+south edge, and ``tod_clk``, ``cfg_rst_n`` and ``tod_rst_n`` on the west
+edge. The pin order is given in Section 7.3.
+
+5 Units and pipeline
+====================
+
+5.1 Units
+---------
+
+The units, in data-flow order, are the intake, admission, the buffer
+manager with the copy buffer and the link memory, the scheduler, the
+output, statistics, time of day and the control unit (MLB units and
+interfaces, Section 1). The sections below state what the interface
+reference leaves to the implementation.
+
+5.2 Pipeline and first-beat latency
+-----------------------------------
+
+The stages that a copy's first beat passes through with the buffer empty
+are listed below. Every port is registered. The grant latency L is counted
+from the cycle in which ``lb_slot_req`` is high to the cycle in which
+``lb_slot_grant`` is high.
+
+======== =================================================================
+Cycle    Stage
+======== =================================================================
+0        beat accepted on ``mir_``
+1        input register, session lookup, sequence number
+2        admission, stamp, realign, truncation
+3        cell and link write, class counts updated
+4        class pick from the counts, link read issued, request registered
+5        ``lb_slot_req`` on the port, data read issued from the registered
+         head
+6        read data into the skid
+5 + L    ``lb_slot_grant`` on the port
+6 + L    grant registered, skid to output register
+7 + L    beat on ``lb_``
+======== =================================================================
+
+The first beat leaves in cycle 7 + L, which is cycle 8 at L = 1 and
+cycle 10, the limit, at L = 3. A beat leaves 2 cycles after its grant,
+against the 4 allowed.
+
+The 10-cycle bound applies to a copy whose first beat is accepted while the
+occupancy is 0, whose class is eligible by its token bucket, while
+``lb_fp_demand`` is low or the reserved-rate bucket holds credit, and with
+a grant latency of at most 3 cycles. A copy held back by a bucket waits for
+credit and is not counted against the bound.
+
+5.3 Slot grants and output skid
+-------------------------------
+
+A beat takes a skid place when its request is registered (cycle 4) and
+frees it when it moves to the output register (cycle 6 + L), so it holds
+the place for 3 + L cycles. At one request per cycle the skid needs 3 + L
+places, which is 6 at the longest grant latency of 3 cycles. With 4 places
+a grant latency of 2 would send 4 beats in every 5 cycles, 460.8 Gb/s. The
+skid holds 6 beats of 512 data bits, 64 keep bits, 9 user bits and
+``tlast``.
+
+The output counts its outstanding requests, which a conforming port
+scheduler keeps at 3 or fewer. A grant that arrives with none outstanding
+is ignored and counted in ``STRAY_GRANTS``. Like every other core input,
+a grant that arrives during a core reset is ignored and not counted. The
+minimum core reset (16 cycles) outlasts the grant latency
+bound, so the grants owed by a conforming port scheduler at a reset of the
+block alone arrive during the reset and are not counted.
+
+``lb_slot_grant`` and ``lb_fp_demand`` are registered on entry. A request
+on the port in cycle t follows the value of ``lb_fp_demand`` in cycle
+t - 2.
+
+The beats of a copy leave in order, with no beat of another copy between
+them. ``lb_tvalid`` can be low between two beats of a copy while grants or
+the reserved rate pace the output, or while the copy is still being
+written.
+
+5.4 Intake and admission
+------------------------
+
+The intake holds a two-entry input skid behind a registered
+``mir_tready``. Its first register stage is not clock gated, so that no
+gate enable depends on a port input. On the first beat of a copy it reads
+the session's enable and snap length, takes the sequence number and the
+time, and fixes the copy length L (MLB interface and register reference,
+Section 2.2). The realign gives output slice k the input slice k - 2 of
+the same beat, and output slices 0 and 1 the input slices 6 and 7 of the
+beat before, from a 16-byte carry register.
+
+For a copy of E input beats with its ``mir_tlast`` on beat E, the intake
+lowers ``mir_tready`` for max(0, ceil(L / 64) - E) cycles, one for each
+output beat beyond the input beats. For a copy that is not truncated this
+is one cycle when L mod 64 is 1 to 16. The intake does not know whether
+admission will keep a copy, so padding and the length-error count also
+apply to a copy that is then dropped. A copy of a disabled session is taken
+with a snap length of 0 (L = 16, one output beat), so it never costs
+``mir_tready`` cycles.
+
+Admission adds a copy's cells to the occupancy on its first beat and
+subtracts one for every freed cell. A copy that needs more cells than
+min(T[c], 120) is never admitted. With the reset thresholds a class 0 copy
+of more than 64 cells (L above 4,096 bytes) is therefore always dropped.
+
+5.5 Copy buffer
+---------------
+
+The copy buffer holds 128 cells of 64 bytes (8 KB) in eight 128x64 data
+macros, one per 64-bit slice. Each class queue keeps one empty,
+pre-allocated cell as its tail, so 8 cells are always held as tails and
+120 carry data. A copy needs 1 to 65 cells.
+
+Writing a cell allocates the next free cell from the 128-bit free bitmap,
+writes it as the cell's link and advances the tail. Admission keeps the
+written and reserved cells at or below 120, so before any write at most
+119 data cells and 8 tails are in use and at least one cell is free.
+
+The link entry of each cell holds the next link (7 bits), a last-cell bit,
+the copy length (13 bits), the class (3 bits) and the session (6 bits),
+30 of the macro's 64 bits, written once at enqueue. A cell returns to the
+free bitmap only after its data read has been issued, so a cell is never
+written in the cycle in which it is read.
+
+5.6 Scheduler
+-------------
+
+The scheduler never decides from a head pointer. Each class has a register
+count of copies whose first cell is written and a count of written cells
+not yet read. The writer increments both and the reader decrements them.
+The pick for the next copy is made one cycle ahead from these counts, the
+credits, the buckets and the round-robin pointer, all registers. Inside a
+copy the next cell is read only when the count shows it written, so the
+reader follows a copy that is still being written and never reads an
+unwritten cell. Classes are switched only at a copy boundary.
+
+The copy count and the credit of the picked class are charged in the cycle
+after the pick. The copy length is known only from the copy's first link
+entry, so the token bucket is charged three cycles after the pick. Picks in
+those three cycles still see the level before the charge, so a class can
+overdraw its bucket by the copies picked meanwhile, at most four copies of
+4,111 bytes. The bucket is 26 bits wide to hold that, and the long-term
+rate is kept because every charge is made in full.
+
+Credits are reloaded from the weights when no class that holds a whole
+first cell and is eligible by its bucket has credit. A class held back by
+its bucket thus never blocks the others.
+
+Buckets count in 1/256 byte. Each cycle a bucket becomes
+min(bucket + rate, 256 x burst) - charge, where the charge is 256 L in the
+cycle in which a copy of that class is charged and 0 otherwise. A bucket whose
+``BUCKET_ENABLE`` bit is clear is held at its burst. Every bucket starts at
+zero after a core reset. A new rate or burst applies from the next cycle
+and a new weight at the next reload.
+
+The reserved-rate bucket counts in 1/256 beat and follows the same rule.
+Each request made while ``lb_fp_demand`` is high takes one beat from it,
+and such a request needs at least one beat in the bucket.
+
+5.7 Statistics
+--------------
+
+A copy is counted in its session's entry when its first cell is read. The
+read-modify-write pipeline reads the entry in S0, registers the data in S1,
+adds in S2 and writes in S3, one update per cycle. Three older updates are
+in flight at every read, so S2 forwards, newest first, from the S3 update
+and from two registers that hold the last two written entries with their
+sessions. A read that meets a write of the same address on one edge
+returns X in the macro model, and its value is always replaced by a
+forwarded one.
+
+A statistics read from the control unit enters the pipeline as an update of
+zero. It waits for a cycle with no update and, after 64 cycles of waiting,
+stalls the scheduler for one cycle. At line rate each statistics read
+therefore costs one output cycle, at most one in 65, which is 8.9 Gb/s of
+the 576. The intake goes on at line rate, so each such read adds one cell
+of backlog that drains only when the intake falls below line rate. A full
+sweep of 64 entries adds 64 cells, which reaches the reset threshold of
+class 0, and from then on copies of that class are dropped and counted.
+
+After a core reset the 64 entries are written with zero in 64 cycles, before
+any port accepts.
+
+The counter widths and their shortest wrap times are derived below. A copy
+takes at least one output cycle, so at most one copy and, on average, at
+most 64 bytes are counted per cycle. Every counter wraps.
+
+========================================== ====== ================== ===================
+Counter                                    Bits   Fastest increase   Shortest wrap
+========================================== ====== ================== ===================
+Packets per session (``STATS``)            29     1 per cycle        0.477 s
+Bytes per session (``STATS``)              35     64 per cycle       0.477 s
+Drops per class (``DROPS``)                48     1 per cycle        250,200 s (69.5 h)
+``LENGTH_ERRORS``, ``DISABLED_DROPS``,     32     1 per cycle        3.82 s
+``STRAY_GRANTS``
+Sequence number per session                32     1 per cycle        3.82 s
+Time in ns                                 64     0.889 per cycle    584 years
+========================================== ====== ================== ===================
+
+Software that reads every statistics entry at least every 0.4 s can
+account for every wrap.
+
+5.8 Time of day
+---------------
+
+The core keeps the time as 64 bits of ns and a 24-bit fraction. It adds
+14,913,081 / 2^24 ns each cycle, which is 0.888889 ns with an error of
+7.5 parts in 10^9.
+
+A load is held in ``tod_clk`` flops and handed to the core by a four-phase
+request and acknowledge handshake with two-flop synchronizers on both
+sides. The held value is written only by an accepted transfer and is never
+reset, so it is stable whenever the core can sample it, a time-of-day reset
+included. With the core running, the bounds below apply, counted from the
+``tod_clk`` edge that accepts the load.
+
+================================== ==========================================
+Event                              At most
+================================== ==========================================
+Time replaced by the loaded value  5 core_clk cycles
+``tod_load_ready`` high again      11 tod_clk and 8 core_clk cycles (42.3 ns)
+================================== ==========================================
+
+A core reset zeroes the time. A load that the core has not applied when
+the core reset comes waits in the ``tod_clk`` domain and is applied once
+the core is running again, after the statistics clear. A load that the core
+has already applied is lost with the time, and software loads the time
+again once ``STATUS[0]`` is high.
+
+5.9 Control unit
+----------------
+
+``mlb_csr`` has a ``cfg_clk`` half, which holds the AXI4-Lite slave and the
+configuration registers at the west end, and a ``core_clk`` half, which
+reads the core-side registers. Core logic reads the configuration registers
+directly as single-cycle ``core_clk`` paths.
+
+The two halves pass a core-side read by a four-phase handshake of levels,
+without synchronizers. The ``cfg_clk`` half raises a request with the
+address, the ``core_clk`` half raises a done level with the data, and each
+level falls after the other side has seen it. A level is seen however the
+two clocks are phased, where a one-cycle pulse would be seen twice or
+missed.
+
+The ``core_clk`` half is reset only by the core reset. A read that a
+configuration reset abandons is completed by the core half and its data
+discarded before the next read starts, so a statistics read still waiting
+in the pipeline is never returned for a later address. If the core is not
+running while a request is raised, the ``cfg_clk`` half answers with SLVERR
+and data 0.
+
+6 One-cycle loops
+=================
+
+The requirements fix four loops at one cycle. Their budgets for logic and
+wire are derived below, at the slow corner with 5% OCV and 26.7 ps of setup
+uncertainty. A loop between flops uses the clock-to-Q (85 ps) and setup
+(25 ps) of the slow-corner LVT scan flop SDFHx1 at about 40 ps of clock
+slew and 3 to 6 fF of load. The loop through the link macro uses the
+macro's 218 ps read and 50 ps setup from its typical-only view, each
+increased by 10%.
+
+=================== ================================================ =========================================
+Loop                Path                                             Budget for logic and wire
+=================== ================================================ =========================================
+Class pick          counts, eligibility, round-robin pointer and     (888.9 - 26.7 - 25) / 1.05 - 85 = 712 ps
+                    credits to the next pick
+Token bucket        bucket + rate clamped to the burst, less the     712 ps
+                    charge
+Next head           link macro ``rdata_out``, last-cell bit, 2:1     (888.9 - 26.7 - 218 x 1.1 x 1.05
+                    select of the next link against the registered   - 50 x 1.1) / 1.05 = 529 ps,
+                    head of the next pick, link macro ``raddr_in``   of which about 35 ps of wire
+Statistics forward  sum register, forward select, 35-bit add, sum    712 ps
+                    register
+=================== ================================================ =========================================
+
+The next-head loop starts and ends at the link macro, so scheduling its
+clock cannot help it. It holds 3 to 4 gate levels, and the head logic is
+placed at the link macro's pin edge. The eight data macros are read one
+cycle later from registered copies of the head, placed beside the link
+macro and fanned out to the slices by a buffered tree.
+
+7 Floorplan
+===========
+
+7.1 Area and outline
+--------------------
+
+The outline is six times as wide as it is tall, at a starting utilization
+of 52%, counted as standard-cell and macro area over core area. The area
+estimate below will be replaced by the trial synthesis figures
+(Section 11.3), and the outline is fixed at RTL freeze.
+
+========================== ======== ================= ============
+Item                       Count    Area each         Area
+========================== ======== ================= ============
+Scan flops (SDFHx1)        11,000   0.3645 um2        4,010 um2
+Other standard cells       37,000   0.09 um2 (mean)   3,330 um2
+128x64 macros              9        8.36 x 33.6 um    2,528 um2
+64x64 macro                1        8.36 x 28.0 um    234 um2
+Total                                                 10,102 um2
+========================== ======== ================= ============
+
+The core is 10,102 / 0.52 = 19,430 um2. With a margin of 1.08 um (four
+rows) between core and die on every side, and the die six times as wide as
+tall, (6 H - 2.16)(H - 2.16) = 19,430 gives a die height H of 58.2 um.
+Rounded to whole rows and sites, the die is 348.3 um by 58.05 um and the
+core 346.1 um by 55.89 um (207 rows), at 52.2% utilization.
+
+The state listed in Section 5 comes to about 11,900 flops at
+``SESSIONS`` = 64, chiefly the output skid (3,500), the sequence counters
+(2,048), the input skid (1,220) and the session configuration (832). This
+is close to the 11,000 assumed above.
+
+7.2 Placement
+-------------
+
+The 512-bit datapath is cut into eight 64-bit slices, one per data macro.
+Each slice is a column across the strip that contains its data macro, its
+intake and admission registers near the south edge and its skid and output
+registers near the north edge. The regions, from west to east, are listed
+below.
+
+============================ ==================================================================
+Region                       Contents
+============================ ==================================================================
+West end                     AXI4-Lite slave, configuration registers, session lookup,
+                             sequence counters, time of day
+Columns 0 to 3               data macro k and slice k of the intake, admission, skid and output
+Control column               link macro, statistics macro, buffer manager, scheduler, admission
+                             control, statistics pipeline
+Columns 4 to 7               as columns 0 to 3
+============================ ==================================================================
+
+The sequence counters sit beside the session configuration because both
+are indexed by session, and the stamp enters columns 0 and 1, next to the
+west end.
+
+Every macro stands upright (R0, MY, MX or R180) against the north core
+edge with its pin edge facing its own logic. The rows below a 128x64 macro
+are 55.89 - 33.6 = 22.3 um high, above the 14 um below which rows get no
+tap cells. Each data macro stands at the side of its column nearer the
+control column with its pins facing into the column, and its address wires
+cross it on M5 and above. The link macro and the statistics macro stand
+back to back in the control column, the link macro's pins facing the head
+logic and the statistics macro's pins facing the statistics pipeline.
+
+Every macro has a 2 um placement halo. Two macros side by side are either
+separated by their halos alone, or at least 14 um apart. Soft placement
+blockages are added in front of a pin edge where the placer crowds it.
+
+7.3 Pins
+--------
+
+South and north pins are on M5 and west pins on M4. Under column k lies
+the input slice that feeds output slice k through the realign, which is
+input slice (k - 2) mod 8, so the realign stays inside the column. Above
+column k lies output slice k. The order is listed below.
+
+=================== ======================================= ======================================
+Column              South edge                              North edge
+=================== ======================================= ======================================
+0                   ``mir_tdata[447:384]``, ``[55:48]``     ``lb_tdata[63:0]``, ``[7:0]``
+1                   ``mir_tdata[511:448]``, ``[63:56]``     ``lb_tdata[127:64]``, ``[15:8]``
+2                   ``mir_tdata[63:0]``, ``[7:0]``          ``lb_tdata[191:128]``, ``[23:16]``
+3                   ``mir_tdata[127:64]``, ``[15:8]``       ``lb_tdata[255:192]``, ``[31:24]``
+Control column      ``mir_tvalid``, ``mir_tready``,         ``lb_tvalid``, ``lb_tlast``,
+                    ``mir_tlast``, ``mir_tuser``            ``lb_tuser``, ``lb_slot_req``,
+                                                            ``lb_slot_grant``, ``lb_fp_demand``
+4                   ``mir_tdata[191:128]``, ``[23:16]``     ``lb_tdata[319:256]``, ``[39:32]``
+5                   ``mir_tdata[255:192]``, ``[31:24]``     ``lb_tdata[383:320]``, ``[47:40]``
+6                   ``mir_tdata[319:256]``, ``[39:32]``     ``lb_tdata[447:384]``, ``[55:48]``
+7                   ``mir_tdata[383:320]``, ``[47:40]``     ``lb_tdata[511:448]``, ``[63:56]``
+=================== ======================================= ======================================
+
+The second range in each column is the matching ``mir_tkeep`` or
+``lb_tkeep`` slice. The clock and reset pins lie as stated in Section 4,
+and the west edge carries ``axil_``, ``tod_load_`` and ``scan_``. The south
+edge holds 615 pins and the north edge 590, about 0.57 um of edge per pin,
+and the west edge 216 pins on 58 um.
+
+8 Clock plan
+============
+
+The ``core_clk`` root is at the middle of the south edge. A trunk on the
+upper layers runs along the strip and feeds each column, so the longest
+branch is half the strip, about 175 um, and the tree below it is built
+with bounded skew. The insertion delay must be at most 350 ps, to match the
+neighbours on the spine, and the skew among unscheduled ``core_clk`` flops
+at most 80 ps. The ``cfg_clk`` tree starts from the same point and is
+balanced to the ``core_clk`` tree within 30 ps.
+
+Clock buffers, clock gates and flops use LVT. Clock gates are ICG cells
+behind ``mlb_clock_gate`` with their test enable tied to ``scan_en``. They
+gate the configuration registers, the sequence counters, the drop counters
+and the slice registers when no copy moves.
+
+Macro clock pins are scheduled against the mean ``core_clk`` flop arrival.
+The first schedule is listed below. It is revised from placed timing before
+the tree is built. No offset may exceed 120 ps, and every group must land
+within 15 ps of its plan.
+
+============ ========================== ======== ===================================================
+Group        Pins                       Offset   Reason
+============ ========================== ======== ===================================================
+data_rclk    8 data macro ``rclk``      -80 ps   read data to the skid and output registers
+link_rclk    link macro ``rclk``        0 ps     the next-head loop starts and ends at this pin
+stats_wclk   statistics macro ``wclk``  0 ps     written from a register
+data_wclk    8 data macro ``wclk``      0 ps     hold of the 512-bit write data at the fast corner
+============ ========================== ======== ===================================================
+
+The link macro's ``wclk`` and the statistics macro's ``rclk`` are in no
+group and count with the unscheduled flops in the 80 ps skew. The macro
+wrappers connect both clock pins of a macro to one net, so the clock-tree
+script drives each data macro's ``rclk`` and ``wclk`` from separate
+buffers.
+
+The project's own clock report gives planned against achieved latency for
+every group, the insertion delay, the skew of unscheduled flops and the
+hold-buffer share of standard-cell area, which must be at most 8%.
+
+9 Power plan
+============
+
+The grid has followpin rails on M1 along every row, vertical straps on M5,
+horizontal straps on M6 and vertical straps on M7, which are the block's
+supply pins. Signal routing uses M1 to M7. The supply pins of each macro
+are horizontal M4 stripes across its 8.36 um width. The M5 pitch is at
+most 4.18 um, so at least two straps of each net cross every macro.
+
+Static IR drop must stay within 2% on each rail, with 3 mW for each 128x64
+macro and 1.5 mW for the 64x64 macro. The kit's macro Liberty charges
+1.345 pJ for each transition of each clock pin. Both clock pins of every
+macro run each cycle, so each macro draws 1.345 pJ x 2 x 2 x 1.125 GHz =
+6.05 mW, plus 0.13 mW of leakage. That is twice the required 3 mW and four
+times the 1.5 mW. The sign-off power check adds any extra macro power to
+the Liberty figure, so no extra macro power is set while the Liberty figure
+stays above the requirement. The project's power report shows each
+macro's power beside its required figure.
+
+10 Scan
+=======
+
+Every flop except the reset synchronizers and the crossing synchronizers is
+an SDFH scan flop after the floorplan. The 16 chains each stay within one
+clock domain, are stitched by placement and are balanced within their
+domain. No chain ends on a synchronizer's first stage, and a scan-shift
+simulation runs every chain. The chains are assigned as listed below.
+
+========== ========== ================================================
+Chains     Clock      Flops
+========== ========== ================================================
+0 to 11    core_clk   core flops, split into 12 groups by position
+                      along the strip
+12 to 14   cfg_clk    configuration flops
+15         tod_clk    time-load flops
+========== ========== ================================================
+
+11 Sign-off and verification
+============================
+
+11.1 Targets
+------------
+
+The reference model is a transaction-level Python model of truncation,
+stamping, admission, queue order, scheduling order and the counters. The
+self-checking testbench is written from this specification and the
+interface reference, and its runs are described in the MLB verification
+plan. The targets of the specification are listed below.
+
+=============================================== ============================================ =====================
+Target                                          Limit                                        Checked by
+=============================================== ============================================ =====================
+Setup, func and shift, SS 0.63 V 100 C,         no negative slack                            sign-off timing
+5% OCV, extracted parasitics
+Hold, SS and FF, func and shift                 no negative slack                            sign-off timing
+Port budgets                                    Section 4                                    sign-off timing
+Intake throughput, single-beat copies each      at least 576 Gb/s                            testbench
+cycle
+Loopback throughput, same run                   at least 576 Gb/s                            testbench
+First-beat latency, conditions of Section 5.2   at most 10 cycles                            testbench
+Grant to beat                                   at most 4 cycles                             testbench
+Outline                                         width six times height                       floorplan check
+Starting utilization                            52%                                          floorplan check
+SLVT cells                                      at most 35% of cells                         project script
+core_clk insertion delay                        at most 350 ps                               clock report
+Skew of unscheduled core_clk sinks              at most 80 ps                                clock report
+Scheduled groups                                offset at most 120 ps, each within 15 ps     clock report
+                                                of plan
+cfg_clk tree against core_clk tree              within 30 ps                                 clock report
+Hold buffers                                    under 8% of standard-cell area               clock report
+Signal routing layers                           M1 to M7                                     sign-off
+Static IR drop                                  within 2% per rail                           sign-off
+Macro power in the IR analysis                  at least 3 mW (128x64) and 1.5 mW (64x64)    power report
+DRC and LVS                                     no class of error beyond a stock ASAP7 block sign-off
+Scan                                            every chain shifts                           scan-shift simulation
+Reset                                           no control output unknown after reset        four-state simulation
+=============================================== ============================================ =====================
+
+11.2 Estimates
+--------------
+
+The fakeregfile views are typical only, with a 218 ps read and 50 ps setup
+and hold at every corner, and their timing carries a 10% derate. Every
+figure that rests on them is an estimate: setup and hold of paths that
+start or end at a macro (the next-head loop, the data read and the 512-bit
+write), the latency of the macro clock pins, the macro power and the IR
+drop. The kit's standard cells are about 1.4 times slower at the slow
+corner than at the typical one (SDFHx1 clock-to-Q 72.9 ps against
+52.0 ps), so a real slow-corner macro could be slower than the derated
+figure.
+
+11.3 Figures not yet measured
+-----------------------------
+
+The figures below come from runs that have not been made. They are not yet
+measured, and the estimates above stand until they are.
+
+=========================================== ================= ==========================
+Figure                                      Run               Value
+=========================================== ================= ==========================
+Standard-cell count                         trial synthesis   not yet measured
+Sequential and combinational area           trial synthesis   not yet measured
+``SESSIONS``                                trial synthesis   not yet fixed (planned 64)
+Outline                                     RTL freeze        estimate of Section 7.1
+Placed WNS, func and shift                  placement         not yet measured
+=========================================== ================= ==========================
