@@ -1,0 +1,98 @@
+# ============================================================================
+# 2_macros.tcl    Register file placement from the data flow
+# ============================================================================
+
+source [file join [file dirname [info script]] libraries.tcl]
+load_stage $build_dir/floorplan/1_floorplan.odb $::env(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set column_channel 1.08
+set row_halo       1.08
+set pin_soft_width 2.16
+set min_rows_below 14.0
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+
+# Positions go on the site grid in x and on the M4 track pitch in y, so that
+# every macro pin lies on a track.
+proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# A macro's pins lie on its west edge at R0. Macros west of the control
+# column are mirrored (MY) so that their pins face east, into their own
+# column and towards the control column; those east of it stay at R0.
+set placed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name   [$inst getName]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [snap [expr {$core_top - $height}] 0.048]
+
+    if {[regexp {u_data_ram\\?\[([0-7])\\?\]} $name -> slice]} {
+        if {$slice < 4} {
+            set x [expr {[column_left $slice] + $column_channel}]
+            set orientation MY
+        } else {
+            set x [expr {[column_right $slice] - $column_channel - $width}]
+            set orientation R0
+        }
+    } elseif {[string match *u_link_ram* $name]} {
+        set x [expr {[column_left control] + $column_channel}]
+        set orientation MY
+    } elseif {[string match *u_stats_ram* $name]} {
+        set x [expr {[column_right control] - $column_channel - $width}]
+        set orientation R0
+    } else {
+        error "macro $name ([$master getName]) has no place in the floorplan"
+    }
+    set x [expr {$core_left + [snap [expr {$x - $core_left}] 0.054]}]
+
+    if {$y - $core_bottom < $min_rows_below} {
+        error [format "macro %s leaves %.2f um of rows below it, under %.1f" $name [expr {$y - $core_bottom}] $min_rows_below]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed [list $name $x $y $width $height $orientation]
+}
+if {[llength $placed] != 10} {
+    error "expected 10 macros, found [llength $placed]"
+}
+
+# ----------------------------------------------------------------------------
+# Pin edge keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows under the macros and in a halo around them go. Beyond the halo on the
+# pin edge a soft blockage keeps global placement from packing the pin
+# escapes full; legalization may still use it, and the taps stay in it.
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+
+foreach entry $placed {
+    lassign $entry name x y width height orientation
+    set bottom [expr {$y - $row_halo}]
+    set top    [expr {min($y + $height + $row_halo, $core_top)}]
+    if {$orientation eq "R0"} {
+        set edge [expr {$x - $row_halo}]
+        set soft [list [expr {$edge - $pin_soft_width}] $bottom $edge $top]
+    } else {
+        set edge [expr {$x + $width + $row_halo}]
+        set soft [list $edge $bottom [expr {$edge + $pin_soft_width}] $top]
+    }
+    create_blockage -region $soft -soft
+    puts [format "%-36s %-3s x %8.3f y %7.3f" $name $orientation $x $y]
+}
+
+save_stage $build_dir/floorplan/2_macros.odb
