@@ -20,10 +20,14 @@ TOOL_VERSIONS  := $(SYNTHESIS_TOOL) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE)
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3)
 
 # ----------------------------------------------------------------------------
-# Simulation: $(call simulate,FILE_LIST,TOP,SEED)
+# Simulation: $(call simulate,FILE_LIST,TOP,SEED,CACHE_DIR,PLUSARGS)
 # ----------------------------------------------------------------------------
 
-simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+# Four-state, from X. simulate_random starts the design under test from a
+# random two-state value of every register, seeded by SEED.
+simulate        = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --cache $(4) $(5)
+simulate_random = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --cache $(4) \
+                      --two-state=random:$(3) --two-state-module mlb $(5)
 
 # ----------------------------------------------------------------------------
 # Layout: $(call run_layout,SCRIPT)
