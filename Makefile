@@ -41,7 +41,7 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 .PHONY: all synth floorplan macros pins grid scan global stitch place timing image \
-        ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
+        bench bench-four-state ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
         clean FORCE
 
 all: timing image
@@ -200,6 +200,43 @@ check-floorplan-selftest: $(PLACE_DIR)/mlb.def scripts/check_floorplan.py
 	else \
 	    echo "check_floorplan failed on the damaged DEF, as it must"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+BENCH_DIR  := $(BUILD_DIR)/bench
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+PERIOD_NS  := 0.8889
+
+# Verilator build and every run; a run passes when its last line is
+# BENCH PASS
+bench: tb/files.f $(RTL) tb/mlb_tb.sv tb/mlb_tb_port_scheduler.sv
+	@mkdir -p $(BENCH_DIR)/logs
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mlb_tb \
+	    -f tb/files.f --Mdir $(BENCH_DIR)/verilator -j 8 -o mlb_tb > $(BENCH_DIR)/verilator_build.log 2>&1
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    $(BENCH_DIR)/verilator/mlb_tb +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	    last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$run.log | tail -1); echo "$$run: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# Every run in the four-state simulator, then the reset runs from three
+# random start states of the block
+bench-four-state: tb/files.f $(RTL) tb/mlb_tb.sv tb/mlb_tb_port_scheduler.sv
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    $(call simulate,tb/files.f,mlb_tb,1,$(BENCH_DIR)/cache,+test=$$run +period_ns=$(PERIOD_NS)) \
+	        > $(BENCH_DIR)/logs/four_state_$$run.log 2>&1; \
+	    last=$$(tail -1 $(BENCH_DIR)/logs/four_state_$$run.log); echo "$$run: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	for seed in 1 2 3; do for run in resets_alone resets_together; do \
+	    $(call simulate_random,tb/files.f,mlb_tb,$$seed,$(BENCH_DIR)/cache,+test=$$run +period_ns=$(PERIOD_NS)) \
+	        > $(BENCH_DIR)/logs/random_$${seed}_$$run.log 2>&1; \
+	    last=$$(tail -1 $(BENCH_DIR)/logs/random_$${seed}_$$run.log); echo "$$run from random start $$seed: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Sign-off

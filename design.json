@@ -18,29 +18,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "cfg_clk", "period_ns": 1.7778, "target_ns": 1.7778},
-    {"port": "tod_clk", "period_ns": 3.2, "target_ns": 3.2}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    },
+    {
+      "port": "tod_clk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "tod_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tod_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mlb_tb",
-    "files": ["tb/mlb_tb.sv"],
+    "files": [
+      "tb/mlb_tb_port_scheduler.sv",
+      "tb/mlb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_latency3",
+      "+test=mixed",
+      "+test=admission",
+      "+test=length_errors",
+      "+test=grants",
+      "+test=statistics",
+      "+test=buckets",
+      "+test=registers",
+      "+test=time_load",
+      "+test=resets_alone",
+      "+test=resets_together"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mlb_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mlb_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mlb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

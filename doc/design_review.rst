@@ -172,10 +172,11 @@ MLB block specification. The findings are listed below.
        entry has been read, and the second pick still sees 10 bytes and
        sends a copy that the interface reference does not allow.
      - medium
-     - None in the design. The interface reference, Section 3.1, states
-       that the charge lands three cycles after the pick and that picks
-       meanwhile see the old level, so a class can overdraw its bucket by
-       at most four copies while its long-term rate holds (Section 5.6).
+     - Each pick not yet charged reserves 4,111 bytes of its class's
+       bucket, so the second pick waits for the first charge (Section 5.6,
+       and the interface reference, Section 3.1). The buckets run failed
+       on the first design, which charged late with no reservation, and
+       passes on the fixed one.
      - buckets, mixed
    * - R3-3
      - A statistics read waits in the pipeline when ``cfg_rst_n`` is pulsed

@@ -167,10 +167,13 @@ A class's token bucket is on when its bit in ``BUCKET_ENABLE`` is set. The
 bucket is a signed count of bytes. Each cycle it gains ``rate / 256``
 bytes, capped at the burst, and a copy of the class is eligible only while
 the bucket is at or above zero. The copy length L is taken from the bucket
-three cycles after the copy is picked, when its link entry has been read,
-so picks in those cycles still see the level before the charge, and the
-bucket can go negative. A class whose bucket is off is always eligible,
-and its bucket is held at the burst. Buckets are zero after a core reset.
+three cycles after the copy is picked, when its link entry has been read.
+Until then each pick of the class that is not yet charged reserves 4,111
+bytes, the longest copy, so a further copy of the class is eligible only
+while the bucket less those reservations is at or above zero. The bucket
+can go negative by at most one copy. A class whose bucket is off is always
+eligible, and its bucket is held at the burst. Buckets are zero after a
+core reset.
 
 3.2 Slot requests and grants
 ----------------------------

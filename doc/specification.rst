@@ -273,11 +273,13 @@ unwritten cell. Classes are switched only at a copy boundary.
 
 The copy count and the credit of the picked class are charged in the cycle
 after the pick. The copy length is known only from the copy's first link
-entry, so the token bucket is charged three cycles after the pick. Picks in
-those three cycles still see the level before the charge, so a class can
-overdraw its bucket by the copies picked meanwhile, at most four copies of
-4,111 bytes. The bucket is 26 bits wide to hold that, and the long-term
-rate is kept because every charge is made in full.
+entry, so the token bucket is charged three cycles after the pick. Each
+class counts its picks that are not yet charged, and each of them reserves
+4,111 bytes, the longest copy. A class is eligible by its bucket only while
+the level less its reservations is at or above zero, so a class with a
+small burst takes its copies one charge apart, and one with a burst of at
+least 12,333 bytes can still be picked in every cycle. The level goes below
+zero by at most one copy, and the 26-bit bucket holds that.
 
 Credits are reloaded from the weights when no class that holds a whole
 first cell and is eligible by its bucket has credit. A class held back by

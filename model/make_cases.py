@@ -531,14 +531,18 @@ def case_buckets(script):
         if index < 30:
             script.copy(34, 2, 48)
     script.idle(32)
-    script.write(m.RESERVED_RATE, 8 | 1 << 16)
+    script.write(m.RESERVED_RATE, 1 | 1 << 16)
     script.port(1, True, True)
     script.idle(20)
     script.write(m.BUCKET_ENABLE, 0)
-    script.idle(480)
+
+    # One copy in 257 cycles, so a round of 33 copies takes about 8,500
+    # cycles and its class 1 and 2 copies come in its first 4,000. Each read
+    # falls in the quiet part of a round, far from any copy of those classes.
+    script.idle(6200)
     script.read(m.STATS + 8 * 33, mask=0x1FFFFFFF, expect=1 + 3)
     script.read(m.STATS + 8 * 34, mask=0x1FFFFFFF, expect=1 + 6)
-    script.idle(960)
+    script.idle(8400)
     script.read(m.STATS + 8 * 33, mask=0x1FFFFFFF, expect=1 + 6)
     script.read(m.STATS + 8 * 34, mask=0x1FFFFFFF, expect=1 + 12)
     script.port(1, True, False)

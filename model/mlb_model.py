@@ -284,6 +284,7 @@ class Mlb:
             self.reserved = self.config.reserved_burst * 256
         else:
             self.reserved = 0
+        self.reserved_start = self.reserved
         self.time = 0
         self.hold = None
 
@@ -354,11 +355,15 @@ class Mlb:
             cap = config.burst[cls] * 256
             self.bucket[cls] = min(self.bucket[cls] + config.rate[cls] * cycles, cap)
         cap = config.reserved_burst * 256
+        self.reserved_start = self.reserved
         self.reserved = min(self.reserved + config.reserved_rate * cycles, cap)
 
+    # A request is judged on the level at the start of its cycle, and the
+    # beat is taken after that cycle's gain has been capped at the burst.
     def take_reserved(self):
-        if self.reserved >= 256:
+        if self.reserved_start >= 256:
             self.reserved -= 256
+            self.reserved_start = -1
             return True
         return False
 

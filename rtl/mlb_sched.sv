@@ -54,9 +54,11 @@ module mlb_sched (
   // ==========================================================================
 
   // Signed bytes with 8 fraction bits. A copy is charged three cycles after
-  // its pick, so up to five picks can pass a level at zero and it can fall
-  // to about -5 x 4111 bytes.
+  // its pick, when its length is read from the link entry.
   logic [7:0]         bucket_ok;
+  logic               load;
+  logic               next_valid;
+  logic [7:0]         next_onehot;
   logic               charge_valid;
   logic signed [25:0] charge_fixed;
 
@@ -93,7 +95,43 @@ module mlb_sched (
       end
     end
 
-    assign bucket_ok[c] = ~csr_bucket_enable[c] | (level >= 26'sd0);
+    // Picks not yet charged each reserve the longest copy, so a burst
+    // smaller than a copy cannot pass several picks before its charge.
+    logic [2:0] uncharged;
+    logic       picked;
+    logic       charged;
+    logic       level_ok0;
+    logic       level_ok1;
+    logic       level_ok2;
+    logic       level_ok3;
+
+    assign picked  = load & next_valid & next_onehot[c];
+    assign charged = charge_valid & (bufmgr_beat_class == 3'(c));
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        uncharged <= '0;
+      end else if (picked && !charged) begin
+        uncharged <= uncharged + 3'd1;
+      end else if (charged && !picked) begin
+        uncharged <= uncharged - 3'd1;
+      end
+    end
+
+    assign level_ok0 = level >= 26'sd0;
+    assign level_ok1 = level >= 26'sd1052416;
+    assign level_ok2 = level >= 26'sd2104832;
+    assign level_ok3 = level >= 26'sd3157248;
+
+    always_comb begin
+      case (uncharged)
+        3'd0:    bucket_ok[c] = ~csr_bucket_enable[c] | level_ok0;
+        3'd1:    bucket_ok[c] = ~csr_bucket_enable[c] | level_ok1;
+        3'd2:    bucket_ok[c] = ~csr_bucket_enable[c] | level_ok2;
+        3'd3:    bucket_ok[c] = ~csr_bucket_enable[c] | level_ok3;
+        default: bucket_ok[c] = ~csr_bucket_enable[c];
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -158,11 +196,8 @@ module mlb_sched (
   logic [7:0] after_last;
   logic [7:0] upper;
   logic [7:0] ordered;
-  logic [7:0] next_onehot;
   logic [2:0] next_class;
-  logic       next_valid;
   logic [2:0] last_class;
-  logic       load;
 
   // The held pick is excluded, and a first cell written in this cycle
   // already counts because its link read can follow one cycle later.
@@ -242,10 +277,18 @@ module mlb_sched (
   logic [16:0] reserve_filled;
   logic [16:0] reserve_burst;
   logic [15:0] reserve_capped;
+  logic [16:0] reserve_charged;
+  logic [15:0] reserve_charged_capped;
 
   assign reserve_filled = {1'b0, reserve} + {8'd0, csr_reserved_rate};
   assign reserve_burst  = {1'b0, csr_reserved_burst, 8'h00};
   assign reserve_capped = (reserve_filled > reserve_burst) ? reserve_burst[15:0] : reserve_filled[15:0];
+
+  // While a take is pending the register still holds that beat, so the cap
+  // applies to the level after the take. Capping first would drop a cycle
+  // of gain at every take from a full bucket.
+  assign reserve_charged        = reserve_filled - 17'h00100;
+  assign reserve_charged_capped = (reserve_charged > reserve_burst) ? reserve_burst[15:0] : reserve_charged[15:0];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -257,8 +300,8 @@ module mlb_sched (
       reserve_taken <= bufmgr_read_issue & fp_demand;
       if (!reserve_taken) begin
         reserve <= reserve_capped;
-      end else if (reserve_capped[15:8] != 8'd0) begin
-        reserve <= reserve_capped - 16'h0100;
+      end else if (reserve_filled[16:8] != 9'd0) begin
+        reserve <= reserve_charged_capped;
       end else begin
         reserve <= '0;
       end

@@ -206,10 +206,12 @@ def test_reserved_bucket():
     mlb = m.Mlb()
     mlb.write(m.RESERVED_RATE, 16 | 1 << 16)
     mlb.refill(1000)
+    mlb.refill(1)
     assert mlb.take_reserved()
     assert not mlb.take_reserved()
-    mlb.refill(15)
-    assert not mlb.take_reserved()
+    for _ in range(16):
+        mlb.refill(1)
+        assert not mlb.take_reserved()
     mlb.refill(1)
     assert mlb.take_reserved()
 

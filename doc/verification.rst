@@ -1,0 +1,574 @@
+.. ===========================================================================
+.. verification.rst    MLB testbench runs and checks
+.. ===========================================================================
+
+======================
+MLB verification plan
+======================
+
+1 Design
+========
+
+The self-checking testbench ``mlb_tb`` is written from the MLB interface and
+register reference and the MLB block specification. It instantiates the
+block once as ``dut`` with its default parameters and reaches it only
+through its ports. Every run replays one or more directed cases written by
+the reference model (``model/make_cases.py``) into ``tests/cases/``, checks
+every beat, register read and handshake against the expected results and
+the port rules, and ends with a line ``BENCH PASS`` or ``BENCH FAIL``.
+
+The testbench is made of the parts below.
+
+=========================== ===================================================================
+Part                        Function
+=========================== ===================================================================
+clock and reset generator   ``core_clk`` from ``+period_ns``, ``cfg_clk`` at half its rate,
+                            ``tod_clk``, the three active-low resets
+sequencer                   replays the stimulus records of each case in order
+intake driver               sends copies on ``mir_``, holds each beat until it is taken
+loopback monitor            matches each copy on ``lb_`` to the expected copies of its class
+port scheduler model        answers each ``lb_slot_req`` with one grant and times the beats
+                            (``tb/mlb_tb_port_scheduler.sv``)
+AXI4-Lite master            one read and one write at a time, with a time-out
+time load driver            transfers on ``tod_load_`` in the ``tod_clk`` domain
+statistics sweep            reads the statistics of sessions 0 to 63 in the background
+port checks                 known control outputs, and ports that refuse during a reset
+=========================== ===================================================================
+
+``core_clk`` takes the period given by ``+period_ns``, rounded to 1 ps.
+``cfg_clk`` toggles on every rising edge of ``core_clk`` in the same
+process, so their rising edges are aligned. ``tod_clk`` runs at 3.2 ns with
+its first rising edge at 1.237 ns, so its edges drift against the other two.
+A run without ``+period_ns`` fails.
+
+Outputs of the block are sampled at the rising edge of their clock, and
+the testbench changes the block's inputs 0.1 ns after that edge. This keeps
+both simulators free of races, because Verilator lets clocked logic see a
+nonblocking write that a task makes at the same edge.
+
+A failed check prints a line starting with ``FAIL`` with the time, the case
+and what was expected. The run then ends 50 ``core_clk`` cycles later, calls
+``$error`` and prints ``BENCH FAIL`` as its last line. Every run has a
+watchdog of twice the cycles that its case files need by a simple count,
+and every wait for the block has its own time-out, listed below.
+
+=============================== ==========================================
+Wait                            Time-out
+=============================== ==========================================
+a beat on ``mir_``              20,000 ``core_clk`` cycles
+an AXI4-Lite response           2,000 ``cfg_clk`` cycles
+a time load                     1,000 ``tod_clk`` cycles
+a drain                         20,000 ``core_clk`` cycles with no copy
+                                leaving
+=============================== ==========================================
+
+2 Runs
+======
+
+There are twelve runs, each named by its plusargs. The signoff tool adds
+``+period_ns`` to each. The runs and the cases that they replay are listed
+below. Cases run one after the other, and every case file starts with a
+pulse of all three resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Plusargs
+     - Cases
+     - What the run does
+   * - ``+test=workload``
+     - workload
+     - 6,000 single-beat copies back to back in 12 sessions, alternating
+       classes, grant latency 1. Prints both throughput figures.
+   * - ``+test=workload_latency3``
+     - workload_grant2, workload_grant3
+     - The same traffic at grant latencies of 2 and 3, held to 576 Gb/s
+       each way.
+   * - ``+test=mixed``
+     - mixed
+     - 900 copies of 1 to 4,000 bytes in 16 sessions with snap lengths
+       around the beat edges, random classes and gaps, grant latency 1, 2
+       and 3, then the largest copy twice.
+   * - ``+test=admission``
+     - admission
+     - Buckets parked and grants stopped, the buffer filled past the class
+       thresholds, thresholds of 121 to 127, drops per class.
+   * - ``+test=length_errors``
+     - length_errors
+     - ``mir_tlast`` early and late against the original length, each
+       followed by copies of the same class, with and without gaps.
+   * - ``+test=grants``
+     - grants
+     - Phases at each grant latency, front-panel demand with a reserved
+       rate, grants owed across a core reset and requests made before they
+       return.
+   * - ``+test=statistics``
+     - stats_gaps, stats_sweep
+     - Updates of one session at gaps of 1 to 4 cycles, then 2,000 copies
+       at line rate with the statistics sweep running.
+   * - ``+test=buckets``
+     - buckets
+     - Weights, token buckets, the reserved rate under front-panel demand,
+       and a class limited to one copy in 1,024 cycles.
+   * - ``+test=registers``
+     - axi, disabled
+     - Reset values, every writable register, unmapped and read-only
+       addresses, wide registers, disabled sessions and snap length 0.
+   * - ``+test=time_load``
+     - time
+     - Time loads, wrap of the low word, stamps after a load.
+   * - ``+test=resets_alone``
+     - reset_core, reset_cfg, reset_tod, reset_core_pending, crossings
+     - Each reset alone at its minimum length in mid-traffic, a core
+       reset with a time load and statistics reads pending, then each reset
+       in every cycle of a crossing (Section 3.7).
+   * - ``+test=resets_together``
+     - reset_all
+     - All three resets together in mid-traffic, then traffic and a time
+       load.
+
+``+case=NAME[,NAME]`` replays named cases instead, and ``+trace`` prints
+each record, each copy taken on ``mir_`` and each copy that leaves.
+
+Random idle gaps are added only in the cases mixed and length_errors,
+whose expected results do not depend on intake timing. A copy then gets 1
+to 3 idle cycles before it with a chance of 1 in 4, and each later beat 1
+or 2 idle cycles before it with a chance of 1 in 8.
+
+3 Checks
+========
+
+3.1 Loopback copies
+-------------------
+
+Every beat on ``lb_`` is checked. The class in ``lb_tuser`` selects the
+queue of expected copies of that class, and the first beat of a copy must
+match the head of that queue, so copies of one class leave in the listed
+order while classes interleave only between copies. Each beat is checked as
+follows.
+
+=============== ================================================================
+Item            Expected value
+=============== ================================================================
+bytes 0 to 7    a time inside the window of Section 3.2
+bytes 8 to 15   original length, session, source port and sequence number
+byte 16 + i     input byte i of the copy, or 0 past the bytes that were sent
+bytes past L    0
+``lb_tkeep``    ones for bytes below L
+``lb_tlast``    on beat ceil(L / 64) only
+``lb_tuser``    class and session of the expected copy, on every beat
+=============== ================================================================
+
+A copy that leaves with no copy of its class expected, or before its first
+beat was taken on ``mir_``, fails. At the end of each case every expected
+copy must have left.
+
+3.2 Time
+--------
+
+The testbench keeps a list of time bases, each a value and the range of
+cycles in which the block starts counting from it. A core reset adds the
+value 0 up to 100 cycles after its release. A time load adds its value up
+to 2,250 cycles (2,000 ns) after the transfer. The block's time then advances by
+14,913,081 / 2^24 ns each ``core_clk`` cycle. A base stays a candidate
+until a later one has certainly taken over. Where a core reset comes within
+64 cycles of a time load, or ``tod_rst_n`` during one, both outcomes stay
+candidates, because the interface reference lets the load either take
+effect or be lost.
+
+The stamp time of a copy must fit a candidate base for a sample between
+the cycle in which its first beat was taken and the cycle in which it
+leaves. It can be sampled late, because the first beat waits in the intake
+skid while an earlier copy is padded. Within one class, and while only one
+base is in force, stamp times never fall.
+
+A TIME check (op 10) reads the low and then the high word. The value must
+be at least the load value plus the time elapsed since the transfer less
+2,000 ns, and at most the load value plus the time elapsed by the answer.
+For a read within 2,000 ns of the load this is the window [value,
+value + 2,000 ns].
+
+3.3 Slot requests and grants
+----------------------------
+
+The port scheduler model answers each cycle of ``lb_slot_req`` with one
+``lb_slot_grant`` after the grant latency of the case (1 to 3 cycles, at
+most one grant a cycle). While grants are stopped it owes them and sends
+them one a cycle once they are on again. It has no reset, so grants owed
+across a core reset still arrive.
+
+The block can only match grants to its requests by count, so the model
+does the same. A grant is expected to give a beat while the block has
+requests outstanding since its last core reset, and is stray otherwise.
+Every beat must follow an expected grant by 1 to 4 cycles, and every
+expected grant must be followed by a beat within 4 cycles.
+
+3.4 Register accesses
+---------------------
+
+A read record (op 4) compares the data under its mask and the response. A
+write record (op 2) checks the write response against the register map of
+the interface reference (OKAY for a writable register, SLVERR for a
+read-only one, DECERR for an unmapped address), using ``SESSIONS`` from
+``PARAMS``. A response before the address (and data) has been taken fails.
+
+After every reset record, a write to ``ID`` (SLVERR expected) and a read of
+``ID`` are presented in the first ``cfg_clk`` cycle after the reset ends.
+Each is left out where the case's next record uses that channel itself, so
+that its own access comes in that first cycle. At power-on the write to
+``ID`` and a read of ``PARAMS`` come in that cycle, and the read of ``ID``
+follows. Every case file begins with a pulse of all three resets and a read of
+``OCCUPANCY`` in the first cycle after it.
+
+3.5 Statistics sweep
+--------------------
+
+While a case has the sweep on, the low and high words of sessions 0 to 63
+are read in turn, both words under one lock. Between core resets each
+packet count and byte count must never fall, modulo its width. Each value
+must also lie between the copies of the session that had left ``lb_`` when
+the low word was requested and the admitted copies taken on ``mir_`` by its
+answer. A read that a core reset cuts off may be answered SLVERR, and then
+only with data 0.
+
+3.6 Resets
+----------
+
+Each reset is asserted between clock edges and held for its length in
+cycles of its own clock, never below the minimum of the interface
+reference, Section 6.3 (16, 8 and 8 cycles). All three together are held
+for the given number of ``core_clk`` cycles, each again never below its
+own minimum. At power-on all three are low from time zero and released as
+such a pulse of 29 cycles. Each reset has a process of its own that serves
+the pulses. The checks around resets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reset
+     - Check
+   * - any, from its release on
+     - ``mir_tready``, ``lb_tvalid``, ``lb_slot_req``, ``scan_out``, the
+       AXI4-Lite ready and valid outputs and ``tod_load_ready`` are never
+       unknown
+   * - ``core_rst_n``
+     - ``mir_tready``, ``lb_tvalid`` and ``lb_slot_req`` are low from the
+       second edge after assertion until 64 cycles after release. No
+       core-side read is taken from the fourth cycle after assertion, and
+       no time load from the twelfth, until 64 cycles after release.
+   * - ``cfg_rst_n``
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low from
+       the second edge after assertion
+   * - ``tod_rst_n``
+     - ``tod_load_ready`` is low from the second edge after assertion
+   * - ``core_rst_n``, on ``lb_``
+     - a copy cut off is dropped, expected copies listed before the reset
+       marker that have not left are forgiven, and the next beat must be a
+       first beat
+
+A copy record directly before a core reset record is cut by the reset,
+which is asserted once the copy's first beat has been taken. The intake
+driver then abandons the rest of the copy. After a ``cfg_rst_n`` or
+``tod_rst_n`` pulse, expected copies before the marker that have not left
+may still leave, and are forgiven at the next drain.
+
+3.7 Resets in each cycle of a crossing
+--------------------------------------
+
+The step ``crossings`` at the end of ``resets_alone`` needs no case file.
+It first pulses ``cfg_rst_n`` 0 to 15 ``cfg_clk`` cycles into a statistics
+read and reads the same entry again in the first cycle after the reset,
+which must return the counts of the copies that left. It then pulses
+``tod_rst_n`` and, in a second sweep, ``core_rst_n`` 0 to 31 ``core_clk``
+cycles after a time load is taken. Each pulse is followed by a new load in
+the first cycle that the port allows and by a TIME check against it.
+
+4 Figures
+=========
+
+The figures below are printed before the verdict. A run fails when one of
+them misses its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE intake_gbps N``
+     - beats taken on ``mir_`` times 512 bits over a window of 4,000
+       cycles, divided by 4,000 times the run's period (workload run only)
+     - at least 576.0
+   * - ``FIGURE loopback_gbps N``
+     - beats sent on ``lb_`` over the same window (workload run only)
+     - at least 576.0
+   * - ``FIGURE first_beat_latency_cycles N``
+     - worst cycles from a first beat taken on ``mir_`` into an empty buffer
+       to that copy's first beat on ``lb_``, in every run that has such a
+       copy
+     - at most 10
+   * - ``FIGURE grant_to_beat_cycles N``
+     - worst cycles from a grant to its beat, in every run
+     - at most 4
+
+The window opens once a beat has been taken on ``mir_`` in each of 200
+cycles in a row, and both counts cover the same 4,000 cycles. The figures
+are rounded to one decimal before they are compared with 576, because the
+period of 0.8889 ns is itself rounded from 1 / 1.125 GHz. The cases
+workload_grant2 and workload_grant3 are held to the same limits without
+printing the figures. In stats_sweep the window is 1,600 cycles, the intake
+must stay at 576 Gb/s and the loopback may lose one beat in 65 (25 beats),
+the loss that the interface reference, Section 5.2, states for a
+continuous sweep. A run in which no grant was followed by a beat fails.
+
+A first beat counts for the latency figure when every copy taken before it
+has left ``lb_``, grants are on, ``lb_fp_demand`` is low, the class's token
+bucket is off, and no port record or reset comes before it leaves.
+
+5 Case files
+============
+
+5.1 Format
+----------
+
+Each case NAME has ``NAME.stim.hex`` and ``NAME.expect.hex`` in
+``tests/cases/``, read with ``$readmemh`` from the project root into
+128-bit words, one word of 32 hex digits a line. A first line
+``// generated by model/make_cases.py`` is allowed. Each file ends with a
+record of op 0. A missing file, or one without its end record, fails the
+run. Bits 127:124 hold the op of every record. The stimulus records are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Op
+     - Record
+     - Fields
+   * - 0
+     - end of case
+     -
+   * - 1
+     - copy
+     - [123:108] idle cycles on ``mir_`` before the first beat, [107:102]
+       session, [101:94] source port, [93:91] class, [90:75] original length
+       in bytes, [74:67] beats sent, the last with ``mir_tlast`` (0 means
+       E = max(1, ceil(original / 64))), [66:35] copy id
+   * - 2
+     - register write
+     - [123:108] byte address, [107:76] data, all strobes on
+   * - 3
+     - idle
+     - [123:92] ``core_clk`` cycles
+   * - 4
+     - register read
+     - [123:108] address, [107:76] expected data, [75:44] mask of compared
+       bits, [43:42] expected response
+   * - 5
+     - port scheduler
+     - [123:122] grant latency 1 to 3, [121] grants on, [120]
+       ``lb_fp_demand``
+   * - 6
+     - drain
+     - wait until every expected copy so far has left, then 32 idle cycles
+   * - 7
+     - reset pulse
+     - [123:122] 0 ``core_rst_n``, 1 ``cfg_rst_n``, 2 ``tod_rst_n``, 3 all
+       three, [121:106] length in cycles (Section 3.6)
+   * - 8
+     - time load
+     - [123:60] time in ns, sent on ``tod_load_``
+   * - 9
+     - statistics sweep
+     - [123] on
+   * - 10
+     - TIME check
+     - against the last time load (Section 3.2)
+
+Input byte i of a copy (i counted from 0 over the whole copy) is
+(copy id x 31 + i) mod 256. ``mir_tkeep`` is all ones except on the last
+beat sent when that beat is beat E, where it covers the bytes left of the
+original length. Bytes sent with ``mir_tkeep`` low are 0xEE. ``mir_tuser``
+carries the copy's fields on the first beat and their complement on later
+beats, which the block must ignore. While ``mir_tvalid`` is low, data, keep,
+last and user are unknown.
+
+The expected records are listed below, in the order in which each class
+must leave.
+
+=== ============== ============================================================
+Op  Record         Fields
+=== ============== ============================================================
+0   end
+1   output copy    [123:121] class, [120:115] session, [114:102] copy length L,
+                   [101:70] copy id, [69:38] sequence number, [37:22] original
+                   length, [21:14] source port
+2   reset marker   in the same position as the matching op 7
+=== ============== ============================================================
+
+5.2 Replay
+----------
+
+Records are replayed in order and each completes before the next starts. A
+copy completes when its last beat is taken, a register access when it is
+answered, an idle record after its cycles, a time load when it is taken and
+a reset when the last of its resets is released. Every record waits first
+for the copy before it to be taken, except a port record, a reset record
+and a sweep record, which act at once. A port record also takes one cycle.
+The reference model replays cases with the same rules, with the block's
+and the testbench's latencies taken from several timing profiles, and
+refuses a case whose expected results differ between them.
+
+6 Review findings
+=================
+
+The findings of the MLB design review that name a run of the testbench are
+covered as listed below. DR-9 is covered by trial synthesis and DR-10 by the
+routed power and IR check, for which the workload run gives the activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Finding
+     - Run
+     - How
+   * - DR-1
+     - statistics
+     - Session 5 is counted at gaps of 1 to 4 cycles among other sessions,
+       with the macro model that returns X for a read that meets a write,
+       and every count is read back against the model.
+   * - DR-2
+     - workload, mixed
+     - Single-beat copies of alternating classes at line rate and copies of
+       one class at gaps of 0 to 3 and 7 cycles. A phantom copy fails as a
+       copy that no class expects.
+   * - DR-3
+     - length_errors, admission
+     - ``mir_tlast`` one beat early and late with copies of the same class
+       after them, ``OCCUPANCY`` 0 after the drain, and thresholds of 121 to
+       127 with grants stopped, holding at 120 cells.
+   * - DR-4
+     - grants, resets_alone
+     - The port scheduler model is not reset. Grants owed across a core
+       reset find no beat, and each beat needs a grant.
+   * - DR-5
+     - statistics
+     - The sweep runs during 2,000 copies at line rate. Each read lies
+       between the copies that left and those taken, the loss stays within
+       one beat in 65, and the final counts match the model.
+   * - DR-6
+     - workload, workload_latency3
+     - 576 Gb/s each way at grant latencies of 1, 2 and 3, and a first-beat
+       latency of at most 10 cycles.
+   * - DR-7
+     - resets_alone
+     - Configuration registers read back at their reset values after
+       ``cfg_rst_n`` alone, from a four-state and a random start state.
+   * - DR-8
+     - resets_alone, resets_together
+     - A core reset in mid-traffic with a sweep and a time load pending,
+       ports refusing until the clear is done, and reads in the first cycle
+       after each reset.
+   * - R2-1
+     - resets_alone, resets_together
+     - A copy cut on ``mir_`` by a core reset, and the next copies framed
+       from a first beat.
+   * - R2-2
+     - resets_alone
+     - Statistics reads cut by a core reset are answered, SLVERR with data 0.
+   * - R2-4
+     - registers
+     - High words read after their low word and alone.
+   * - R3-3
+     - resets_alone
+     - ``cfg_rst_n`` in each cycle of a statistics read (Section 3.7).
+   * - R3-5
+     - resets_alone
+     - ``tod_rst_n`` in each cycle of a time load (Section 3.7).
+   * - R3-6
+     - grants
+     - Stray grants after a core reset, counted by the model.
+   * - R3-8
+     - every run
+     - The first-beat latency counts only the copies of Section 4.
+
+7 Running
+=========
+
+The testbench runs in Verilator and in the four-state simulator, from the
+project root. Its own sources are ``tb/mlb_tb.sv`` and
+``tb/mlb_tb_port_scheduler.sv``. The project's runs add the RTL, the macro
+models in ``tb/macros/`` and the clock-gate model in ``tb/cells/``, while
+the signoff tool brings its own cell model. The Verilator build is:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module mlb_tb \
+       --Mdir build/tb/verilator -o mlb_tb \
+       tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_128x64.sv \
+       tb/macros/fakeregfile_64x64.sv <RTL files of design.json> \
+       tb/mlb_tb_port_scheduler.sv tb/mlb_tb.sv
+   build/tb/verilator/mlb_tb +test=workload +period_ns=0.8889
+
+The four-state simulator's command lines, including the runs from a random
+start state of the block, are kept in ``tools/`` and run by ``make bench-four-state``; ``make bench`` runs the Verilator build.
+
+The bench uses no ``fork`` with ``join``. The signoff tool's build splits
+Verilator's C++ functions (``--output-split-cfuncs``), and Verilator 5.046
+then emits code for a ``fork`` and ``join`` inside a large task that does
+not compile. A comment line must not begin with the word Verilator, which
+Verilator reads as a directive.
+
+8 Results
+=========
+
+The twelve runs were made in Verilator and in the four-state simulator on
+the RTL of commit ac22f09, with the same outcome in both. The reset runs
+gave the same outcome from five random start states of the block, and
+every run from random initial values in Verilator with three seeds. The
+results are listed below.
+
+================== ====== ===================== ========================
+Run                Result First-beat latency    Other figures
+================== ====== ===================== ========================
+workload           pass   8                     576.0 Gb/s in and out
+workload_latency3  pass   10                    576.0 Gb/s in and out
+mixed              pass   10
+admission          pass   no copy timed
+length_errors      pass   8
+grants             pass   10                    7 stray grants
+statistics         pass   8                     1,584 of 1,600 beats out
+buckets            fail   8
+registers          pass   8
+time_load          pass   8
+resets_alone       pass   8
+resets_together    pass   8
+================== ====== ===================== ========================
+
+The grant-to-beat figure is 2 cycles in every run. The twelve runs take
+2.8 s together in Verilator, after a build of about 20 s, and 4.7 s in the
+four-state simulator. The signoff tool's bench check, run with
+``--only design,bench``, built the bench, passed the design items and 16 of
+its 17 bench items, failed the run buckets, and read 3.4 s of simulation.
+
+The run buckets fails at 2,013 ns, where a read of the statistics of
+session 34 (class 2) returns 12 packets and the model expects 13. With
+``RESERVED_RATE`` at 8/256 beat per cycle and a burst of 1 beat under
+front-panel demand, the block sends one beat every 33 cycles, and the model
+one every 32. The block loses one cycle's gain at the cap, while the model
+adds the gain and takes the beat in the same cycle. The interface reference
+does not state that order, so either the block or the reference and its
+model must change.
+
+The bench was seen to fail on bad inputs: a missing case file, a case cut
+before its end record, a changed sequence number, an expected copy left
+out, and faults forced onto the block's ports (a data bit, ``lb_tlast``,
+``lb_tkeep``, a class bit, the stamp time, a lost grant, an extra request,
+outputs delayed by 3 cycles, ``mir_tready`` high in reset or unknown,
+``tod_load_ready`` high in reset, a read data bit, and ``axil_arready``
+hidden for three cycles).
