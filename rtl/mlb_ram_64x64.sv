@@ -12,6 +12,8 @@ module mlb_ram_64x64 (
   input  logic [63:0] write_data
 );
 
+  // The mask follows the write enable, which it only qualifies, so no tie
+  // cell has to reach all 64 mask pins.
   fakeregfile_64x64 u_macro (
     .rclk      (clk),
     .ren_in    (read_enable),
@@ -21,7 +23,7 @@ module mlb_ram_64x64 (
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  ({64{write_enable}})
   );
 
 endmodule
