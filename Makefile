@@ -12,6 +12,7 @@ include tools/tools.mk
 # Settings
 # ----------------------------------------------------------------------------
 
+export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR    ?= build
 export SDC_FUNC     := constraints/mlb_func.sdc
@@ -246,8 +247,10 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/mlb.toml
 SIGNOFF_ONLY   ?= lock,design,bench,mutants
 
+# Each partial run has its own folder, since a run empties its folder
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) -j 8 \
+	    --out $(BUILD_DIR)/signoff/function-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
 # Constraints and taps of the placed design, in every mode and corner
 signoff-early: $(PLACE_DIR)/mlb.def

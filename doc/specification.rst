@@ -649,18 +649,31 @@ corner than at the typical one (SDFHx1 clock-to-Q 72.9 ps against
 52.0 ps), so a real slow-corner macro could be slower than the derated
 figure.
 
-11.3 Figures not yet measured
------------------------------
+11.3 Measured figures
+---------------------
 
-The figures below come from runs that have not been made. They are not yet
-measured, and the estimates above stand until they are.
+Trial synthesis and placement replace the estimates above, and the figures
+below come from the runs named in the run table of the project. The
+outline is fixed at RTL freeze, which has not been declared.
 
-=========================================== ================= ==========================
-Figure                                      Run               Value
-=========================================== ================= ==========================
-Standard-cell count                         trial synthesis   not yet measured
-Sequential and combinational area           trial synthesis   not yet measured
-``SESSIONS``                                trial synthesis   not yet fixed (planned 64)
-Outline                                     RTL freeze        estimate of Section 7.1
-Placed WNS, func and shift                  placement         not yet measured
-=========================================== ================= ==========================
+=========================================== ================== ===============================
+Figure                                      Run (commit)       Value
+=========================================== ================== ===============================
+Synthesized standard cells                  R5 (e41bba8)       30,869
+Flops, clock gates, other cells             R5 (e41bba8)       11,584, 563, 18,722
+Sequential area (flops and clock gates)     R5 (e41bba8)       3,527.0 um2
+Combinational area                          R5 (e41bba8)       1,808.6 um2
+Macro area (Liberty)                        R5 (e41bba8)       2,706.0 um2
+Cells at ``SESSIONS`` = 32                  R1 (ac22f09)       27,533
+``SESSIONS``                                R1                 64, nearest to 48,000 placed
+Placed standard cells, taps                 R5 (e41bba8)       34,617, 2,905
+Die                                         R2 onwards         335.34 um by 55.89 um
+Utilization at the floorplan, after repair  R5 (e41bba8)       52.0%, 54.6%
+Placed WNS func, shift (SS, ideal clocks)   R5 (e41bba8)       +18.4 ps, +1,965.3 ps
+Placed worst hold                           R5 (e41bba8)       +27.2 ps
+=========================================== ================== ===============================
+
+``SESSIONS`` is 64, the top of its range, because the placed design holds
+about 34,600 standard cells at that setting, short of the planned 48,000.
+The standard-cell area is 5,336 um2, below the 7,300 um2 of Section 7.1,
+so the die at 52% is 335.34 um by 55.89 um and not 348.3 um by 58.05 um.

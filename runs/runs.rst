@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. runs.rst    Table of the MLB implementation runs
+.. ===========================================================================
+
+==========
+MLB runs
+==========
+
+1 Table
+=======
+
+Each row is one run of the flow or of the testbench that decided
+something. Timing is at the SS corner with 5% derates, 10% on the register
+files, scan flops, clock gates and setup uncertainty, with ideal clocks and
+estimated wires, since no run has yet reached the clock tree. Overflow and
+DRC count are empty until a run reaches global and detailed routing.
+
+===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
+Run   Commit  Stage reached    WNS func    WNS shift   TNS   Hold      Overflow DRC   Std-cell area    Record
+                               (ps)        (ps)        (ps)  (ps)                     (um2, synthesis)
+===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
+R1    ac22f09 synthesis        n/a         n/a         n/a   n/a       n/a      n/a   5,278.6          `R1 <r1_trial_synthesis.rst>`_
+R2    5f7f339 placement        +25.3       +1,939.9    0     +24.4     n/a      n/a   5,278.6          `R2 <r2_first_placement.rst>`_
+R3    cfed162 testbench        n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R3 <r3_bucket_faults.rst>`_
+R4    cfed162 placement        -8.9        +1,970.6    -12.3 +26.2     n/a      n/a   5,323.9          `R4 <r4_placement_after_fixes.rst>`_
+R5    e41bba8 placement        +18.4       +1,965.3    0     +27.2     n/a      n/a   5,335.6          `R5 <r4_placement_after_fixes.rst>`_
+===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
+
+The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
+were committed in 5f7f339.
