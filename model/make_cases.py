@@ -50,6 +50,12 @@ class Script:
         self.ops.append(m.CopyOp(session, port, cls, original, copy_id, idle, beats))
         return copy_id
 
+    def repeat(self, count):
+        """The copy before it again, count times, with the next copy ids."""
+        self.ops.append(m.RepeatOp(count))
+        self.next_id += count
+        self.copies += count
+
     def write(self, address, data):
         self.ops.append(m.WriteOp(address, data & FULL))
 
@@ -551,6 +557,36 @@ def case_buckets(script):
     for session in range(32, 36):
         script.stats(session)
 
+    # Class 1 at weight 16 and class 3 at weight 4, paced as above. A core
+    # reset first clears the credits left over from the weights above. In
+    # each round class 3 takes every other pick until its credit is spent,
+    # and the round ends with twelve or more class 1 copies, in which
+    # session 35 is read.
+    script.write(m.CLASS_WEIGHT + 4 * 1, 16)
+    script.write(m.CLASS_WEIGHT + 4 * 3, 4)
+    script.reset(0, 16)
+    script.read(m.OCCUPANCY, expect=0)
+    script.park_buckets((1, 3))
+    script.copy(33, 1, 48)
+    script.copy(35, 3, 48)
+    script.drain()
+    for index in range(40):
+        script.copy(33, 1, 48)
+        if index % 3 == 0:
+            script.copy(35, 3, 48)
+    script.idle(32)
+    script.write(m.RESERVED_RATE, 1 | 1 << 16)
+    script.port(1, True, True)
+    script.idle(20)
+    script.write(m.BUCKET_ENABLE, 0)
+    script.idle(1600)
+    script.read(m.STATS + 8 * 35, mask=0x1FFFFFFF, expect=1 + 3)
+    script.idle(5140)
+    script.read(m.STATS + 8 * 35, mask=0x1FFFFFFF, expect=1 + 3 + 4)
+    script.port(1, True, False)
+    script.drain()
+    script.write(m.RESERVED_RATE, 64 | 8 << 16)
+
     # class 4 limited to 1/16 byte a cycle, one 64-byte copy in 1024 cycles
     script.write(m.BUCKET_ENABLE, 1 << 4)
     script.write(m.CLASS_RATE + 4 * 4, 64 << 16 | 0xFFFF)
@@ -630,6 +666,19 @@ def case_axi(script):
     script.read(m.CLASS_THRESH, expect=0)
     script.read(m.BUCKET_ENABLE, expect=0)
 
+    # Address bits 10 to 15 set on writable registers. Bit 10 reaches the
+    # statistics, which refuse the write, and the others are unmapped.
+    targets = (m.CLASS_THRESH + 4 * 5, m.CLASS_WEIGHT + 4 * 2, m.CLASS_RATE,
+               m.BUCKET_ENABLE, m.RESERVED_RATE, m.SESSION_CFG,
+               m.SESSION_CFG + 4 * (SESSIONS - 1))
+    for address in targets:
+        for bit in range(10, 16):
+            script.write(address | 1 << bit, FULL)
+    for address in targets:
+        script.read(address, expect=0)
+        for bit in range(11, 16):
+            script.read(address | 1 << bit, expect=0, resp=m.RESP_DECERR)
+
     # read-only registers keep their value
     for address in (m.ID, m.PARAMS, m.STATUS, m.DROPS, m.DROPS + 4,
                     m.LENGTH_ERRORS, m.DISABLED_DROPS, m.STRAY_GRANTS,
@@ -706,6 +755,16 @@ def case_time(script):
     script.drain()
     script.time_check()
     script.read(m.TIME + 4, expect=1_000_000_000_000 >> 32)
+
+    # single-beat copies back to back before and after a load
+    script.session(4, 48)
+    for index in range(100):
+        script.copy(4, index % m.CLASSES, 48)
+    script.time_load(2_000_000_000_000)
+    for index in range(200):
+        script.copy(4, index % m.CLASSES, 48)
+    script.drain()
+    script.time_check()
 
 
 def reset_traffic(script, sessions, count, cells, cls_base=0):
@@ -845,6 +904,21 @@ def case_reset_core_pending(script):
     script.counters_clear()
     for session in range(10, 14):
         script.stats(session)
+
+
+@case
+def case_long_session(script):
+    script.start()
+    script.session(0, 48)
+    script.port(1, True, False)
+
+    # One session at line rate, past bit 16 of its sequence number. Session
+    # 0 is used because its count passes every stage of the intake's select.
+    script.copy(0, 6, 48, port=0x5A)
+    script.repeat(65_999)
+    script.drain()
+    script.counters_clear()
+    script.stats(0, 66_000, 66_000 * 64)
 
 # =============================================================================
 # Prediction across timing profiles
@@ -993,6 +1067,8 @@ def encode_op(op):
                 | field(op.session, 107, 102) | field(op.port, 101, 94)
                 | field(op.cls, 93, 91) | field(op.original, 90, 75)
                 | field(beats, 74, 67) | field(op.copy_id, 66, 35))
+    if isinstance(op, m.RepeatOp):
+        return field(11, 127, 124) | field(op.count, 123, 92)
     if isinstance(op, m.WriteOp):
         return field(2, 127, 124) | field(op.address, 123, 108) | field(op.data, 107, 76)
     if isinstance(op, m.IdleOp):
@@ -1029,6 +1105,37 @@ def encode_record(record):
             | field(port, 21, 14))
 
 
+def follows(previous, fields):
+    """True where a copy repeats the one before it with the next id and sequence."""
+    return (fields[:3] == previous[:3] and fields[5:] == previous[5:]
+            and fields[3] == previous[3] + 1
+            and fields[4] == (previous[4] + 1) % 2 ** m.SEQUENCE_BITS)
+
+
+def encode_records(records):
+    """Expected records, with each run of two or more repeats in one record."""
+    words = []
+    previous = None
+    repeats = []
+
+    def flush():
+        if len(repeats) >= 2:
+            words.append(field(3, 127, 124) | field(len(repeats), 123, 92))
+        else:
+            words.extend(encode_record(record) for record in repeats)
+        repeats.clear()
+
+    for record in records:
+        if record[0] == "copy" and previous is not None and follows(previous, record[1]):
+            repeats.append(record)
+        else:
+            flush()
+            words.append(encode_record(record))
+        previous = record[1] if record[0] == "copy" else None
+    flush()
+    return words
+
+
 def hex_file(path, words):
     with open(path, "w", newline="\n") as handle:
         handle.write(HEADER + "\n")
@@ -1053,7 +1160,7 @@ def build(directory, quiet=False):
         records, summary = predict(name, script)
 
         stimulus = [encode_op(op) for op in script.ops] + [0]
-        expect = [encode_record(record) for record in records] + [0]
+        expect = encode_records(records) + [0]
         for suffix, words in (("stim", stimulus), ("expect", expect)):
             filename = f"{name}.{suffix}.hex"
             hex_file(os.path.join(directory, filename), words)

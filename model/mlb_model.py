@@ -495,6 +495,11 @@ class CopyOp:
 
 
 @dataclass
+class RepeatOp:
+    count: int
+
+
+@dataclass
 class WriteOp:
     address: int
     data: int
@@ -664,6 +669,7 @@ class Replay:
         self.load_pending = False
 
         self.in_flight = []
+        self.last_copy = None
         self.result = Result()
         self.epoch = 0
         self.settled = 0
@@ -805,6 +811,7 @@ class Replay:
     def apply(self, op):
         handler = {
             CopyOp: self.op_copy,
+            RepeatOp: self.op_repeat,
             WriteOp: self.op_write,
             IdleOp: self.op_idle,
             ReadOp: self.op_read,
@@ -830,7 +837,17 @@ class Replay:
         extra = extra_intake_cycles(op.original, snap, op.beats_sent)
         self.now = first + op.beats_sent
         self.intake_free = self.now + extra
+        self.last_copy = op
         self.run_until(self.now)
+
+    # The copy before it, again with the next copy ids
+    def op_repeat(self, op):
+        if self.last_copy is None:
+            raise ModelError("repeat record with no copy record before it")
+        last = self.last_copy
+        for index in range(1, op.count + 1):
+            self.op_copy(CopyOp(last.session, last.port, last.cls, last.original,
+                                last.copy_id + index, last.idle, last.beats))
 
     def admit(self, copy):
         mlb = self.mlb

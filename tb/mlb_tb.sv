@@ -10,8 +10,9 @@ module mlb_tb;
   // Limits and sizes
   // ==========================================================================
 
-  localparam int          STIM_DEPTH          = 32768;
-  localparam int          EXPECT_DEPTH        = 32768;
+  localparam int          FILE_DEPTH          = 32768;
+  localparam int          STIM_DEPTH          = 131072;
+  localparam int          EXPECT_DEPTH        = 131072;
   localparam real         LINE_RATE_GBPS      = 576.0;
   localparam int          FIRST_BEAT_LIMIT    = 10;
   localparam int          WARMUP_CYCLES       = 200;
@@ -313,7 +314,7 @@ module mlb_tb;
       "admission":         case_list = '{"admission"};
       "length_errors":     case_list = '{"length_errors"};
       "grants":            case_list = '{"grants"};
-      "statistics":        case_list = '{"stats_gaps", "stats_sweep"};
+      "statistics":        case_list = '{"stats_gaps", "stats_sweep", "long_session"};
       "buckets":           case_list = '{"buckets"};
       "registers":         case_list = '{"axi", "disabled"};
       "time_load":         case_list = '{"time"};
@@ -361,7 +362,7 @@ module mlb_tb;
   // Case files
   // ==========================================================================
 
-  logic [127:0] file_words [STIM_DEPTH];
+  logic [127:0] file_words [FILE_DEPTH];
   logic [127:0] stim_words [STIM_DEPTH];
   logic [127:0] expect_words [EXPECT_DEPTH];
   int           stim_count;
@@ -371,13 +372,13 @@ module mlb_tb;
   // 15, which no record uses, so a missing or short file is caught.
   task automatic read_case_file(input string path, output int count);
     bit ended;
-    for (int i = 0; i < STIM_DEPTH; i++) begin
+    for (int i = 0; i < FILE_DEPTH; i++) begin
       file_words[i] = '1;
     end
     $readmemh(path, file_words);
     count = 0;
     ended = 1'b0;
-    for (int i = 0; i < STIM_DEPTH && !ended; i++) begin
+    for (int i = 0; i < FILE_DEPTH && !ended; i++) begin
       if (file_words[i][127:124] === 4'd0) begin
         ended = 1'b1;
       end else if (file_words[i][127:124] === 4'hF || $isunknown(file_words[i])) begin
@@ -407,6 +408,7 @@ module mlb_tb;
   bit          exp_optional  [EXPECT_DEPTH];
   longint      exp_accepted  [EXPECT_DEPTH];
   bit          exp_measure   [EXPECT_DEPTH];
+  bit          exp_single    [EXPECT_DEPTH];
   int          exp_condition [EXPECT_DEPTH];
   int          exp_total;
   int          expect_of_id  [bit [31:0]];
@@ -425,6 +427,11 @@ module mlb_tb;
   longint      left_packets  [64];
   longint      left_bytes    [64];
 
+  // Stamp times and departure cycles of single-beat copies of one cell, by
+  // the cycle in which the copy was taken on mir_
+  logic [63:0] stamp_taken   [longint];
+  longint      stamp_left    [longint];
+
   task automatic load_case(input string name);
     int            words;
     int            segment;
@@ -433,18 +440,64 @@ module mlb_tb;
     int            expected_beats;
     int            original;
     int            s;
+    int            last_copy;
+    int            repeats;
     logic [127:0]  word;
     logic [31:0]   id;
 
+    // A repeat record stands for copies of the copy before it with the
+    // next copy ids, and in the expected records also the next sequence
+    // numbers
     read_case_file({"tests/cases/", name, ".stim.hex"}, words);
-    stim_count = words;
+    stim_count = 0;
+    last_copy  = -1;
     for (int i = 0; i < words; i++) begin
-      stim_words[i] = file_words[i];
+      if (file_words[i][127:124] == 4'd11) begin
+        repeats = int'(file_words[i][123:92]);
+        if (last_copy < 0 || stim_count + repeats > STIM_DEPTH) begin
+          fail($sformatf("case %s: stimulus repeat record %0d has no copy before it or overflows", name, i));
+          repeats = 0;
+        end
+        for (int k = 0; k < repeats; k++) begin
+          word = stim_words[last_copy];
+          word[66:35] = word[66:35] + 32'd1;
+          stim_words[stim_count] = word;
+          last_copy = stim_count;
+          stim_count++;
+        end
+      end else if (stim_count < STIM_DEPTH) begin
+        stim_words[stim_count] = file_words[i];
+        if (file_words[i][127:124] == 4'd1) begin
+          last_copy = stim_count;
+        end
+        stim_count++;
+      end
     end
     read_case_file({"tests/cases/", name, ".expect.hex"}, words);
-    expect_count = words;
+    expect_count = 0;
+    last_copy    = -1;
     for (int i = 0; i < words; i++) begin
-      expect_words[i] = file_words[i];
+      if (file_words[i][127:124] == 4'd3) begin
+        repeats = int'(file_words[i][123:92]);
+        if (last_copy < 0 || expect_count + repeats > EXPECT_DEPTH) begin
+          fail($sformatf("case %s: expected repeat record %0d has no copy before it or overflows", name, i));
+          repeats = 0;
+        end
+        for (int k = 0; k < repeats; k++) begin
+          word = expect_words[last_copy];
+          word[101:70] = word[101:70] + 32'd1;
+          word[69:38]  = word[69:38] + 32'd1;
+          expect_words[expect_count] = word;
+          last_copy = expect_count;
+          expect_count++;
+        end
+      end else if (expect_count < EXPECT_DEPTH) begin
+        expect_words[expect_count] = file_words[i];
+        if (file_words[i][127:124] == 4'd1) begin
+          last_copy = expect_count;
+        end
+        expect_count++;
+      end
     end
     if (stim_count == 0) begin
       fail($sformatf("case %s has no stimulus", name));
@@ -492,6 +545,7 @@ module mlb_tb;
         exp_optional[exp_total]  = 1'b0;
         exp_measure[exp_total]   = 1'b0;
         exp_accepted[exp_total]  = -1;
+        exp_single[exp_total]    = 1'b0;
         id = word[101:70];
         if (!stim_of_id.exists(id)) begin
           fail($sformatf("case %s: expected copy %h is not in the stimulus", name, id));
@@ -508,6 +562,7 @@ module mlb_tb;
             sent_beats = expected_beats;
           end
           exp_available[exp_total] = (sent_beats < expected_beats) ? 64 * sent_beats : original;
+          exp_single[exp_total]    = sent_beats == 1 && expected_beats == 1 && word[114:102] <= 13'd64;
         end
         if (expect_of_id.exists(id)) begin
           fail($sformatf("case %s: expected copy %h listed twice", name, id));
@@ -526,6 +581,8 @@ module mlb_tb;
 
     required_pending = 0;
     in_flight        = 0;
+    stamp_taken.delete();
+    stamp_left.delete();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1098,6 +1155,7 @@ module mlb_tb;
   int          last_epoch  [8];
   int          worst_first_beat = -1;
   longint      first_beats_measured;
+  longint      stamp_steps;
 
   function automatic logic [7:0] stamp_byte(input int x, input int j);
     case (j)
@@ -1210,6 +1268,46 @@ module mlb_tb;
     end
     last_stamp[c] = stamp;
     last_epoch[c] = epoch;
+    check_stamp_steps(x, stamp);
+  endfunction
+
+  // Single-beat copies of one cell taken on mir_ in consecutive cycles
+  // leave the input register in consecutive cycles, so their stamp times
+  // step by 0 or 1 ns. A step of 0 comes at most once in two cycles,
+  // because the time advances by 0.888889 ns a cycle. A larger step is
+  // allowed only while a time load or core reset may be taking effect.
+  function automatic void check_stamp_steps(input int x, input logic [63:0] stamp);
+    longint      taken;
+    longint      sample_high;
+    logic [63:0] step;
+    if (!exp_single[x] || exp_accepted[x] < 0) begin
+      return;
+    end
+    taken = exp_accepted[x];
+    stamp_taken[taken] = stamp;
+    stamp_left[taken]  = cycle;
+
+    // Pairs
+    for (longint a = taken - 1; a <= taken; a++) begin
+      if (stamp_taken.exists(a) && stamp_taken.exists(a + 1)) begin
+        stamp_steps++;
+        step        = stamp_taken[a + 1] - stamp_taken[a];
+        sample_high = (stamp_left[a] > stamp_left[a + 1]) ? stamp_left[a] : stamp_left[a + 1];
+        if (step > 64'd1 && time_epoch(a - 2, sample_high) >= 0) begin
+          fail($sformatf("copies taken on mir_ in cycles %0d and %0d carry stamp times %0d and %0d ns, more than 1 ns apart with one time base in force",
+                         a, a + 1, stamp_taken[a], stamp_taken[a + 1]));
+        end
+      end
+    end
+
+    // Three in a row
+    for (longint a = taken - 2; a <= taken; a++) begin
+      if (stamp_taken.exists(a) && stamp_taken.exists(a + 1) && stamp_taken.exists(a + 2)
+          && stamp_taken[a] == stamp_taken[a + 1] && stamp_taken[a + 1] == stamp_taken[a + 2]) begin
+        fail($sformatf("copies taken on mir_ in cycles %0d to %0d all carry the stamp time %0d ns, so the time stood still",
+                       a, a + 2, stamp_taken[a]));
+      end
+    end
   endfunction
 
   function automatic int find_head(input int c);
@@ -1279,6 +1377,8 @@ module mlb_tb;
       end
       lb_in_copy = 1'b0;
       settle_marker(pending_core_marker, 1'b1);
+      stamp_taken.delete();
+      stamp_left.delete();
       for (int s = 0; s < 64; s++) begin
         taken_packets[s] = 0;
         taken_bytes[s]   = 0;
@@ -2064,9 +2164,9 @@ module mlb_tb;
     if (worst_first_beat >= 0) begin
       $display("FIGURE first_beat_latency_cycles %0d", worst_first_beat);
     end
-    $display("run %s: %0d cycles, %0d beats in, %0d beats out, %0d grants, %0d stray grants, %0d first beats timed, %0d copies cut on mir_, %0d statistics entries read and %0d checked",
+    $display("run %s: %0d cycles, %0d beats in, %0d beats out, %0d grants, %0d stray grants, %0d first beats timed, %0d copies cut on mir_, %0d statistics entries read and %0d checked, %0d stamp steps checked",
              test_name, cycle, intake_beats, loopback_beats, grants_given, stray_grants_given,
-             first_beats_measured, mir_abandoned, sweep_reads, sweep_checked);
+             first_beats_measured, mir_abandoned, sweep_reads, sweep_checked, stamp_steps);
     $finish;
   end
 

@@ -216,6 +216,22 @@ def test_reserved_bucket():
     assert mlb.take_reserved()
 
 # =============================================================================
+# Replay
+# =============================================================================
+
+
+def test_repeat_record():
+    replay = m.Replay()
+    ops = [m.WriteOp(m.SESSION_CFG + 4 * 7, 1 | 48 << 16),
+           m.CopyOp(7, 9, 2, 48, 100), m.RepeatOp(3), m.RepeatOp(2), m.DrainOp()]
+    result = replay.run(ops)
+    copies = [item for item in result.outputs if isinstance(item, m.Copy)]
+    assert [copy.copy_id for copy in copies] == [100, 101, 102, 103, 104, 105]
+    assert [copy.sequence for copy in copies] == [0, 1, 2, 3, 4, 5]
+    assert all((c.session, c.port, c.cls, c.original) == (7, 9, 2, 48) for c in copies)
+    assert [c.accepted for c in copies[1:]] == [c.accepted + 1 for c in copies[:-1]]
+
+# =============================================================================
 # Runner
 # =============================================================================
 
