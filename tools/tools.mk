@@ -29,6 +29,11 @@ simulate        = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --cache $(4) $
 simulate_random = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --cache $(4) \
                       --two-state=random:$(3) --two-state-module mlb $(5)
 
+# Gate level, four-state from X: $(call simulate_netlist,FILE_LIST,TOP,CACHE_DIR,PLUSARGS)
+# The cell models written from Liberty carry no time unit, so one is set for
+# every element that lacks it.
+simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --cache $(3) --timescale 1ns/1ps $(4)
+
 # ----------------------------------------------------------------------------
 # Layout: $(call run_layout,SCRIPT)
 # ----------------------------------------------------------------------------
