@@ -104,20 +104,24 @@ pulse of all three resets.
        rate, grants owed across a core reset and requests made before they
        return.
    * - ``+test=statistics``
-     - stats_gaps, stats_sweep
+     - stats_gaps, stats_sweep, long_session
      - Updates of one session at gaps of 1 to 4 cycles, then 2,000 copies
-       at line rate with the statistics sweep running.
+       at line rate with the statistics sweep running, then 66,000
+       single-beat copies of session 0 at line rate.
    * - ``+test=buckets``
      - buckets
      - Weights, token buckets, the reserved rate under front-panel demand,
-       and a class limited to one copy in 1,024 cycles.
+       the round-robin order of classes 1 and 3 under that rate, and a
+       class limited to one copy in 1,024 cycles.
    * - ``+test=registers``
      - axi, disabled
      - Reset values, every writable register, unmapped and read-only
-       addresses, wide registers, disabled sessions and snap length 0.
+       addresses, writes with address bits 10 to 15 set, wide registers,
+       disabled sessions and snap length 0.
    * - ``+test=time_load``
      - time
-     - Time loads, wrap of the low word, stamps after a load.
+     - Time loads, wrap of the low word, stamps after a load, and
+       single-beat copies back to back before and after a load.
    * - ``+test=resets_alone``
      - reset_core, reset_cfg, reset_tod, reset_core_pending, crossings
      - Each reset alone at its minimum length in mid-traffic, a core
@@ -182,6 +186,17 @@ the cycle in which its first beat was taken and the cycle in which it
 leaves. It can be sampled late, because the first beat waits in the intake
 skid while an earlier copy is padded. Within one class, and while only one
 base is in force, stamp times never fall.
+
+The stamp is sampled when the first beat leaves the intake's input
+register. Single-beat copies of one cell (L of 64 bytes or less) that are
+taken on ``mir_`` in consecutive cycles cause no padding, so they leave
+that register in consecutive cycles and their stamps are the time in
+consecutive cycles. The testbench matches such copies by the cycle in
+which each was taken, whatever order their classes leave in, and checks
+two rules. Two copies in a row must differ by 0 or 1 ns, except while more
+than one base is a candidate. Three copies in a row must never carry the
+same time, because the time rises by 0.888889 ns each cycle. A load
+restarts the fraction at zero, so this holds across a load too.
 
 A TIME check (op 10) reads the low and then the high word. The value must
 be at least the load value plus the time elapsed since the transfer less
@@ -388,6 +403,10 @@ listed below.
    * - 10
      - TIME check
      - against the last time load (Section 3.2)
+   * - 11
+     - repeat
+     - [123:92] count N. N copy records, each the copy record before it
+       with the next copy id
 
 Input byte i of a copy (i counted from 0 over the whole copy) is
 (copy id x 31 + i) mod 256. ``mir_tkeep`` is all ones except on the last
@@ -408,7 +427,14 @@ Op  Record         Fields
                    [101:70] copy id, [69:38] sequence number, [37:22] original
                    length, [21:14] source port
 2   reset marker   in the same position as the matching op 7
+3   repeat         [123:92] count N. N output copies, each the copy before it
+                   with the next copy id and sequence number
 === ============== ============================================================
+
+The reference model writes every run of two or more output copies that
+differ only by consecutive copy ids and sequence numbers as one repeat
+record. The testbench expands both kinds of repeat record as it reads a
+case, to at most 131,072 records of each file.
 
 5.2 Replay
 ----------
@@ -497,7 +523,60 @@ routed power and IR check, for which the workload run gives the activity.
      - every run
      - The first-beat latency counts only the copies of Section 4.
 
-7 Running
+7 Mutation check
+================
+
+The signoff tool's mutation check found the four faults below undetected
+by the runs. Each now fails the run listed, with the first failure shown.
+Each was seen to fail by building the testbench in Verilator against a copy
+of the RTL with that one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Fault
+     - Run
+     - Check and first failure
+   * - The core applies a time load again in every cycle while the
+       synchronized load request stays high, so the time stands still for
+       several cycles after a load.
+     - time_load
+     - Stamps of copies back to back after a load (Section 3.2).
+       ``copies taken on mir_ in cycles 7163 to 7165 all carry the stamp
+       time 2000000000000 ns, so the time stood still``
+   * - Class 3 is missing from the classes after the last pick, so after a
+       pick of class 0, 1 or 2 the round robin wraps to the lowest class
+       with credit.
+     - buckets
+     - Class 1 at weight 16 and class 3 at weight 4, paced to one beat in
+       257 cycles after a core reset. Class 3 must take every other pick
+       until its credit is spent, and the packet count of session 35 is
+       read while class 1 finishes the round. ``read of 0518 gave 00000001
+       response 0, expected 00000004``
+   * - Write address bit 12 is lost, so a write to an unmapped address with
+       that bit set changes the register at the address with the bit clear.
+     - registers
+     - Writes of all ones to seven writable registers with each of address
+       bits 10 to 15 set, then each register read back unchanged and each
+       unmapped address read with DECERR. ``write of ffffffff to 1024
+       answered 0, expected 3``
+   * - Bit 16 is lost at one stage of the intake's select of the
+       session's sequence number, which shows only after 65,536 copies of
+       a session that enters the select before that stage.
+     - statistics
+     - 66,000 single-beat copies of session 0 at line rate, written with a
+       repeat record. Seen to fail with the bit lost at the stage of
+       session 37 and at the output of the select. ``copy 01310000 (class
+       6 session 0 ...) expected next in class 6, got session 0 original
+       48 port 90 sequence 0``
+
+The rule on two copies in a row was also seen to fail, in the workload run
+with 2 ns added to the stamps of the copies taken from cycle 3,000 on. The
+statistics run now takes 2.6 s in Verilator, and all twelve runs take
+6.4 s of simulation in the signoff tool's bench check.
+
+8 Running
 =========
 
 The testbench runs in Verilator and in the four-state simulator, from the
@@ -524,46 +603,40 @@ then emits code for a ``fork`` and ``join`` inside a large task that does
 not compile. A comment line must not begin with the word Verilator, which
 Verilator reads as a directive.
 
-8 Results
+9 Results
 =========
 
-The twelve runs were made in Verilator and in the four-state simulator on
-the RTL of commit ac22f09, with the same outcome in both. The reset runs
-gave the same outcome from five random start states of the block, and
-every run from random initial values in Verilator with three seeds. The
-results are listed below.
+The twelve runs were made in Verilator (``make bench``) and in the
+four-state simulator (``make bench-four-state``) on the RTL of commit
+6446fda, with every run passing in both. The reset runs also passed from
+three random start states of the block. The results are listed below.
 
-================== ====== ===================== ========================
+================== ====== ===================== ==================================
 Run                Result First-beat latency    Other figures
-================== ====== ===================== ========================
+================== ====== ===================== ==================================
 workload           pass   8                     576.0 Gb/s in and out
-workload_latency3  pass   10                    576.0 Gb/s in and out
-mixed              pass   10
-admission          pass   no copy timed
+workload_latency3  pass   10                    9,600 beats in and out
+mixed              pass   10                    495 first beats timed
+admission          pass   no copy timed         256 beats out
 length_errors      pass   8
 grants             pass   10                    7 stray grants
-statistics         pass   8                     1,584 of 1,600 beats out
-buckets            fail   8
+statistics         pass   8                     68,138 beats out
+buckets            pass   8
 registers          pass   8
-time_load          pass   8
-resets_alone       pass   8
-resets_together    pass   8
-================== ====== ===================== ========================
+time_load          pass   8                     337 stamp steps checked
+resets_alone       pass   8                     1 copy cut on ``mir_``
+resets_together    pass   8                     1 copy cut on ``mir_``
+================== ====== ===================== ==================================
 
-The grant-to-beat figure is 2 cycles in every run. The twelve runs take
-2.8 s together in Verilator, after a build of about 20 s, and 4.7 s in the
-four-state simulator. The signoff tool's bench check, run with
-``--only design,bench``, built the bench, passed the design items and 16 of
-its 17 bench items, failed the run buckets, and read 3.4 s of simulation.
+The grant-to-beat figure is 2 cycles in every run. The signoff tool's
+bench check passed all 17 of its items with 6.4 s of simulation, and its
+mutation check caught 30 of 30 mutants and 20 of 20 in control logic.
 
-The run buckets fails at 2,013 ns, where a read of the statistics of
-session 34 (class 2) returns 12 packets and the model expects 13. With
-``RESERVED_RATE`` at 8/256 beat per cycle and a burst of 1 beat under
-front-panel demand, the block sends one beat every 33 cycles, and the model
-one every 32. The block loses one cycle's gain at the cap, while the model
-adds the gain and takes the beat in the same cycle. The interface reference
-does not state that order, so either the block or the reference and its
-model must change.
+The first run of the bench, on commit ac22f09, failed the run buckets. The
+block lost a cycle of reserved-rate gain at every take from a full bucket
+and let a small class burst pass up to five copies before its charge, and
+the case read a count 20 cycles from a copy. The block and the case were
+mended in commit cfed162.
 
 The bench was seen to fail on bad inputs: a missing case file, a case cut
 before its end record, a changed sequence number, an expected copy left
@@ -572,3 +645,84 @@ out, and faults forced onto the block's ports (a data bit, ``lb_tlast``,
 outputs delayed by 3 cycles, ``mir_tready`` high in reset or unknown,
 ``tod_load_ready`` high in reset, a read data bit, and ``axil_arready``
 hidden for three cycles).
+
+10 Scan flush and four-state reset runs
+=======================================
+
+10.1 Scan flush
+---------------
+
+The scan flush runs the netlist given by ``SCAN_NETLIST`` (the placed
+netlist by default) in the four-state simulator from X, with cell models
+written from the typical Liberty of each Vt, the testbench's own clock gate
+model and the register file models. ``scripts/scan_chains.py`` first traces
+each chain back from ``scan_out[k]`` to ``scan_in[k]`` through the netlist,
+counts its flops and inverting cells, and fails on a chain that passes
+through any other cell, a scan flop on no chain or twice on one, and an
+``SE`` pin of a flop or clock gate that is not driven from ``scan_en``. The
+testbench ``mlb_scan_tb`` then holds ``scan_en`` high, runs all three clocks
+at 5.0 ns, releases the resets and shifts four segments into every chain,
+each 16 bits longer than the longest chain: alternating bits, a walking one,
+a walking zero and a pseudo-random sequence, placed differently in each
+chain. Every bit must appear on ``scan_out[k]`` after exactly the chain's
+length, inverted when the chain holds an odd number of inverting cells, and
+never unknown. ``make scan-flush`` runs both steps.
+
+The chains traced in the placed netlist are listed below. Every SDFH flop
+has only QN, so each flop inverts, and the two buffers at the ports do not.
+
+===== ======= ======== ==============
+Chain Clock   Flops    Output
+===== ======= ======== ==============
+0-4   core    839      inverted
+5-9   core    840      true
+10-11 core    839      inverted
+12    cfg     477      inverted
+13-14 cfg     478      true
+15    tod     66       true
+===== ======= ======== ==============
+
+The first flush, of the placed netlist of commit 155b741, failed. The
+trace reported 331 clock gates inferred by synthesis whose ``SE`` was tied
+low, and the flops behind them did not shift, so 15 of the 16 chains
+returned wrong or unknown bits. The stitching stage now moves the test
+enable of every such gate onto the ``scan_en`` tree, and the placed netlist
+with that change passed the trace and the flush of all 16 chains, 3,424
+bits each, in 2 s.
+
+``make scan-flush-selftest`` leaves flop 400 of chain 7 out of the chain
+in a copy of the netlist and expects the trace to report a flop on no chain
+and the flush, with the lengths of the netlist it was made from, to fail on
+chain 7. Run on the copy with the gates mended, the trace found the flop
+and the flush failed 2,125 of 3,424 bits of chain 7 and no other bit. A
+flush cannot see two flops swapped within a chain, so chain order is left
+to the stitching report and the floorplan check.
+
+10.2 Four-state reset
+---------------------
+
+The testbench ``mlb_reset_tb`` runs the RTL in the four-state simulator from
+X. It pulses all three resets together, then ``core_rst_n`` and
+``tod_rst_n`` alone while copies are offered, ``cfg_rst_n`` and
+``core_rst_n`` alone while idle, and all three together again, each at its
+minimum length. From the first release of each reset on, every edge of its
+clock checks that ``mir_tready``, ``lb_tvalid``, ``lb_tlast``,
+``lb_slot_req``, ``scan_out``, the AXI4-Lite ready and valid outputs and
+``tod_load_ready`` are 0 or 1. Slot requests are granted 2 cycles later.
+After the idle ``cfg_rst_n`` pulse, ``SESSION_CFG`` and ``CLASS_WEIGHT`` must
+read back their reset values, and after the idle ``core_rst_n`` pulse the
+statistics of the session must read 0. ``make four-state-reset`` runs it in
+about a second.
+
+On the RTL no output was unknown in 2,752 ``core_clk``, 1,376 ``cfg_clk``
+and 765 ``tod_clk`` edges, and every read-back gave its expected value.
+The first version of this testbench judged the AXI4-Lite handshakes after
+its drive delay, missed a data handshake and offered the same write data
+twice. The block then paired the extra data beat with the next write
+address, as AXI4-Lite allows, so a later read-back failed. The testbench now
+judges each handshake at the clock edge. The placed netlist was not run.
+
+``make four-state-reset-selftest`` copies the RTL, removes the reset of
+``axil_bvalid`` and expects the run to find it unknown. On that copy the run
+reported ``axil_bvalid`` unknown from the first ``cfg_clk`` edge after the
+reset.

@@ -26,11 +26,30 @@ set dbu   [$block getDbUnitsPerMicron]
 set flops_of [dict create]
 foreach clock [dict keys $chains_per_clock] { dict set flops_of $clock {} }
 set scan_enables {}
+set tie_nets {}
+
+proc tied_low {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     set se [$inst findITerm SE]
     if {$se ne "NULL" && $si eq "NULL"} {
-        # Clock-gate test enables are tied to scan_en in the RTL already.
+        # The RTL's own clock gates reach scan_en through the RTL, but those
+        # that synthesis inferred come with their test enable tied low, and
+        # their flops would not shift. Those join the enable tree.
+        if {[tied_low [$se getNet]]} {
+            lappend tie_nets [$se getNet]
+            $se disconnect
+            lappend scan_enables $se
+        }
         continue
     }
     if {$si eq "NULL"} continue
@@ -213,7 +232,19 @@ foreach load $loads {
     $iterm disconnect
     $iterm connect $enable_net
 }
-puts "scan enable tree: $buffers buffers in $level levels, [llength $scan_enables] scan flops"
+puts "scan enable tree: $buffers buffers in $level levels, [llength $scan_enables] scan flops and gates"
+
+# Tie cells left without a load
+set removed 0
+foreach net [lsort -unique $tie_nets] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0} {
+        foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "tie cells removed: $removed"
 
 connect_supplies
 save_stage $build_dir/scan/7_stitch.odb

@@ -61,13 +61,22 @@ reason = "asynchronous reset inputs, released through a two-flop reset synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tod.u_request_sync", "u_tod.u_acknowledge_sync", "u_tod.u_run_sync"]
-reason = "time-load request and acknowledge levels of the four-phase handshake, and the core running state into tod_clk"
+from   = ["u_tod.load_request", "u_tod.core_acknowledge", "u_stats.stats_run"]
+reason = "time-load request and acknowledge levels of the four-phase handshake, and the core running state into tod_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tod.held_time"]
 reason = "the loaded time is held in tod_clk flops while the request is high, and the core samples it only after its synchronized request"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so byte-address bits 1:0 are ignored as the interface reference states"
 
 # ----------------------------------------------------------------------------
 # Scan
