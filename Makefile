@@ -30,6 +30,11 @@ SCAN_DIR   := $(BUILD_DIR)/scan
 PLACE_DIR  := $(BUILD_DIR)/place
 TIMING_DIR := $(BUILD_DIR)/timing
 CHECK_DIR  := $(BUILD_DIR)/checks
+CTS_DIR    := $(BUILD_DIR)/cts
+GROUTE_DIR := $(BUILD_DIR)/groute
+ROUTE_DIR  := $(BUILD_DIR)/route
+FINAL_DIR  := $(BUILD_DIR)/final
+CLOCK_LIBS := flow/clock_report.tcl flow/skew_schedule.tcl
 
 # Slow-corner views that the equivalence check reads beside the register files
 EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -41,8 +46,9 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-.PHONY: all synth floorplan macros pins grid scan global stitch place timing image \
-        bench bench-four-state ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
+.PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds \
+        bench bench-four-state scan-flush scan-flush-selftest scan-flush-damaged \
+        four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest signoff ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
         clean FORCE
 
 all: timing image
@@ -62,12 +68,13 @@ $(1): $(2) FORCE
 endef
 
 # $(call layout_stage,NAME,SCRIPT,LOG[,VARIABLES]) runs one layout script and
-# notes its time.
+# notes its time. The script's status is kept, since tee would hide it.
 define layout_stage
 	@mkdir -p $(dir $(3))
 	@start=$$(date +%s); \
-	$(4) $(call run_layout,$(2)) 2>&1 | tee $(3); \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/stage_times.txt
+	$(4) $(call run_layout,$(2)) 2>&1 | tee $(3); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/stage_times.txt; \
+	exit $$status
 endef
 
 # ----------------------------------------------------------------------------
@@ -150,6 +157,101 @@ $(PLACE_DIR)/mlb.png: $(PLACE_DIR)/mlb.def flow/image.tcl
 place:  $(PLACE_DIR)/8_detail.odb
 timing: $(TIMING_DIR)/func.summary.rpt $(TIMING_DIR)/shift.summary.rpt
 image:  $(PLACE_DIR)/mlb.png
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+# $(call stage_timing,NAME,DATABASE,PARASITICS,DIR) times one stage in both
+# modes at SS and FF; PARASITICS is placement, global_routing or a SPEF file.
+define stage_timing
+	$(call layout_stage,$(1)_func,flow/stage_timing.tcl,$(4)/func.log,TIMING_MODE=func TIMING_DB=$(2) TIMING_PARASITICS=$(3) TIMING_DIR=$(4))
+	$(call layout_stage,$(1)_shift,flow/stage_timing.tcl,$(4)/shift.log,TIMING_MODE=shift TIMING_DB=$(2) TIMING_PARASITICS=$(3) TIMING_DIR=$(4))
+endef
+
+$(eval $(call content,$(CTS_DIR)/10_inputs.sha256,$(PLACE_DIR)/8_detail.odb flow/10_cts.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
+$(CTS_DIR)/10_cts.odb: $(CTS_DIR)/10_inputs.sha256
+	$(call layout_stage,cts,flow/10_cts.tcl,$(CTS_DIR)/10_cts.log)
+
+$(eval $(call content,$(CTS_DIR)/timing_inputs.sha256,$(CTS_DIR)/10_cts.odb flow/stage_timing.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)))
+$(CTS_DIR)/timing/func.summary.rpt $(CTS_DIR)/timing/shift.summary.rpt &: $(CTS_DIR)/timing_inputs.sha256
+	$(call stage_timing,cts_timing,$(CTS_DIR)/10_cts.odb,placement,$(CTS_DIR)/timing)
+
+cts: $(CTS_DIR)/timing/func.summary.rpt $(CTS_DIR)/timing/shift.summary.rpt
+
+$(eval $(call content,$(GROUTE_DIR)/11_inputs.sha256,$(CTS_DIR)/10_cts.odb flow/11_groute.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
+$(GROUTE_DIR)/11_groute.odb: $(GROUTE_DIR)/11_inputs.sha256
+	$(call layout_stage,groute,flow/11_groute.tcl,$(GROUTE_DIR)/11_groute.log)
+
+$(GROUTE_DIR)/mlb.def: $(GROUTE_DIR)/11_groute.odb
+
+$(eval $(call content,$(GROUTE_DIR)/timing_inputs.sha256,$(GROUTE_DIR)/11_groute.odb flow/stage_timing.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)))
+$(GROUTE_DIR)/timing/func.summary.rpt $(GROUTE_DIR)/timing/shift.summary.rpt &: $(GROUTE_DIR)/timing_inputs.sha256
+	$(call stage_timing,groute_timing,$(GROUTE_DIR)/11_groute.odb,global_routing,$(GROUTE_DIR)/timing)
+
+# The router draws no picture, so openroad routes the DEF again on its own
+# and dumps its congestion map, which a script draws.
+$(GROUTE_DIR)/congestion.png: $(GROUTE_DIR)/mlb.def flow/congestion_image.tcl scripts/congestion_png.py
+	IMAGE_DEF=$(GROUTE_DIR)/mlb.def IMAGE_CSV=$(GROUTE_DIR)/congestion.csv QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -exit flow/congestion_image.tcl 2>&1 | tee $(GROUTE_DIR)/congestion_image.log
+	$(PYTHON) scripts/congestion_png.py --scale 4 $(GROUTE_DIR)/congestion.csv $@ | tee -a $(GROUTE_DIR)/congestion_image.log
+
+groute: $(GROUTE_DIR)/timing/func.summary.rpt $(GROUTE_DIR)/timing/shift.summary.rpt $(GROUTE_DIR)/congestion.png
+
+$(eval $(call content,$(ROUTE_DIR)/12_inputs.sha256,$(GROUTE_DIR)/11_groute.odb $(GROUTE_DIR)/mlb.guide flow/12_droute.tcl $(FLOW_LIBS) $(SDC_FUNC)))
+$(ROUTE_DIR)/12_droute.odb: $(ROUTE_DIR)/12_inputs.sha256
+	$(call layout_stage,route,flow/12_droute.tcl,$(ROUTE_DIR)/12_droute.log)
+
+$(GROUTE_DIR)/mlb.guide: $(GROUTE_DIR)/11_groute.odb
+
+# The nets that detailed routing left with violations lose their wires and
+# are routed again on the routed database.
+$(eval $(call content,$(ROUTE_DIR)/eco_inputs.sha256,$(ROUTE_DIR)/12_droute.odb flow/12_eco.tcl $(FLOW_LIBS) $(SDC_FUNC)))
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_DIR)/eco_inputs.sha256
+	$(call layout_stage,route_eco,flow/12_eco.tcl,$(ROUTE_DIR)/12_eco.log)
+
+# The buffers beside the register file clock pins are resized on extracted
+# wires where the pins miss their schedule, and their nets routed again.
+$(eval $(call content,$(ROUTE_DIR)/trim_inputs.sha256,$(ROUTE_DIR)/12_eco.odb flow/12_trim.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
+$(ROUTE_DIR)/12_trim.odb: $(ROUTE_DIR)/trim_inputs.sha256
+	$(call layout_stage,route_trim,flow/12_trim.tcl,$(ROUTE_DIR)/12_trim.log)
+
+FINAL_SOURCE := $(ROUTE_DIR)/12_trim.odb
+
+$(eval $(call content,$(FINAL_DIR)/13_inputs.sha256,$(FINAL_SOURCE) flow/13_final.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
+$(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.def $(FINAL_DIR)/mlb.v $(FINAL_DIR)/mlb.spef &: $(FINAL_DIR)/13_inputs.sha256
+	$(call layout_stage,final,flow/13_final.tcl,$(FINAL_DIR)/13_final.log,FINAL_SOURCE=$(FINAL_SOURCE))
+
+$(eval $(call content,$(FINAL_DIR)/timing_inputs.sha256,$(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.spef flow/stage_timing.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)))
+$(FINAL_DIR)/timing/func.summary.rpt $(FINAL_DIR)/timing/shift.summary.rpt &: $(FINAL_DIR)/timing_inputs.sha256
+	$(call stage_timing,final_timing,$(FINAL_DIR)/mlb.odb,$(FINAL_DIR)/mlb.spef,$(FINAL_DIR)/timing)
+
+route: $(FINAL_DIR)/mlb.def $(FINAL_DIR)/timing/func.summary.rpt $(FINAL_DIR)/timing/shift.summary.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout reads the DEF with the technology and cell LEFs that a run-time
+# technology file names, relative to the DEF's folder, and merges the cell
+# GDS. The register files have no GDS, so their cells may stay empty.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+
+$(FINAL_DIR)/mlb.gds: $(FINAL_DIR)/mlb.def $(FINAL_DIR)/klayout.lyt $(GDS_CELLS)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=mlb \
+	    -rd in_def=$(FINAL_DIR)/mlb.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_DIR)/mlb.gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -240,6 +342,126 @@ bench-four-state: tb/files.f $(RTL) tb/mlb_tb.sv tb/mlb_tb_port_scheduler.sv
 	done; done; exit $$failed
 
 # ----------------------------------------------------------------------------
+# Scan shift flush of a netlist
+# ----------------------------------------------------------------------------
+
+# SCAN_NETLIST is the placed netlist until a routed one takes its place. The
+# targets read it as it is and never run the layout that writes it.
+SCAN_NETLIST ?= $(PLACE_DIR)/mlb.v
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
+CELL_MODELS  := $(SCAN_SIM_DIR)/cells.v
+SCAN_MODELS  := $(CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/ICGx1_ASAP7_75t_SL.sv tb/macros/fakeregfile_128x64.sv \
+                tb/macros/fakeregfile_64x64.sv $(PLATFORM_DIR)/verilog/stdcell/empty.v
+TRACE_CHAINS  = $(PYTHON) scripts/scan_chains.py $(addprefix --cell-model ,$(SCAN_MODELS))
+
+# Damage of the self-test: one flop near the middle of chain 7 is left out
+SCAN_BROKEN_CHAIN := 7
+SCAN_BROKEN_FLOP  := 400
+
+# Cell models from the typical Liberty of each Vt. The clock gate has no
+# function there, so the testbench's own model stands in for it.
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz)
+
+$(CELL_MODELS): $(CELL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@"
+
+# $(call logic_only,NETLIST,COPY) leaves out taps, fill and decap cells,
+# which have no pins and no function.
+define logic_only
+	@perl -ne 'print unless /^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);\s*$$/' $(1) > $(2)
+endef
+
+# $(call scan_flush,NETLIST,DIR,CHAIN_PLUSARGS) traces the chains into
+# DIR/chains.f and flushes them with the lengths in CHAIN_PLUSARGS. A fault
+# in the trace or a mismatch in the flush fails it.
+define scan_flush
+	@test -f $(1) || { echo "scan flush: no netlist $(1)"; exit 1; }
+	@mkdir -p $(2)
+	$(call logic_only,$(1),$(2)/logic.v)
+	@traced=0; $(TRACE_CHAINS) $(2)/logic.v --plusargs $(2)/chains.f > $(2)/chains.log || traced=1; \
+	cat $(2)/chains.log; \
+	printf '%s\n' $(SCAN_MODELS) $(2)/logic.v tb/mlb_scan_tb.sv > $(2)/files.f; \
+	start=$$(date +%s); \
+	$(call simulate_netlist,$(2)/files.f,mlb_scan_tb,$(SCAN_SIM_DIR)/cache,-f $(3)) > $(2)/flush.log 2>&1; \
+	simulated=$$?; \
+	grep -E '^(chain  length| *[0-9]+ +[0-9]+ +[01] |SCAN FLUSH)' $(2)/flush.log; \
+	echo "flush of $(1): $$(( $$(date +%s) - start )) s"; \
+	[ $$traced = 0 ] && [ $$simulated = 0 ] && grep -qx 'SCAN FLUSH PASS' $(2)/flush.log
+endef
+
+scan-flush: $(CELL_MODELS) scripts/scan_chains.py tb/mlb_scan_tb.sv
+	$(call scan_flush,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/design,$(SCAN_SIM_DIR)/design/chains.f)
+
+# The damaged copy must fail both the trace and the flush, which expects the
+# chain lengths of the netlist it was made from. The target passes only if
+# the netlist itself passes and its damaged copy fails.
+scan-flush-selftest: scan-flush
+	@mkdir -p $(SCAN_SIM_DIR)/damaged
+	$(TRACE_CHAINS) $(SCAN_SIM_DIR)/design/logic.v --bypass $(SCAN_BROKEN_CHAIN) $(SCAN_BROKEN_FLOP) $(SCAN_SIM_DIR)/damaged/mlb.v
+	@if cmp -s $(SCAN_SIM_DIR)/design/logic.v $(SCAN_SIM_DIR)/damaged/mlb.v; then echo "the damage was not applied"; exit 1; fi
+	@if $(MAKE) --no-print-directory scan-flush-damaged; then \
+	    echo "the scan flush passed a damaged netlist"; exit 1; \
+	else \
+	    echo "the scan flush failed on the damaged netlist, as it must"; \
+	fi
+	@grep -q "^FAIL chain $(SCAN_BROKEN_CHAIN) " $(SCAN_SIM_DIR)/damaged/flush.log || \
+	    { echo "chain $(SCAN_BROKEN_CHAIN) did not fail in the flush"; exit 1; }
+	@grep -q "^FAULT 1 scan flops are on no chain" $(SCAN_SIM_DIR)/damaged/chains.log || \
+	    { echo "the trace did not find the flop left out"; exit 1; }
+
+scan-flush-damaged:
+	$(call scan_flush,$(SCAN_SIM_DIR)/damaged/mlb.v,$(SCAN_SIM_DIR)/damaged,$(SCAN_SIM_DIR)/design/chains.f)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
+RESET_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
+
+# $(call four_state_reset,DIR,RTL_FILES) runs the reset testbench on the RTL
+# from X. It passes on the last line FOUR-STATE RESET PASS alone.
+define four_state_reset
+	@mkdir -p $(1)
+	@printf '%s\n' $(RESET_MODELS) $(2) tb/mlb_reset_tb.sv > $(1)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(1)/files.f,mlb_reset_tb,1,$(1)/cache,) > $(1)/reset.log 2>&1; \
+	simulated=$$?; \
+	grep -E '^(FAIL|edges checked|FOUR-STATE RESET)' $(1)/reset.log; \
+	echo "four-state reset run: $$(( $$(date +%s) - start )) s"; \
+	[ $$simulated = 0 ] && grep -qx 'FOUR-STATE RESET PASS' $(1)/reset.log
+endef
+
+four-state-reset: $(RTL) tb/mlb_reset_tb.sv $(RESET_MODELS)
+	$(call four_state_reset,$(RESET_SIM_DIR)/design,$(RTL))
+
+# The damaged copy loses the reset of axil_bvalid, which then stays unknown
+# from the start. The target passes only if the RTL passes and the copy fails.
+RESET_DAMAGED_RTL := $(patsubst rtl/%,$(RESET_SIM_DIR)/damaged/rtl/%,$(RTL))
+
+four-state-reset-selftest: four-state-reset
+	@mkdir -p $(RESET_SIM_DIR)/damaged/rtl
+	cp $(RTL) $(RESET_SIM_DIR)/damaged/rtl/
+	sed -i '/^      axil_bvalid        <= 1.b0;$$/d' $(RESET_SIM_DIR)/damaged/rtl/mlb_csr.sv
+	@if cmp -s rtl/mlb_csr.sv $(RESET_SIM_DIR)/damaged/rtl/mlb_csr.sv; then echo "the damage was not applied"; exit 1; fi
+	@if $(MAKE) --no-print-directory four-state-reset-damaged; then \
+	    echo "the four-state reset check passed a damaged RTL"; exit 1; \
+	else \
+	    echo "the four-state reset check failed on the damaged RTL, as it must"; \
+	fi
+	@grep -q "^FAIL .*axil_bvalid is [01]*x" $(RESET_SIM_DIR)/damaged/reset.log || \
+	    { echo "axil_bvalid was not found unknown"; exit 1; }
+
+four-state-reset-damaged:
+	$(call four_state_reset,$(RESET_SIM_DIR)/damaged,$(RESET_DAMAGED_RTL))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -252,10 +474,51 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) -j 8 \
 	    --out $(BUILD_DIR)/signoff/function-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
+# ----------------------------------------------------------------------------
+# Whole sign-off and the project's own target scripts
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR    := $(BUILD_DIR)/signoff/full
+SIGNOFF_RECORD ?=
+
+# Clock, hold, Vt and macro power targets of the final layout
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --def $(FINAL_DIR)/mlb.def \
+                    --power $(SIGNOFF_DIR)/power/instances.tsv
+
+check-targets: $(FINAL_DIR)/timing/func.summary.rpt scripts/check_targets.py
+	$(CHECK_TARGETS) --clock-report $(FINAL_DIR)/timing/clock.rpt
+
+# A copy of the clock report with 400 ps of insertion delay must fail. The
+# target passes only if the check fails on it.
+check-targets-selftest: $(FINAL_DIR)/timing/func.summary.rpt scripts/check_targets.py
+	@mkdir -p $(CHECK_DIR)
+	awk '$$1 == "core_clk" && $$2 == "slow" { $$8 = "400.0" } { print }' \
+	    $(FINAL_DIR)/timing/clock.rpt > $(CHECK_DIR)/damaged_clock.rpt
+	@if cmp -s $(FINAL_DIR)/timing/clock.rpt $(CHECK_DIR)/damaged_clock.rpt; then echo "the damage was not applied"; exit 1; fi
+	@if $(CHECK_TARGETS) --clock-report $(CHECK_DIR)/damaged_clock.rpt; then \
+	    echo "check_targets passed a damaged clock report"; exit 1; \
+	else \
+	    echo "check_targets failed on the damaged clock report, as it must"; \
+	fi
+
+# Every check of the sign-off command on the GDS, then the scan flush of the
+# final netlist, the four-state reset run and the target scripts. Every step
+# runs, and any failure fails the target.
+signoff: gds
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/mlb.v || failed=1; \
+	$(MAKE) --no-print-directory scan-flush-selftest SCAN_NETLIST=$(FINAL_DIR)/mlb.v || failed=1; \
+	$(MAKE) --no-print-directory four-state-reset-selftest || failed=1; \
+	$(MAKE) --no-print-directory check-targets || failed=1; \
+	$(MAKE) --no-print-directory check-targets-selftest || failed=1; \
+	exit $$failed
+
 # Constraints and taps of the placed design, in every mode and corner
 signoff-early: $(PLACE_DIR)/mlb.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/mlb.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(SCAN_DIR) $(PLACE_DIR) $(TIMING_DIR) $(CHECK_DIR) \
+	       $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 	       $(BUILD_DIR)/equivalence $(BUILD_DIR)/stage_times.txt

@@ -529,20 +529,26 @@ neighbours on the spine, and the skew among unscheduled ``core_clk`` flops
 at most 80 ps. The ``cfg_clk`` tree starts from the same point and is
 balanced to the ``core_clk`` tree within 30 ps.
 
-Clock buffers, clock gates and flops use LVT. Clock gates are ICG cells
+Clock buffers and clock gates use LVT. The plan also asked for LVT flops,
+but synthesis chose the Vt of each flop by timing and most came out RVT,
+which the placed and routed timing meets. Clock gates are ICG cells
 behind ``mlb_clock_gate`` with their test enable tied to ``scan_en``. They
 gate the configuration registers, the sequence counters, the drop counters
 and the slice registers when no copy moves.
 
 Macro clock pins are scheduled against the mean ``core_clk`` flop arrival.
-The first schedule is listed below. It is revised from placed timing before
-the tree is built. No offset may exceed 120 ps, and every group must land
-within 15 ps of its plan.
+No offset may exceed 120 ps, and every group must land within 15 ps of its
+plan. The plan's first schedule read the data macros 80 ps early. Placed
+timing (run R5) then showed 569 ps of setup slack on every data-macro read
+path at SS, so an early read clock buys no setup there, while 34 of their
+read-address pins missed hold at FF by up to 5.3 ps. The applied schedule,
+listed below, reads them 40 ps early, which covers that hold and keeps the
+four outer macros within reach of a short branch.
 
 ============ ========================== ======== ===================================================
 Group        Pins                       Offset   Reason
 ============ ========================== ======== ===================================================
-data_rclk    8 data macro ``rclk``      -80 ps   read data to the skid and output registers
+data_rclk    8 data macro ``rclk``      -40 ps   hold of the read address at the fast corner
 link_rclk    link macro ``rclk``        0 ps     the next-head loop starts and ends at this pin
 stats_wclk   statistics macro ``wclk``  0 ps     written from a register
 data_wclk    8 data macro ``wclk``      0 ps     hold of the 512-bit write data at the fast corner
@@ -581,7 +587,12 @@ macro's power beside its required figure.
 =======
 
 Every flop except the reset synchronizers and the crossing synchronizers is
-an SDFH scan flop after the floorplan. The 16 chains each stay within one
+an SDFH scan flop after the floorplan. The 12 flops that stay without scan
+are the two stages of ``u_core_reset``, ``u_cfg_reset`` and ``u_tod_reset``
+(asynchronous set, which no ASAP7 scan flop has) and the two stages of
+``u_tod.u_request_sync``, ``u_tod.u_acknowledge_sync`` and
+``u_tod.u_run_sync`` (a scan mux in front of a first stage would put logic
+in the crossing). The 16 chains each stay within one
 clock domain, are stitched by placement and are balanced within their
 domain. No chain ends on a synchronizer's first stage, and a scan-shift
 simulation runs every chain. The chains are assigned as listed below.

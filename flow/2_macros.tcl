@@ -25,6 +25,35 @@ set core_left   [expr {[$core xMin] / double($dbu)}]
 # every macro pin lies on a track.
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
+# The router drops each pin's via on the M5 track nearest to the pin. Where
+# that track lies inside the macro, the via's M4 pad comes too close to the
+# macro's own M4 supply stripes, 48 nm in from its pin edge: detailed
+# routing left about 400 violations at each of the three macros placed so
+# (R6). Each macro moves by whole sites, at most eight, to where an M5 track
+# runs 6 to 18 nm outside its pin edge.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+
+proc outside_gap {edge outward} {
+    set edge [expr {round($edge * $::dbu)}]
+    set best 1e9
+    foreach track $::m5_tracks {
+        set gap [expr {$outward * ($track - $edge)}]
+        if {$gap >= 0 && $gap < $best} { set best $gap }
+    }
+    return $best
+}
+
+proc clear_of_tracks {x width orientation} {
+    set outward [expr {$orientation eq "MY" ? 1 : -1}]
+    set edge    [expr {$orientation eq "MY" ? $x + $width : $x}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set shift [expr {$step * 0.054}]
+        set gap [outside_gap [expr {$edge + $shift}] $outward]
+        if {$gap >= 6 && $gap <= 18} { return [expr {$x + $shift}] }
+    }
+    error "no site within eight of x $x puts an M5 track just outside the pin edge"
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -59,6 +88,7 @@ foreach inst [$block getInsts] {
         error "macro $name ([$master getName]) has no place in the floorplan"
     }
     set x [expr {$core_left + [snap [expr {$x - $core_left}] 0.054]}]
+    set x [clear_of_tracks $x $width $orientation]
 
     if {$y - $core_bottom < $min_rows_below} {
         error [format "macro %s leaves %.2f um of rows below it, under %.1f" $name [expr {$y - $core_bottom}] $min_rows_below]

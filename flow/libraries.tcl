@@ -20,19 +20,29 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views
 # ----------------------------------------------------------------------------
 
-# Standard cells first: the first library sets the time unit (ps).
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# A stage that sets corners to {slow fast} before sourcing this file gets the
+# FF views as a second corner; every other stage times the slow corner alone.
+# The register files have a typical view only, which serves both corners.
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set scene   [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    # Standard cells first: the first library sets the time unit (ps).
+    foreach vt {LVT RVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$scene $lib_dir/fakeregfile_128x64.lib
+    read_liberty {*}$scene $lib_dir/fakeregfile_64x64.lib
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # Flops without a scan twin and the smallest drive strengths stay out of repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
@@ -43,9 +53,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx2* ICGx3* ICGx4* 
 
 # Reads a file of constraints and stops on any warning, such as a name that
 # matches nothing (STA-0366) or an exception with an empty list (STA-0471).
+# The FF views lack one arc of XNOR2x2 and XOR2x2 (STA-1122), which the timer
+# reports when it first times, so that warning is passed over.
 proc read_constraints {file} {
     tee -variable messages [list read_sdc $file]
     set warnings [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+    set warnings [lsearch -all -inline -not -regexp $warnings {STA-1122}]
     if {[llength $warnings]} {
         error "constraints in $file do not read cleanly:\n[join $warnings \n]"
     }

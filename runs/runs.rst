@@ -11,9 +11,11 @@ MLB runs
 
 Each row is one run of the flow or of the testbench that decided
 something. Timing is at the SS corner with 5% derates, 10% on the register
-files, scan flops, clock gates and setup uncertainty, with ideal clocks and
-estimated wires, since no run has yet reached the clock tree. Overflow and
-DRC count are empty until a run reaches global and detailed routing.
+files, scan flops, clock gates and setup uncertainty. Up to R5 it is taken
+with ideal clocks and estimated wires. R6 gives the global-route estimate,
+its last timed stage, and R7 the sign-off on extracted wires. Hold is at
+SS up to R5 and at FF from R6 on. Overflow and DRC count are those of the
+router and are empty until a run reaches global and detailed routing.
 
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 Run   Commit  Stage reached    WNS func    WNS shift   TNS   Hold      Overflow DRC   Std-cell area    Record
@@ -24,7 +26,10 @@ R2    5f7f339 placement        +25.3       +1,939.9    0     +24.4     n/a      
 R3    cfed162 testbench        n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R3 <r3_bucket_faults.rst>`_
 R4    cfed162 placement        -8.9        +1,970.6    -12.3 +26.2     n/a      n/a   5,323.9          `R4 <r4_placement_after_fixes.rst>`_
 R5    e41bba8 placement        +18.4       +1,965.3    0     +27.2     n/a      n/a   5,335.6          `R5 <r4_placement_after_fixes.rst>`_
+R6    n/a     detailed route   +15.4       +1,899.6    0     +5.5      0        1,260 5,335.6          `R6 <r6_first_route.rst>`_
+R7    n/a     sign-off         +20.9       +1,941.9    0     +6.4      0        0     5,335.6          `R7 <r7_routed.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
-were committed in 5f7f339.
+were committed in 5f7f339. R6 and R7 ran on scripts not yet committed,
+over commit 155b741.
