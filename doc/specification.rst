@@ -678,7 +678,8 @@ Macro area (Liberty)                        R5 (e41bba8)       2,706.0 um2
 Cells at ``SESSIONS`` = 32                  R1 (ac22f09)       27,533
 ``SESSIONS``                                R1                 64, nearest to 48,000 placed
 Placed standard cells, taps                 R5 (e41bba8)       34,617, 2,905
-Die                                         R2 onwards         335.34 um by 55.89 um
+Die                                         R2                 335.34 um by 55.89 um
+Die                                         R5 onwards         336.96 um by 56.16 um
 Utilization at the floorplan, after repair  R5 (e41bba8)       52.0%, 54.6%
 Placed WNS func, shift (SS, ideal clocks)   R5 (e41bba8)       +18.4 ps, +1,965.3 ps
 Placed worst hold                           R5 (e41bba8)       +27.2 ps
@@ -687,4 +688,29 @@ Placed worst hold                           R5 (e41bba8)       +27.2 ps
 ``SESSIONS`` is 64, the top of its range, because the placed design holds
 about 34,600 standard cells at that setting, short of the planned 48,000.
 The standard-cell area is 5,336 um2, below the 7,300 um2 of Section 7.1,
-so the die at 52% is 335.34 um by 55.89 um and not 348.3 um by 58.05 um.
+so the die at 52% is 336.96 um by 56.16 um and not 348.3 um by 58.05 um.
+
+11.4 RTL freeze
+---------------
+
+The RTL is frozen at commit a290d51; its last change was made in commit
+e41bba8. From then on an RTL change needs a reason from a report, a review
+or a failing test, and the coverage of the RTL by the testbench is held in
+continuous integration. The areas that fix the outline are listed below.
+
+=========================================== ================ =====================
+Figure                                      Run              Value
+=========================================== ================ =====================
+Synthesized standard-cell area              R5               5,335.6 um2
+Synthesized standard cells                  R5               30,869
+Macro area (LEF), 10 register files         R5               2,762.1 um2
+Standard-cell area after routing            R7               7,190.4 um2
+Standard cells after routing                R7               40,218
+Die at 52% and 6:1                          R5 onwards       336.96 um by 56.16 um
+Core                                        R5 onwards       331.668 um by 51.84 um
+Utilization after routing                   R7               58.4%
+=========================================== ================ =====================
+
+The routed design adds about 4,900 hold buffers, the clock trees and the
+repair buffers to the synthesized cells. The outline stays at 336.96 um by
+56.16 um.

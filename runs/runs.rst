@@ -26,10 +26,12 @@ R2    5f7f339 placement        +25.3       +1,939.9    0     +24.4     n/a      
 R3    cfed162 testbench        n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R3 <r3_bucket_faults.rst>`_
 R4    cfed162 placement        -8.9        +1,970.6    -12.3 +26.2     n/a      n/a   5,323.9          `R4 <r4_placement_after_fixes.rst>`_
 R5    e41bba8 placement        +18.4       +1,965.3    0     +27.2     n/a      n/a   5,335.6          `R5 <r4_placement_after_fixes.rst>`_
-R6    n/a     detailed route   +15.4       +1,899.6    0     +5.5      0        1,260 5,335.6          `R6 <r6_first_route.rst>`_
-R7    n/a     sign-off         +20.9       +1,941.9    0     +6.4      0        0     5,335.6          `R7 <r7_routed.rst>`_
+R6    a290d51 detailed route   +15.4       +1,899.6    0     +5.5      0        1,260 5,335.6          `R6 <r6_first_route.rst>`_
+R7    a290d51 sign-off         +20.9       +1,941.9    0     +6.4      0        0     5,335.6          `R7 <r7_routed.rst>`_
+R8    a290d51 sign-off         +20.9       +1,941.9    0     +6.4      0        0     5,335.6          `R8 <r8_signoff_pass.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
-were committed in 5f7f339. R6 and R7 ran on scripts not yet committed,
-over commit 155b741.
+were committed in 5f7f339. R6 and R7 ran on the scripts that were then
+committed in a290d51, and R8 is the recorded whole sign-off run of that
+commit.
