@@ -46,6 +46,13 @@ Hold at FF (ps)                     +6.4         +6.4
 IR drop                             1.13%        1.13%
 =================================== ============ ===============
 
+A clean clone of commit 26ca0db, built from nothing by ``make signoff``,
+reached the GDS in about four minutes of layout stages, with a netlist and
+a final DEF byte for byte equal to those of R7 and R8. Its sign-off run
+then gave ``SIGNOFF PASS mlb: 29 passed``, the record check included, and
+the own scripts and their self-tests passed; the whole target took 17.6
+minutes.
+
 R7 failed only because no figures were recorded yet. The record check was
 not applicable in R8, since R8 wrote the record. Not judged by the command
 here: antenna rules (ASAP7 has none), and the register files' inside, whose
