@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000
+cells = 80000
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -112,3 +112,8 @@ max    = 10
 [[goal]]
 figure = "bench_max_grant_to_beat_cycles"
 max    = 4
+
+# Outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 18924
