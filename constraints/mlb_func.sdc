@@ -32,6 +32,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# Slew limit on every clock-tree pin, derived in the specification's clock
+# plan from the slow-corner views of the scan flops, clock gates and register
+# files. The project's clock slew report reads it from this line.
+set_max_transition -clock_path 80.0 [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
 

@@ -18,7 +18,8 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 set root_buffer    BUFx16f_ASAP7_75t_L
 set tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_buffer   BUFx8_ASAP7_75t_L
+set tap_buffer     BUFx12f_ASAP7_75t_L
+set pin_buffer     BUFx16f_ASAP7_75t_L
 set tree_max_skew  60
 
 set db    [ord::get_db]
@@ -184,6 +185,10 @@ proc feed_buffer {buffer entry} {
     $buffer setLocation [expr {round($x * $::dbu)}] [expr {round(($y + 0.27) * $::dbu)}]
 }
 
+# A tap is kept only if the slews behind it stay under the clock transition
+# limit with a margin for routing.
+set slew_guard [expr {[clock_transition_limit] - 8.0}]
+
 # Each pin gets two buffers of its own, so that the read and write clocks of
 # a register file split: one beside the pin, which drives its 25 fF, and one
 # beside the driver of a tree net, which drives the wire between them. No
@@ -200,15 +205,15 @@ foreach iterm $macro_pins {
     lassign $first net arrival net_x net_y
     $iterm connect $net
     set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
-    insert_buffer -buffer_cell $macro_buffer -load_pins [list $name] \
+    insert_buffer -buffer_cell $pin_buffer -load_pins [list $name] \
         -location [list [expr {$x + 1.5 * $side}] $y] \
         -buffer_name macro_clock_pin_$index -net_name macro_clock_pin_$index
-    set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
-    set pin_input  [get_full_name [get_pins "[$pin_buffer getName]/A"]]
-    insert_buffer -buffer_cell $macro_buffer -load_pins [list $pin_input] \
+    set beside    [[[$iterm getNet] getFirstOutput] getInst]
+    set pin_input [get_full_name [get_pins "[$beside getName]/A"]]
+    insert_buffer -buffer_cell $tap_buffer -load_pins [list $pin_input] \
         -location [list $net_x [expr {$net_y + 0.27}]] \
         -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_$index
-    set buffer [[[[$pin_buffer findITerm A] getNet] getFirstOutput] getInst]
+    set buffer [[[[$beside findITerm A] getNet] getFirstOutput] getInst]
 
     set best   $first
     set best_error 1e9
@@ -225,11 +230,12 @@ foreach iterm $macro_pins {
         estimate_parasitics -placement
         set latency [slow_latency $name]
         set error   [expr {$latency - $target}]
-        if {abs($error) < abs($best_error)} {
+        set slew    [trim_slew $buffer]
+        if {$slew <= $slew_guard && abs($error) < abs($best_error)} {
             set best $entry
             set best_error $error
         }
-        if {abs($error) <= 4.0} break
+        if {$slew <= $slew_guard && abs($error) <= 4.0} break
         lassign $entry net arrival net_x net_y
         set through [expr {$latency - $arrival - 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
     }

@@ -45,7 +45,7 @@ foreach command {{report_wns} {report_tns} {report_tns -min} {report_worst_slack
 # buffers, and the routes of the nets that these touch are updated
 # incrementally while the rest stay as they are.
 global_route -start_incremental
-trim_schedule global_routing 8.0
+trim_schedule global_routing 8.0 [expr {[clock_transition_limit] - 8.0}]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5

@@ -23,50 +23,13 @@ set allowance 5.0
 # ----------------------------------------------------------------------------
 
 # The register file clock pins moved by up to 11 ps between the global-route
-# estimate and extraction (R7), so the buffer beside each pin that misses
-# its plan by more than the allowance is resized once more here. A resize
-# leaves the wires as they are, so each size is timed on the extraction.
+# estimate and extraction (R7), so the tap buffer of each pin that misses
+# its plan by more than the allowance, or whose slews pass the guard, is
+# resized once more here. A resize leaves the wires as they are, so each
+# size is timed on the extraction.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set mean [lindex [flop_latency core_clk slow] 1]
-
-set rows {}
-foreach {group offset patterns} $skew_schedule {
-    foreach pin [get_pins $patterns] { lappend rows [list [get_full_name $pin] $offset] }
-}
-foreach pattern $skew_unscheduled {
-    foreach pin [get_pins $pattern] { lappend rows [list [get_full_name $pin] 0] }
-}
-
-set resized {}
-foreach row $rows {
-    lassign $row name offset
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-    set inst   [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    set start  [[$inst getMaster] getName]
-    set best   $start
-    lassign [pin_latency [get_pins $name] core_clk slow] early late
-    set best_error [expr {($early + $late) / 2.0 - $mean - $offset}]
-    if {abs($best_error) <= $allowance} continue
-    set step  [expr {$best_error < 0 ? -1 : 1}]
-    set index [lsearch $trim_ladder $start]
-    $inst setDoNotTouch 0
-    foreach attempt {1 2 3 4} {
-        incr index $step
-        if {$index < 0 || $index >= [llength $trim_ladder]} break
-        $inst swapMaster [$db findMaster [lindex $trim_ladder $index]]
-        lassign [pin_latency [get_pins $name] core_clk slow] early late
-        set error [expr {($early + $late) / 2.0 - $mean - $offset}]
-        if {abs($error) < abs($best_error)} {
-            set best [lindex $trim_ladder $index]
-            set best_error $error
-        }
-        if {abs($error) <= $allowance || ($error < 0) != ($step < 0)} break
-    }
-    $inst swapMaster [$db findMaster $best]
-    $inst setDoNotTouch 1
-    puts [format "trim %-40s %-22s to %-22s error %6.1f" $name $start $best $best_error]
-    if {$best ne $start} { lappend resized $inst }
-}
+set guard   [expr {[clock_transition_limit] - 4.0}]
+set resized [trim_schedule none $allowance $guard]
 
 # ----------------------------------------------------------------------------
 # Placement and wires of the resized buffers

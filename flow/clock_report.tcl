@@ -123,18 +123,61 @@ proc clock_report {file} {
 # Schedule trim
 # ----------------------------------------------------------------------------
 
-# Register file clock buffers from slowest to fastest, for trimming the
-# schedule by size once the clock wires are routed
-set trim_ladder {
-    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Clock-path slew limit of the functional constraints, in ps
+proc clock_transition_limit {} {
+    set file [open $::env(SDC_FUNC)]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> limit]} {
+        error "no clock-path transition limit in $::env(SDC_FUNC)"
+    }
+    return $limit
 }
 
-# Steps the buffer beside each scheduled pin that misses its plan by more
+# Worst slew at a buffer's output and at every pin that it drives, and one
+# stage further where it drives the buffer beside a register file pin
+proc trim_slew {inst} {
+    set worst 0.0
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell  [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+                if {[$iterm isInputSignal] && [string match macro_clock_pin_* [[$iterm getInst] getName]]} {
+                    lappend queue [$iterm getInst]
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+# The buffer that feeds the buffer beside a register file clock pin
+proc tap_buffer {pin} {
+    set block  [ord::get_db_block]
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set beside [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set input  [get_pins -of_objects [get_nets -of_objects [get_pins "[$beside getName]/A"]] -filter "direction == output"]
+    $block findInst [get_full_name [get_cells -of_objects $input]]
+}
+
+# Sizes of the tap buffer from slowest to fastest. The buffer beside the pin
+# stays at its full size, since the pin's 25 fF would break the clock slew
+# limit behind a smaller one.
+set trim_ladder {
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+# Steps the tap buffer of each scheduled pin that misses its plan by more
 # than the allowance up or down the ladder, up to four times, and keeps the
-# size that lands nearest. Every step is timed on the estimate that the
-# caller names (placement or global_routing).
-proc trim_schedule {parasitics allowance} {
+# size that lands nearest with every slew behind it within the guard. Each
+# step is timed on the parasitics that the caller names: placement,
+# global_routing or none for parasitics already read or extracted.
+proc trim_schedule {parasitics allowance guard} {
     set mean [lindex [flop_latency core_clk slow] 1]
     set rows {}
     foreach {group offset patterns} $::skew_schedule {
@@ -144,33 +187,41 @@ proc trim_schedule {parasitics allowance} {
         foreach pin [get_pins $pattern] { lappend rows [list [get_full_name $pin] 0] }
     }
     set db [ord::get_db]
+    set resized {}
     foreach row $rows {
         lassign $row name offset
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-        set inst   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-        set best   [[$inst getMaster] getName]
+        set inst  [tap_buffer $name]
+        set start [[$inst getMaster] getName]
+        set best  $start
         lassign [pin_latency [get_pins $name] core_clk slow] early late
         set best_error [expr {($early + $late) / 2.0 - $mean - $offset}]
-        if {abs($best_error) <= $allowance} continue
-        set step [expr {$best_error < 0 ? -1 : 1}]
-        set index [lsearch $::trim_ladder $best]
+        set best_slew  [trim_slew $inst]
+        if {abs($best_error) <= $allowance && $best_slew <= $guard} continue
+        set step  [expr {$best_error < 0 ? -1 : 1}]
+        if {$best_slew > $guard} { set step 1 }
+        set index [lsearch $::trim_ladder $start]
         $inst setDoNotTouch 0
         foreach attempt {1 2 3 4} {
             incr index $step
             if {$index < 0 || $index >= [llength $::trim_ladder]} break
             $inst swapMaster [$db findMaster [lindex $::trim_ladder $index]]
-            estimate_parasitics -$parasitics
+            if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
             lassign [pin_latency [get_pins $name] core_clk slow] early late
             set error [expr {($early + $late) / 2.0 - $mean - $offset}]
-            if {abs($error) < abs($best_error)} {
+            set slew  [trim_slew $inst]
+            if {$slew <= $guard && ($best_slew > $guard || abs($error) < abs($best_error))} {
                 set best [lindex $::trim_ladder $index]
                 set best_error $error
+                set best_slew  $slew
             }
-            if {abs($error) <= $allowance || ($error < 0) != ($best_error < 0) && $best eq [lindex $::trim_ladder $index]} break
+            if {$slew > $guard && $step < 0} break
+            if {$slew <= $guard && (abs($error) <= $allowance || ($error < 0) != ($step < 0))} break
         }
         $inst swapMaster [$db findMaster $best]
         $inst setDoNotTouch 1
-        puts [format "trim %-40s %-22s error %6.1f" $name $best $best_error]
+        puts [format "trim %-40s %-22s to %-22s error %6.1f slew %5.1f" $name $start $best $best_error $best_slew]
+        if {$best ne $start} { lappend resized $inst }
     }
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+    return $resized
 }

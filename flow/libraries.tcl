@@ -24,13 +24,14 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 # ----------------------------------------------------------------------------
 
 # A stage that sets corners to {slow fast} before sourcing this file gets the
-# FF views as a second corner; every other stage times the slow corner alone.
+# FF views as a second corner; a report may name one corner of slow, typical
+# and fast; every other stage times the slow corner alone.
 # The register files have a typical view only, which serves both corners.
 if {![info exists corners]} { set corners slow }
 if {[llength $corners] > 1} { define_corners {*}$corners }
 
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     set scene   [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     # Standard cells first: the first library sets the time unit (ps).
     foreach vt {LVT RVT SLVT} {
