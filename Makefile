@@ -48,7 +48,8 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
 
 .PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds \
         bench bench-four-state scan-flush scan-flush-selftest scan-flush-damaged \
-        four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest signoff ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
+        four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest \
+        clock-slew clock-slew-selftest clock-tree-report path-report signoff ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
         clean FORCE
 
 all: timing image
@@ -462,6 +463,60 @@ four-state-reset-damaged:
 	$(call four_state_reset,$(RESET_SIM_DIR)/damaged,$(RESET_DAMAGED_RTL))
 
 # ----------------------------------------------------------------------------
+# Clock slew and path reports of the final layout
+# ----------------------------------------------------------------------------
+
+REPORT_DIR         := $(BUILD_DIR)/reports
+REPORT_CORNERS     := slow typical fast
+CLOCK_SLEW_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(foreach mode,func shift,$(REPORT_DIR)/clock_slew/$(corner)_$(mode).rpt))
+PATH_REPORTS       := $(REPORT_DIR)/paths/slow_func.rpt $(REPORT_DIR)/paths/fast_func.rpt $(REPORT_DIR)/paths/fast_shift.rpt
+CHECK_CLOCK_SLEW    = $(PYTHON) scripts/check_clock_slew.py --sdc func=$(SDC_FUNC) --sdc shift=$(SDC_SHIFT)
+
+# Slew at every pin of the clock trees, one corner and mode to a session
+$(REPORT_DIR)/clock_slew/%.rpt: $(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.spef flow/clock_slew.tcl $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	CLOCK_SLEW_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) CLOCK_SLEW_REPORT=$@.new \
+	    CLOCK_SLEW_DB=$(FINAL_DIR)/mlb.odb CLOCK_SLEW_SPEF=$(FINAL_DIR)/mlb.spef \
+	    $(call run_layout,flow/clock_slew.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+clock-slew: $(CLOCK_SLEW_REPORTS) scripts/check_clock_slew.py
+	$(CHECK_CLOCK_SLEW) $(CLOCK_SLEW_REPORTS) | tee $(REPORT_DIR)/clock_slew.rpt
+
+# A copy of the slow func report with one flop clock pin at 0.5 ps over the
+# limit must fail. The target passes only if the check fails on it.
+clock-slew-selftest: $(CLOCK_SLEW_REPORTS) scripts/check_clock_slew.py
+	@mkdir -p $(CHECK_DIR)/clock_slew
+	awk '!done && $$1 == "pin" && $$3 == "flop" { $$5 = "80.50"; done = 1 } { print }' \
+	    $(REPORT_DIR)/clock_slew/slow_func.rpt > $(CHECK_DIR)/clock_slew/slow_func.rpt
+	@if cmp -s $(REPORT_DIR)/clock_slew/slow_func.rpt $(CHECK_DIR)/clock_slew/slow_func.rpt; then echo "the damage was not applied"; exit 1; fi
+	@if $(CHECK_CLOCK_SLEW) $(CHECK_DIR)/clock_slew/slow_func.rpt $(filter-out %/slow_func.rpt,$(CLOCK_SLEW_REPORTS)) \
+	        > $(CHECK_DIR)/clock_slew/check.log; then \
+	    echo "check_clock_slew passed a damaged report"; exit 1; \
+	else \
+	    echo "check_clock_slew failed on the damaged report, as it must"; \
+	fi
+	@grep -q "^FAIL slow func core_clk: .* (flop) 80.50 ps over" $(CHECK_DIR)/clock_slew/check.log || \
+	    { echo "the damaged pin was not reported"; exit 1; }
+
+# Levels, cells, layers and stage delays of the trees at the slow corner
+clock-tree-report: $(REPORT_DIR)/clock_slew/slow_func.rpt $(FINAL_DIR)/mlb.def scripts/clock_tree_summary.py
+	$(PYTHON) scripts/clock_tree_summary.py --def $(FINAL_DIR)/mlb.def $< | tee $(REPORT_DIR)/clock_tree.rpt
+
+# One-cycle loops and the ten worst endpoints: setup at SS in func, hold at
+# FF in both modes
+$(REPORT_DIR)/paths/%.rpt: $(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.spef flow/path_report.tcl $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	PATH_CORNER=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) PATH_REPORT=$@.new \
+	    PATH_DB=$(FINAL_DIR)/mlb.odb PATH_SPEF=$(FINAL_DIR)/mlb.spef \
+	    $(call run_layout,flow/path_report.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@tail -1 $@.new | grep -qx end || { echo "$@ is cut short"; exit 1; }
+	mv $@.new $@
+
+path-report: $(PATH_REPORTS)
+	cat $(PATH_REPORTS)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -512,6 +567,10 @@ signoff: gds
 	$(MAKE) --no-print-directory four-state-reset-selftest || failed=1; \
 	$(MAKE) --no-print-directory check-targets || failed=1; \
 	$(MAKE) --no-print-directory check-targets-selftest || failed=1; \
+	$(MAKE) --no-print-directory clock-slew || failed=1; \
+	$(MAKE) --no-print-directory clock-slew-selftest || failed=1; \
+	$(MAKE) --no-print-directory clock-tree-report || failed=1; \
+	$(MAKE) --no-print-directory path-report || failed=1; \
 	exit $$failed
 
 # Constraints and taps of the placed design, in every mode and corner
