@@ -46,7 +46,7 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-.PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds \
+.PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds routed-image \
         bench bench-four-state scan-flush scan-flush-selftest scan-flush-damaged \
         four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest \
         clock-slew clock-slew-selftest clock-tree-report path-report signoff ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
@@ -253,6 +253,13 @@ $(FINAL_DIR)/mlb.gds: $(FINAL_DIR)/mlb.def $(FINAL_DIR)/klayout.lyt $(GDS_CELLS)
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/gds.log
 
 gds: $(FINAL_DIR)/mlb.gds
+
+# Picture of the routed block without its supply nets
+$(FINAL_DIR)/mlb.png: $(FINAL_DIR)/mlb.def flow/image.tcl
+	IMAGE_ROUTED=1 IMAGE_DEF=$(FINAL_DIR)/mlb.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+
+routed-image: $(FINAL_DIR)/mlb.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -536,26 +543,6 @@ signoff-function:
 SIGNOFF_DIR    := $(BUILD_DIR)/signoff/full
 SIGNOFF_RECORD ?=
 
-# Clock, hold, Vt and macro power targets of the final layout
-CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --def $(FINAL_DIR)/mlb.def \
-                    --power $(SIGNOFF_DIR)/power/instances.tsv
-
-check-targets: $(FINAL_DIR)/timing/func.summary.rpt scripts/check_targets.py
-	$(CHECK_TARGETS) --clock-report $(FINAL_DIR)/timing/clock.rpt
-
-# A copy of the clock report with 400 ps of insertion delay must fail. The
-# target passes only if the check fails on it.
-check-targets-selftest: $(FINAL_DIR)/timing/func.summary.rpt scripts/check_targets.py
-	@mkdir -p $(CHECK_DIR)
-	awk '$$1 == "core_clk" && $$2 == "slow" { $$8 = "400.0" } { print }' \
-	    $(FINAL_DIR)/timing/clock.rpt > $(CHECK_DIR)/damaged_clock.rpt
-	@if cmp -s $(FINAL_DIR)/timing/clock.rpt $(CHECK_DIR)/damaged_clock.rpt; then echo "the damage was not applied"; exit 1; fi
-	@if $(CHECK_TARGETS) --clock-report $(CHECK_DIR)/damaged_clock.rpt; then \
-	    echo "check_targets passed a damaged clock report"; exit 1; \
-	else \
-	    echo "check_targets failed on the damaged clock report, as it must"; \
-	fi
-
 # Every check of the sign-off command on the GDS, then the scan flush of the
 # final netlist, the four-state reset run and the target scripts. Every step
 # runs, and any failure fails the target.
@@ -581,3 +568,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(SCAN_DIR) $(PLACE_DIR) $(TIMING_DIR) $(CHECK_DIR) \
 	       $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 	       $(BUILD_DIR)/equivalence $(BUILD_DIR)/stage_times.txt
+
+# ----------------------------------------------------------------------------
+# Reports and targets of the final layout
+# ----------------------------------------------------------------------------
+
+include mk/reports.mk

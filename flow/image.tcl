@@ -12,10 +12,17 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(IMAGE_DEF)
 
-# Supply straps hide the cells at this scale, so metal is left out.
+# Supply straps hide the cells at this scale, so a placed picture leaves
+# metal out and a routed one leaves out the supply nets alone.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    lappend options -display_option [list Layers/$layer false]
+set resolution 0.1
+if {[info exists ::env(IMAGE_ROUTED)]} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+    set resolution 0.4
+} else {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        lappend options -display_option [list Layers/$layer false]
+    }
 }
 
-save_image -resolution 0.1 {*}$options $::env(IMAGE_PNG)
+save_image -resolution $resolution {*}$options $::env(IMAGE_PNG)

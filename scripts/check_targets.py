@@ -8,6 +8,8 @@ import csv
 import re
 import sys
 
+import clock_reports
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -20,7 +22,7 @@ OFFSET_MAX_PS = 120.0
 HOLD_SHARE_MAX_PCT = 8.0
 SLVT_SHARE_MAX_PCT = 35.0
 MACRO_MW = {"fakeregfile_128x64": 3.0, "fakeregfile_64x64": 1.5}
-CORNERS = ("slow", "fast")
+PLAN_CORNER = "slow"
 
 
 class Report:
@@ -33,88 +35,74 @@ class Report:
         if not met:
             self.misses.append(name)
 
+    def show(self, name, value, limit):
+        self.rows.append((name, value, limit, "shown"))
+
     def fail(self, text):
         self.rows.append((text, "", "", "MISSED"))
         self.misses.append(text)
 
 
 # ----------------------------------------------------------------------------
-# Clock report of the layout
+# Skew schedule and hold buffers of the layout
 # ----------------------------------------------------------------------------
 
-def check_clocks(path, report):
+def check_schedule(path, report):
     try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        report.fail(f"clock report {path} cannot be read ({error.strerror})")
+        schedule = clock_reports.read_schedule_report(path)
+    except clock_reports.ReportError as error:
+        report.fail(str(error))
         return
 
-    clocks = {}
-    offsets = {}
-    groups = []
-    hold = None
-    section = None
-    for line in lines:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "clock" and words[1] == "corner":
-            section = "clocks"
-            continue
-        if words[0] == "pin" and words[1] == "group":
-            section = "groups"
-            continue
-        match = re.match(r"cfg_clk mean less core_clk mean, (\w+): (-?[0-9.]+) ps$", line)
-        if match:
-            offsets[match.group(1)] = float(match.group(2))
-            continue
-        match = re.match(r"hold buffers (\d+), ([0-9.]+) um2, ([0-9.]+)% of standard-cell area$", line)
-        if match:
-            hold = float(match.group(3))
-            continue
-        if section == "clocks" and len(words) == 8:
-            clock, corner = words[0], words[1]
-            mean, low, high, skew, insertion = (float(word) for word in words[3:8])
-            clocks[(clock, corner)] = (skew, insertion)
-            continue
-        if section == "groups" and len(words) == 5:
-            pin, group = words[0], words[1]
-            planned, achieved, error = (float(word) for word in words[2:5])
-            groups.append((pin, group, planned, achieved, error))
-            continue
-        report.fail(f"clock report line not understood: {line.strip()}")
-
-    for corner in CORNERS:
-        if ("core_clk", corner) not in clocks:
-            report.fail(f"clock report has no core_clk line for the {corner} corner")
-            continue
-        skew, insertion = clocks[("core_clk", corner)]
+    for corner in clock_reports.CORNERS:
+        insertion = schedule["insertion"][("core_clk", corner)]["latest"]
         report.add(f"core_clk insertion delay, {corner}", f"{insertion:.1f} ps",
                    f"<= {INSERTION_MAX_PS:.0f} ps", insertion <= INSERTION_MAX_PS)
-        report.add(f"core_clk flop skew, {corner}", f"{skew:.1f} ps",
+        skew = schedule["unscheduled"][corner]["skew"]
+        report.add(f"core_clk unscheduled skew, {corner}", f"{skew:.1f} ps",
                    f"<= {SKEW_MAX_PS:.0f} ps", skew <= SKEW_MAX_PS)
-        if corner not in offsets:
-            report.fail(f"clock report has no cfg_clk against core_clk line for the {corner} corner")
-            continue
-        offset = offsets[corner]
+        offset = schedule["cfg"][corner]
         report.add(f"cfg_clk against core_clk, {corner}", f"{offset:.1f} ps",
                    f"within {CFG_TO_CORE_MAX_PS:.0f} ps", abs(offset) <= CFG_TO_CORE_MAX_PS)
 
-    scheduled = [row for row in groups if row[1] != "none"]
-    if not scheduled:
-        report.fail("clock report lists no scheduled macro clock pin")
-    worst_error = max((abs(row[4]) for row in scheduled), default=0.0)
-    worst_offset = max((abs(row[2]) for row in scheduled), default=0.0)
-    report.add("scheduled groups, worst pin against plan", f"{worst_error:.1f} ps",
-               f"within {GROUP_ERROR_MAX_PS:.0f} ps", worst_error <= GROUP_ERROR_MAX_PS)
+    # The offsets are planned at the slow corner. A schedule built from tree
+    # delay shrinks with the tree at the faster corners, so there the plan is
+    # the slow-corner offset scaled by the ratio of the mean core_clk flop
+    # latencies. The error against the unscaled offset is shown beside it.
+    groups = sorted({group for group, _ in schedule["groups"]})
+    plan_mean = schedule["insertion"][("core_clk", PLAN_CORNER)]["mean"]
+    for group in groups:
+        for corner in clock_reports.CORNERS:
+            row = schedule["groups"][(group, corner)]
+            name = f"group {group}, worst pin against plan, {corner}"
+            if corner == PLAN_CORNER:
+                report.add(name, f"{row['worst']:.1f} ps", f"within {GROUP_ERROR_MAX_PS:.0f} ps",
+                           abs(row["worst"]) <= GROUP_ERROR_MAX_PS)
+                continue
+            scale = schedule["insertion"][("core_clk", corner)]["mean"] / plan_mean
+            errors = [pin["achieved"] - pin["planned"] * scale
+                      for (name_, pin_corner), pin in schedule["pins"].items()
+                      if pin_corner == corner and pin["group"] == group]
+            if not errors:
+                report.fail(f"group {group} has no pins at the {corner} corner")
+                continue
+            worst = max(errors, key=abs)
+            report.add(f"group {group}, worst pin against scaled plan, {corner}",
+                       f"{worst:.1f} ps", f"within {GROUP_ERROR_MAX_PS:.0f} ps", abs(worst) <= GROUP_ERROR_MAX_PS)
+            report.show(name, f"{row['worst']:.1f} ps", f"plan is {PLAN_CORNER}")
+    worst_offset = max(abs(row["planned"]) for row in schedule["groups"].values())
     report.add("schedule, largest offset", f"{worst_offset:.1f} ps",
                f"<= {OFFSET_MAX_PS:.0f} ps", worst_offset <= OFFSET_MAX_PS)
 
-    if hold is None:
-        report.fail("clock report has no hold-buffer line")
-    else:
-        report.add("hold buffers, share of standard-cell area", f"{hold:.2f}%",
-                   f"< {HOLD_SHARE_MAX_PCT:.0f}%", hold < HOLD_SHARE_MAX_PCT)
+
+def check_hold(path, report):
+    try:
+        hold = clock_reports.read_hold_report(path)
+    except clock_reports.ReportError as error:
+        report.fail(str(error))
+        return
+    report.add("hold buffers, share of standard-cell area", f"{hold['share']:.2f}% ({hold['count']})",
+               f"< {HOLD_SHARE_MAX_PCT:.0f}%", hold["share"] < HOLD_SHARE_MAX_PCT)
 
 
 # ----------------------------------------------------------------------------
@@ -187,17 +175,20 @@ def check_macro_power(path, report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--schedule-report", required=True)
+    parser.add_argument("--hold-report", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", required=True)
     arguments = parser.parse_args()
 
     report = Report()
-    check_clocks(arguments.clock_report, report)
+    check_schedule(arguments.schedule_report, report)
+    check_hold(arguments.hold_report, report)
     check_slvt(arguments.def_file, report)
     check_macro_power(arguments.power, report)
 
-    width = max(len(row[0]) for row in report.rows)
+    # Failure rows carry their whole message, so they set no column width.
+    width = max([len(row[0]) for row in report.rows if row[1]] or [0])
     for name, value, limit, state in report.rows:
         print(f"{name:<{width}}  {value:>24}  {limit:>18}  {state}")
     if report.misses:
