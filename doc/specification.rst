@@ -19,9 +19,15 @@ has four pipelines and one MLB in each, so this block is one of four
 identical instances.
 
 The block is implemented flat as one level, ``mlb``, in ASAP7 at
-1.125 GHz, with about 48,000 placed standard cells and ten SRAM macros. It
-carries a single-beat copy every cycle in each direction, which is
-576 Gb/s on its 512-bit streams.
+1.125 GHz, with ten SRAM macros. It carries a single-beat copy every cycle
+in each direction, which is 576 Gb/s on its 512-bit streams.
+
+The plan estimated about 48,000 placed standard cells. The planned size is
+corrected to the measured one at ``SESSIONS`` = 64: 30,869 synthesized
+cells and about 40,200 standard cells in the routed layout (run R7). The
+limits bound the synthesized size from above at 80,000 cells, twice the
+block's own estimate, because synthesis settings alone move the count by
+about half.
 
 The parameter ``SESSIONS`` (32 to 64, planned at 64) sets how many
 sessions have configuration flops and sequence counters. The statistics
@@ -419,6 +425,32 @@ placed at the link macro's pin edge. The eight data macros are read one
 cycle later from registered copies of the head, placed beside the link
 macro and fanned out to the slices by a buffered tree.
 
+The loops on the final layout are listed below, from the path report of
+run R9 at SS in func mode, on the layout's own extraction with the
+constraints' derates. Levels count the cell arcs after the launching
+register or macro, and the wire is the routed length of every net of the
+worst path. The macro distance is the mean distance from the macro's read
+data pins to the centre of the registers that the loop returns to.
+
+=================== ========= ====== ===== ======== ================ ==================================================
+Loop                Slack     Levels Cells Wire     Macro distance   Worst path
+=================== ========= ====== ===== ======== ================ ==================================================
+Class pick          +93.8 ps  20     22    57 um    n/a              ``pending_valid`` to ``sched_pick_class[0]``
+Token bucket        +13.8 ps  26     28    46 um    n/a              ``g_bucket[2].level[0]`` to ``level[23]``
+Next head           +219.2 ps 5      6     300 um   106 um           link ``rdata_out[3]`` to ``raddr_in[3]``
+Statistics forward  +27.8 ps  18     20    64 um    7 um             ``s3_sum[29]`` to ``s3_sum[63]``
+=================== ========= ====== ===== ======== ================ ==================================================
+
+The token bucket is the tightest loop. Its worst endpoints are reached
+from the ``rate`` registers of the ``cfg_clk`` half as well, which launch
+at the same mean arrival and are timed as single-cycle ``core_clk`` paths
+(+9.9 ps at ``g_bucket[7].level[19]``, the block's worst setup endpoint in
+R9). The next-head loop has 5 cell levels against the 3 to 4 planned,
+and the placer did not keep the head registers at the link macro's pin
+edge. They sit 106 um from its read data pins, and the loop's wire is
+300 um. With 219 ps of slack no placement constraint was added. The statistics sum registers sit 7 um from
+the statistics macro's read data pins.
+
 7 Floorplan
 ===========
 
@@ -560,9 +592,98 @@ wrappers connect both clock pins of a macro to one net, so the clock-tree
 script drives each data macro's ``rclk`` and ``wclk`` from separate
 buffers.
 
-The project's own clock report gives planned against achieved latency for
-every group, the insertion delay, the skew of unscheduled flops and the
-hold-buffer share of standard-cell area, which must be at most 8%.
+The project's skew schedule report gives planned against achieved latency
+for every group and pin at SS, TT and FF, the insertion delay and skew of
+each clock, and the ``cfg_clk`` mean against ``core_clk``. The offsets are
+planned at SS. A schedule built from tree delay shrinks with the tree at
+the faster corners, so at TT and FF each group is held within 15 ps of its
+offset scaled by the ratio of the mean ``core_clk`` flop latencies, and
+the error against the unscaled offset is shown beside it. The hold-buffer
+report gives the hold buffers' share of standard-cell area, which must be
+under 8%.
+
+8.1 Clock transition limit
+--------------------------
+
+The constraints of both modes limit the slew at every pin of the clock
+trees to 80 ps (``set_max_transition -clock_path``). The limit is derived
+from the slow-corner views of the sinks, listed below.
+
+=================================== ================= ============================================
+View                                Clock slew range  At 40 ps and 80 ps of clock slew
+=================================== ================= ============================================
+SDFHx1 RVT, SS                      5 to 320 ps       clock-to-QN 83.2 and 93.8 ps, hold 14.4 and
+                                                      24.0 ps, setup 24.5 and 17.1 ps, minimum
+                                                      pulse width 57.9 and 80.6 ps
+ICGx1, SS                           5 to 320 ps       characterized on the same points
+fakeregfile 128x64 and 64x64        9 to 227 ps       two-point tables, typical only
+=================================== ================= ============================================
+
+80 ps is a characterized point of the flop and clock-gate tables and lies
+inside the register files' range, so no sink is timed by extrapolation. It
+is below 10% of the ``core_clk`` period (88.9 ps). Between 40 and 80 ps the
+flop's clock-to-output and hold grow by about 0.25 ps for each ps of clock
+slew, so two sinks at 30 and 80 ps differ by about 14 ps, which the 80 ps
+skew target leaves room for at the measured skew. The minimum pulse width
+at 80 ps (80.6 ps) is far below the 444 ps high phase. The flop clock pins
+measured 1.39 times slower at SS than at TT in R7, so 80 ps at SS is about
+58 ps at TT, inside the 60 ps clock-pin limit that sign-off applies at the
+typical corner.
+
+The trees are built to meet the limit at SS. In R7 the register-file
+clock pins missed it: the buffer beside each pin was trimmed down to
+BUFx2 or BUFx4 to delay the pin onto its schedule, and those buffers drove
+the pins' 25 fF at up to 158 ps, with 95 ps at the input of some after a
+190 um tap wire. From R9 on, the buffer beside each pin is a BUFx16f and
+stays at that size, the tap buffer at the tree net is a BUFx12f, the
+schedule is trimmed by sizing the tap buffer between BUFx4 and BUFx16f,
+and a size or tap net is kept only if every slew behind it stays under the
+limit less 8 ps at placement and global routing, and less 4 ps on
+extracted wires. The project's clock slew report reads the slew of every
+tree pin of the final layout at SS, TT and FF in both modes and fails
+``make signoff`` on any pin over the limit. In R9 the worst pins were
+69.1 ps (``core_clk``, a tap wire to a register-file pin buffer), 63.2 ps
+(``cfg_clk``) and 43.0 ps (``tod_clk``) at SS.
+
+8.2 Built trees
+---------------
+
+The trees of run R9 are summarized below at SS. Arrival is the mean late
+arrival at the outputs of each level, counted in cells from the clock
+port, clock gates included.
+
+========= ======= ========== ====== ================================= ===========================
+Clock     Sinks   Tree cells Levels Arrival by level (ps)             Flop arrival (ps)
+========= ======= ========== ====== ================================= ===========================
+core_clk  10,097  620        4 to 7 53, 91, 129, 167, 201, 236, 252   219.7 to 256.8
+cfg_clk   1,435   790        5 to 8 52, 101, 138, 171, 201, 227, 243  218.6 to 252.0
+tod_clk   72      16         3      51, 87, 118                       115.5 to 121.1
+========= ======= ========== ====== ================================= ===========================
+
+Each tree starts with a BUFx16f at its port and uses LVT buffers from
+BUFx4 to BUFx16f. The 563 clock gates stand at levels 2 to 7; repair
+moved 451 of them to SLVT and left 34 at RVT, where the plan asked for
+LVT throughout. The ``core_clk`` tree has 25.7 mm of routed wire, of which
+10.4 mm is on M6, 3.3 mm on M5 and 3.1 mm on M7.
+
+The plan asked for a hand-built trunk along the strip on the upper layers.
+The tree builder's tree from the south-edge port was kept instead: its
+upper levels already run along the strip on M6, and it meets the targets
+with room (insertion 256.8 ps against 350 ps, skew 33.4 ps against 80 ps
+at SS in R9), so a separate trunk was not built.
+
+8.3 Hold repair margin
+----------------------
+
+Hold is repaired after the tree and again on the global routes with a
+margin of 5 ps at SS and FF together. In R9 the extraction changed the FF
+hold slack of the 5,489 endpoints that had less than 20 ps on the global
+routes by +1.0 ps on the mean, and 95% of them lost no more than 2.2 ps.
+The worst endpoint lost 0.6 ps, and 31 endpoints lost more than 5 ps, all
+of them with slack to spare. The 5 ps margin therefore covers the usual
+loss twice over, while a larger one would pad thousands of endpoints for
+no gain at sign-off. The sign-off command's own extraction read the worst
+FF hold 1.1 ps lower than the project's (+3.4 ps against +4.5 ps).
 
 9 Power plan
 ============
@@ -633,12 +754,14 @@ Grant to beat                                   at most 4 cycles                
 Outline                                         width six times height                       floorplan check
 Starting utilization                            52%                                          floorplan check
 SLVT cells                                      at most 35% of cells                         project script
-core_clk insertion delay                        at most 350 ps                               clock report
-Skew of unscheduled core_clk sinks              at most 80 ps                                clock report
-Scheduled groups                                offset at most 120 ps, each within 15 ps     clock report
-                                                of plan
-cfg_clk tree against core_clk tree              within 30 ps                                 clock report
-Hold buffers                                    under 8% of standard-cell area               clock report
+core_clk insertion delay                        at most 350 ps                               schedule report
+Skew of unscheduled core_clk sinks              at most 80 ps                                schedule report
+Scheduled groups                                offset at most 120 ps, each within 15 ps     schedule report
+                                                of plan (Section 8)
+cfg_clk tree against core_clk tree              within 30 ps                                 schedule report
+Clock-path slew                                 at most 80 ps at every tree pin, SS, TT      clock slew report
+                                                and FF, func and shift
+Hold buffers                                    under 8% of standard-cell area               hold-buffer report
 Signal routing layers                           M1 to M7                                     sign-off
 Static IR drop                                  within 2% per rail                           sign-off
 Macro power in the IR analysis                  at least 3 mW (128x64) and 1.5 mW (64x64)    power report
@@ -676,7 +799,7 @@ Sequential area (flops and clock gates)     R5 (e41bba8)       3,527.0 um2
 Combinational area                          R5 (e41bba8)       1,808.6 um2
 Macro area (Liberty)                        R5 (e41bba8)       2,706.0 um2
 Cells at ``SESSIONS`` = 32                  R1 (ac22f09)       27,533
-``SESSIONS``                                R1                 64, nearest to 48,000 placed
+``SESSIONS``                                R1                 64, the top of the range
 Placed standard cells, taps                 R5 (e41bba8)       34,617, 2,905
 Die                                         R2                 335.34 um by 55.89 um
 Die                                         R5 onwards         336.96 um by 56.16 um
@@ -685,8 +808,10 @@ Placed WNS func, shift (SS, ideal clocks)   R5 (e41bba8)       +18.4 ps, +1,965.
 Placed worst hold                           R5 (e41bba8)       +27.2 ps
 =========================================== ================== ===============================
 
-``SESSIONS`` is 64, the top of its range, because the placed design holds
-about 34,600 standard cells at that setting, short of the planned 48,000.
+``SESSIONS`` is 64, the top of its range, which places about 34,600
+standard cells and routes about 40,200. These measured figures replace the
+plan's estimate of 48,000 placed cells as the planned size (Section 1); the
+design is neither padded nor cut to reach the estimate.
 The standard-cell area is 5,336 um2, below the 7,300 um2 of Section 7.1,
 so the die at 52% is 336.96 um by 56.16 um and not 348.3 um by 58.05 um.
 
