@@ -11,30 +11,32 @@ MLB integration notes
 
 The MLB is a hard block with one level, ``mlb``, placed as a strip between
 the traffic manager on its south edge and the ingress pipeline on its north
-edge. Each of the four pipelines has one. Its outline is six times as wide
-as it is tall, estimated at 348.3 um by 58.05 um until RTL freeze (MLB
-block specification, Section 7.1). The ports are listed in the MLB
+edge. Each of the four pipelines has one. The die is 336.96 um by
+56.16 um (18,924 um2), with ten register-file macros along the north edge
+and about 39,900 standard cells (run R9). The ports are listed in the MLB
 interface and register reference, Section 1.
 
-2 Edges and pin order
-=====================
+Figures in these notes come from run R9 unless another run is named. The
+run table of the project lists the runs and their commits.
 
-Every interface has one edge and one clock, as listed below. The delays
-outside the block are the chip's budget for each interface, counted from
-the mean clock arrival at the block's registers.
+2 Pins
+======
 
-================================================ =============== ============ ==========================
-Interface                                        Edge            Clock        Outside delay
-================================================ =============== ============ ==========================
-Mirror intake (``mir_``)                         south           core_clk     355 ps in, 355 ps out
-Loopback stream outputs and ``lb_slot_req``      north           core_clk     400 ps
-``lb_slot_grant``, ``lb_fp_demand``              north           core_clk     445 ps
-Control, AXI4-Lite (``axil_``)                   west            cfg_clk      980 ps in and out
-Time-of-day load (``tod_load_``)                 west            tod_clk      1,120 ps in and out
-Scan (``scan_``)                                 west            chain clock  50% of the shift period
-``core_clk``, ``cfg_clk``, ``core_rst_n``        south, middle
-``tod_clk``, ``cfg_rst_n``, ``tod_rst_n``        west
-================================================ =============== ============ ==========================
+2.1 Edges and layers
+--------------------
+
+Every signal pin lies on one edge, as listed below. The supply pins are the
+block's M7 straps.
+
+======== ====== ===== =======================================================================
+Edge     Layer  Pins  Ports
+======== ====== ===== =======================================================================
+South    M5     615   ``mir_`` (612), ``core_clk``, ``cfg_clk``, ``core_rst_n``
+North    M5     590   ``lb_``, ``lb_slot_req``, ``lb_slot_grant``, ``lb_fp_demand``
+West     M4     216   ``axil_`` (114), ``tod_load_`` (66), ``scan_`` (33), ``tod_clk``,
+                      ``cfg_rst_n``, ``tod_rst_n``
+Top      M7     2     ``VDD`` and ``VSS``, 31 vertical straps each across the die
+======== ====== ===== =======================================================================
 
 The data pins are ordered by 64-bit slice, in eight columns numbered 0 to 7
 from west to east, with the control column between columns 3 and 4. On the
@@ -43,29 +45,160 @@ slice (k - 2) mod 8, because the 16-byte stamp shifts every input byte by
 two slices. On the north edge, above column k, lie ``lb_tdata`` and
 ``lb_tkeep`` of slice k. The handshake and user pins of both streams lie at
 the control column. The traffic manager's and the ingress pipeline's buses
-must be routed to this order, which is listed pin by pin in the MLB block
+must be routed to this order, which is listed in the MLB block
 specification, Section 7.3.
+
+2.2 Port budgets
+----------------
+
+Every interface is timed on one clock, as listed below. The outside delay
+is the chip's budget for each interface, counted from the mean clock
+arrival at the block's registers, and the block meets its inside budget at
+SS in sign-off.
+
+================================================ ============ ============ ==========
+Interface                                        Clock        Outside      Inside
+================================================ ============ ============ ==========
+Mirror intake (``mir_``), in and out             core_clk     355 ps       507.2 ps
+Loopback stream outputs and ``lb_slot_req``      core_clk     400 ps       462.2 ps
+``lb_slot_grant``, ``lb_fp_demand``              core_clk     445 ps       417.2 ps
+Control, AXI4-Lite (``axil_``), in and out       cfg_clk      980 ps       744.5 ps
+Time-of-day load (``tod_load_``), in and out     tod_clk      1,120 ps     1,984 ps
+Scan (``scan_in``, ``scan_out``), shift mode     chain clock  2,500 ps     2,350 ps
+================================================ ============ ============ ==========
+
+The resets are asynchronous and have no budget. The block bounds them by a
+maximum delay of one shift period in its constraints.
 
 3 Clocks
 ========
 
-``core_clk`` enters at the middle of the south edge. Its insertion delay
-inside the block is at most 350 ps, to match the neighbours on the spine.
+3.1 Insertion delay
+-------------------
 
-``cfg_clk`` must be ``core_clk`` divided by 2, with its rising edges
-aligned with those of ``core_clk`` at the block's pins, so the delay of
-the divider must be balanced out at the top. The block times every path
-between the two clocks as a single-cycle ``core_clk`` path, and it balances
-its own ``cfg_clk`` tree to its ``core_clk`` tree within 30 ps. Any offset
-between the two clocks at the pins adds to that 30 ps.
+The insertion delay of each clock, from the skew schedule report of the
+final layout, is listed below. Mean is the mean latency of the flops,
+midway between early and late arrival; latest is the late arrival of the
+last flop. Integration balances the spine to these figures.
+
+========= ======== ========= =========== =========
+Clock     Corner   Mean      Latest      Skew
+========= ======== ========= =========== =========
+core_clk  SS       218.6 ps  256.8 ps    33.4 ps
+core_clk  TT       161.3 ps  187.1 ps    24.5 ps
+core_clk  FF       130.2 ps  149.6 ps    19.1 ps
+cfg_clk   SS       219.7 ps  252.0 ps    26.5 ps
+cfg_clk   TT       161.8 ps  183.1 ps    20.7 ps
+cfg_clk   FF       130.3 ps  148.6 ps    19.1 ps
+tod_clk   SS       108.8 ps  121.1 ps    3.3 ps
+tod_clk   TT       79.1 ps   87.8 ps     2.6 ps
+tod_clk   FF       63.2 ps   70.1 ps     2.2 ps
+========= ======== ========= =========== =========
+
+The ``core_clk`` insertion delay stays under the 350 ps that the
+neighbours on the spine allow. Every clock-tree pin is under the 80 ps
+clock-path slew limit of the constraints at every corner.
+
+3.2 Clock alignment
+-------------------
+
+``core_clk`` enters at the middle of the south edge. ``cfg_clk`` must be
+``core_clk`` divided by 2, with its rising edges aligned with those of
+``core_clk`` at the block's pins, so the delay of the divider must be
+balanced out at the top. The block times every path between the two
+clocks as a single-cycle ``core_clk`` path. Its ``cfg_clk`` tree is within
+1.1 ps (SS), 0.5 ps (TT) and 0.1 ps (FF) of its ``core_clk`` tree, against
+a budget of 30 ps, and any offset between the two clocks at the pins adds
+to that.
 
 ``tod_clk`` is asynchronous to both and enters on the west edge. In shift
 mode all three clocks run at 5.0 ns with ``scan_en`` high.
 
-4 Streams
+The register files' clock pins are scheduled inside the block: the eight
+data macros read 40 ps ahead of the mean flop arrival at SS, and every
+other macro clock pin is on time. Nothing outside the block depends on
+the schedule.
+
+4 Resets
+========
+
+The three resets are asynchronous, active low, and may be asserted alone or
+together. Each must be held low with its clock running for at least the
+length below, from the MLB interface and register reference, Section 6.3.
+
+============= ============================ ======================================
+Reset         Minimum length               Ports accept again, at most
+============= ============================ ======================================
+core_rst_n    16 ``core_clk`` cycles       70 ``core_clk`` cycles after release
+cfg_rst_n     8 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
+tod_rst_n     8 ``tod_clk`` cycles         6 ``tod_clk`` cycles after release
+============= ============================ ======================================
+
+No order is required between them. On a core reset the traffic manager and
+the ingress pipeline must abandon any partial copy. Both streams restart
+with a first beat, and a copy cut off on ``lb_`` never gets ``lb_tlast``,
+so the ingress pipeline must drop it. The reset must therefore reach the
+stream logic of both neighbours, or they must be told of it.
+
+``cfg_rst_n`` must be asserted together with the reset of the AXI4-Lite
+master, because an AXI4-Lite transaction in flight is lost when the slave
+is reset. Software should see ``STATUS[0]`` high before it reads a
+core-side register. A core-side read issued while the core is in reset is
+not accepted until the core is running, and it holds up every later read
+of the master.
+
+The port scheduler's count of outstanding requests should be reset
+together with the block's core reset. If it is not, the grants that it
+still owes are ignored and never put a beat on ``lb_``. Those that arrive
+after the block has left reset are counted in ``STRAY_GRANTS``.
+
+5 Supplies and IR drop
+======================
+
+``VDD`` and ``VSS`` are the block's M7 straps, 31 of each. The top must
+connect every strap. The static IR drop of the block was analysed with
+ideal supplies on all 62 strap pins, at the typical corner with the
+workload of the testbench at full line rate, and came to 1.26% in R9
+against a limit of 2%. The drop at the top adds to it.
+
+Each register file was charged with the power of its Liberty view, which
+gives 6.2 mW for every macro at 1.125 GHz with both clock pins running.
+The requirements ask for at least 3 mW for each 128x64 macro and 1.5 mW
+for the 64x64 macro, so no power was added. These figures rest on the
+register files' typical-only views and are estimates.
+
+6 Scan
+======
+
+Shift mode has ``scan_en`` high and all three clocks at 5.0 ns. Every flop
+but the twelve reset and crossing synchronizer flops is on one of 16
+chains, each within one clock domain, stitched by placement. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``. The chains are listed below. The
+ASAP7 scan flop has only an inverted output, so a chain with an odd number
+of inverting stages delivers its data inverted at ``scan_out``.
+
+========== ========== ======= ==================
+Chains     Clock      Flops   Inverting stages
+========== ========== ======= ==================
+0 to 4     core_clk   839     839 (odd)
+5          core_clk   840     844 (even)
+6, 8, 9    core_clk   840     842 (even)
+7          core_clk   840     840 (even)
+10, 11     core_clk   839     839 (odd)
+12         cfg_clk    477     479 (odd)
+13         cfg_clk    478     488 (even)
+14         cfg_clk    478     478 (even)
+15         tod_clk    66      66 (even)
+========== ========== ======= ==================
+
+In functional mode ``scan_en`` must be held low, and ``scan_out`` is not
+used. The scan inputs are timed in shift mode with 2,500 ps outside the
+block.
+
+7 Streams
 =========
 
-4.1 Mirror intake
+7.1 Mirror intake
 -----------------
 
 ``mir_tready`` is registered, so it can fall one cycle after the block
@@ -78,7 +211,7 @@ starts sending a copy before it has all been written, and it switches class
 only between copies, so a gap inside a copy that is already being sent
 stalls the loopback output for as long as the gap lasts.
 
-4.2 Loopback stream and slot grants
+7.2 Loopback stream and slot grants
 -----------------------------------
 
 The block raises ``lb_slot_req`` for one cycle for each beat that it has
@@ -95,35 +228,7 @@ the demand of cycle t - 2. While the demand is high the block requests only
 within its reserved rate. The beats of one copy leave in order with no beat
 of another copy between them, but ``lb_tvalid`` can be low between them.
 
-The port scheduler's count of outstanding requests should be reset together
-with the block's core reset. If it is not, the grants that it still owes
-are ignored and never put a beat on ``lb_``. Those that arrive after the
-block has left reset are counted in ``STRAY_GRANTS``.
-
-5 Resets
-========
-
-The three resets are asynchronous, active low, and may be asserted alone or
-together. Each must be held for at least the minimum length given in the
-MLB interface and register reference, Section 6.3, with its clock running.
-The ports accept again within the bounds given in the MLB block
-specification, Section 3.
-
-On a core reset (``core_rst_n``) the traffic manager and the ingress
-pipeline must abandon any partial copy. Both streams restart with a first
-beat, and a copy cut off on ``lb_`` never gets ``lb_tlast``, so the
-ingress pipeline must drop it. The reset must therefore reach the stream
-logic of both neighbours, or they must be told of it.
-
-``cfg_rst_n`` must be asserted together with the reset of the AXI4-Lite
-master, because an AXI4-Lite transaction in flight is lost when the slave
-is reset.
-
-Software should see ``STATUS[0]`` high before it reads a core-side register.
-A core-side read issued while the core is in reset is not accepted until
-the core is running, and it holds up every later read of the master.
-
-6 Statistics reads
+8 Statistics reads
 ==================
 
 At line rate each statistics entry that is read costs one output cycle, at
@@ -134,23 +239,154 @@ line rate, so sustained sweeps at line rate lead to drops, lowest class
 first. The packet and byte counts wrap after 0.477 s at the fastest, so
 every entry should be read at least every 0.4 s.
 
-7 Hand-off views
-================
+9 Estimates
+===========
 
-The views delivered to integration are listed below. Timing that rests on
-the typical-only SRAM views is an estimate (MLB block specification,
-Section 11.2).
+The register files have typical-only timing and power views, which serve
+every corner with a 10% derate. The figures that rest on them are
+estimates: the timing of paths that start or end at a macro (the
+next-head loop, the data read and the 512-bit write), the latency of the
+macro clock pins, the macro power, the block's power and the IR drop, and
+the arcs of the block's timing models that pass through a macro.
 
-============================ ===================================================
-View                         Contents
-============================ ===================================================
-GDS                          merged layout of the block
-LEF                          abstract with signal pins on M4 and M5, supply pins
-                             on M7 and routing obstructions
-Liberty                      timing views at the slow and fast corners
-Netlist                      routed Verilog netlist
-SPEF                         extracted parasitics at each corner
-SDC                          constraints for the func and shift modes
-Skew schedule                scheduled groups with planned and achieved latency,
-                             and the hold-buffer share of standard-cell area
-============================ ===================================================
+10 Hand-off views
+=================
+
+The views of the block are written from the signed-off layout by ``make
+handoff`` into ``build/handoff`` and read back there with the tools that
+integration uses. Each file is also a make target of its own, named by
+its path. The views are listed below. The figures in this section come from
+the R9 layout.
+
+==================== ================================== ========== ===== ====================
+File                 Make target                        Corner     Mode  Contents
+==================== ================================== ========== ===== ====================
+``mlb.lef``          ``build/handoff/mlb.lef``          all        all   abstract
+``mlb_func_ss.lib``  ``build/handoff/mlb_func_ss.lib``  SS         func  timing model
+``mlb_func_ff.lib``  ``build/handoff/mlb_func_ff.lib``  FF         func  timing model
+``mlb_shift_ss.lib`` ``build/handoff/mlb_shift_ss.lib`` SS         shift timing model
+``mlb_shift_ff.lib`` ``build/handoff/mlb_shift_ff.lib`` FF         shift timing model
+``mlb.v``            ``build/handoff/mlb.v``            all        all   routed netlist
+``mlb.spef``         ``build/handoff/mlb.spef``         SS, TT, FF all   extracted parasitics
+``mlb.gds``          ``build/handoff/mlb.gds``          all        all   merged layout
+``mlb_func.sdc``     ``build/handoff/mlb_func.sdc``     all        func  block constraints
+``mlb_shift.sdc``    ``build/handoff/mlb_shift.sdc``    all        shift block constraints
+==================== ================================== ========== ===== ====================
+
+The read-back logs are kept in ``build/handoff/logs``. ``make
+handoff-selftest`` shows that each read-back fails on a damaged copy.
+
+10.1 Abstract
+-------------
+
+The LEF holds one macro of class BLOCK, 336.96 um by 56.16 um. Its 1,421
+signal pins lie on the outline as listed in Section 2.1: 216 on M4 on the
+west edge, 590 on M5 on the north edge and 615 on M5 on the south edge.
+``VDD`` and ``VSS`` are pins on M7, 31 straps each. One obstruction covers
+the whole outline on each layer that the block uses, M1 to M7 and the six
+threshold-voltage implant layers, so no wire of the top runs over the
+block, whose extraction saw no metal above it. The pins lie inside that
+cover, at the outline.
+
+The block must be placed with its origin on a 0.192 um grid, a multiple of
+the M4 to M7 pitches, so that its pins fall on the tracks of the top. With
+the origin off that grid the router finds no access to the M4 pins.
+
+The router reads the LEF with the technology LEF and the cell LEFs and
+reports the size, the pins by layer and edge, and the obstruction layers.
+It then places the block in a top of its own and routes one pin on each
+edge to a pin of the top, with no violation.
+
+10.2 Timing models
+------------------
+
+Each model is written from the routed netlist and its SPEF, in a session of
+its own with one corner and one mode loaded, because a session with both
+corners gives the FF model the SS minimum periods. The constraints are
+read without their ``set_driving_cell`` lines, so that every arc starts at
+its pin and the top times its own drivers. The port delays of the
+constraints do not enter the models.
+
+The setup and hold checks of a model carry the derates of the block's
+constraints. Its clock-to-output arcs carry none, so the top must apply a
+``-cell_delay`` derate to the ``mlb`` instance, as the block does (0.95
+early, 1.05 late), and no ``-cell_check`` derate. Exceptions with
+``-through`` or ``-to`` are left out of the models. In these constraints
+they name only the crossings between ``core_clk`` and ``tod_clk`` inside
+the block, and no port arc depends on them. The minimum periods of the func
+model at SS are 875.6 ps (``core_clk``), 1,384.3 ps (``cfg_clk``) and
+525.5 ps (``tod_clk``).
+
+The timer reads each func model in a top that wires every port to the pin
+of the same name, with the func constraints, and times every port at the
+model's corner. A second session times the same ports on the routed
+netlist with its SPEF at the same corner. All 2,823 arcs of the 1,418
+ports (every port but the clocks) agree within the 3 ps tolerance of the
+comparison but one, as listed below.
+
+====== ====== ================= =================
+Arc    Count  Model - netlist,  Model - netlist,
+              SS (ps)           FF (ps)
+====== ====== ================= =================
+setup  766    -0.10 to +3.73    -0.13 to +1.99
+hold   763    -0.11 to +0.18    -0.06 to +0.14
+late   647    +0.01 to +0.60    -0.05 to +0.53
+early  647    -0.21 to +0.13    -0.16 to +0.08
+====== ====== ================= =================
+
+Thirteen arcs have no path in either view: ``scan_en``, which the
+constraints hold constant, bits 0 and 1 of ``axil_araddr`` and
+``axil_awaddr``, which the register decode does not use, and the hold of
+the three resets, which the constraints cut.
+
+The setup of ``axil_rready`` at SS reads 3.73 ps more in the model than on
+the netlist, past the tolerance, and is waived in the comparison with that
+reason. The model is pessimistic there: the router's timer, which writes
+the model, times the AO32x1 gate on that port's worst path 3.65 ps slower
+than ``sta`` does on the same netlist and parasitics. The port has 470 ps
+of slack inside the block.
+
+The timer reads the shift models in the same way, but does not hold them
+against the netlist. With ``scan_en`` at 1 it times the kit's clock gates
+by their conditional arcs alone, which carry only the falling edge, so the
+gated registers of the netlist get no rising clock. The shift models are
+therefore read back but not compared. Their port arcs equal those of the
+func models at the same corner, and only their minimum periods and
+clock-tree delays differ.
+
+10.3 Netlist and parasitics
+---------------------------
+
+The netlist is the routed netlist of the final layout, with its fill cells
+and well taps, which have no timing views. ``mlb.spef`` serves SS, TT and
+FF alike, because the kit's extraction rules hold one process model, so
+the same file is read with each corner's Liberty. The timer reads both
+with every driver annotated but 41 outputs that drive no load and have no
+wire: 34 unused read-data bits of the link RAM and the inverted carry
+outputs of 7 full adders.
+
+10.4 Layout
+-----------
+
+The GDS has the one top cell ``mlb``, whose outline matches the LEF. The
+cells of the register files, ``fakeregfile_128x64`` and
+``fakeregfile_64x64``, are empty, because the kit has no GDS of them, so
+their layout must be merged at the top. KLayout reads the file and checks
+its outline against the LEF.
+
+10.5 Constraints
+----------------
+
+``mlb_func.sdc`` and ``mlb_shift.sdc`` are the block's constraints, in ps
+and fF, as the timer writes them after reading the project's copies on the
+final layout. The project's copies count each port delay from the mean
+clock arrival at the block's registers through a helper script of the
+sign-off tool, and the written copies hold the result as a reference pin
+on each port delay, so they read without that script. The timer reads the
+func constraints, less their driving cells, in both read-back sessions.
+
+10.6 Release
+------------
+
+The views of release 1.0 are built by ``make handoff`` from the commit
+named in the MLB release notes.
