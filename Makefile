@@ -49,7 +49,7 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
 .PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds routed-image \
         bench bench-four-state scan-flush scan-flush-selftest scan-flush-damaged \
         four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest \
-        clock-slew clock-slew-selftest clock-tree-report path-report signoff ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
+        clock-slew clock-slew-selftest clock-tree-report path-report signoff signoff-release ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
         clean FORCE
 
 all: timing image
@@ -544,8 +544,9 @@ SIGNOFF_DIR    := $(BUILD_DIR)/signoff/full
 SIGNOFF_RECORD ?=
 
 # Every check of the sign-off command on the GDS, then the scan flush of the
-# final netlist, the four-state reset run and the target scripts. Every step
-# runs, and any failure fails the target.
+# final netlist, the four-state reset run, the target, clock slew and path
+# reports, and the hand-off views with their read-backs. Every step runs,
+# and any failure fails the target.
 signoff: gds
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed=1; \
@@ -558,7 +559,14 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-slew-selftest || failed=1; \
 	$(MAKE) --no-print-directory clock-tree-report || failed=1; \
 	$(MAKE) --no-print-directory path-report || failed=1; \
+	$(MAKE) --no-print-directory -j2 handoff || failed=1; \
+	$(MAKE) --no-print-directory handoff-selftest || failed=1; \
+	$(MAKE) --no-print-directory routed-image || failed=1; \
 	exit $$failed
+
+# The release bars of the sign-off command on the GDS, with nothing open
+signoff-release: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD_DIR)/signoff/release
 
 # Constraints and taps of the placed design, in every mode and corner
 signoff-early: $(PLACE_DIR)/mlb.def
