@@ -726,3 +726,32 @@ judges each handshake at the clock edge. The placed netlist was not run.
 ``axil_bvalid`` and expects the run to find it unknown. On that copy the run
 reported ``axil_bvalid`` unknown from the first ``cfg_clk`` edge after the
 reset.
+
+10.3 Layout reports and hand-off read-backs
+-------------------------------------------
+
+The scripts that judge the final layout each have a self-test on a damaged
+copy, run by ``make signoff``. The damage and what each check reported on
+it in run R9 are listed below.
+
+============================= ========================================== ==========================================
+Check                         Damaged copy                               Reported
+============================= ========================================== ==========================================
+Clock slew report             one flop clock pin at 80.5 ps in the SS    the pin over the 80 ps limit, and CLOCK
+                              func report                                SLEW FAIL
+Targets                       the TT ``core_clk`` insertion at 400 ps,   the insertion over 350 ps, and the
+                              and a schedule report without FF           missing fast corner, each as MISSED
+LEF read-back                 the M3 obstruction removed, the size       no obstruction on M3
+                              1,000 um wider
+GDS read-back                 the same LEF                               the outline differs from the LEF size
+Model against netlist         10 ps more on the late clock-to-output     the arc of ``lb_tdata[0]``, and ARCS FAIL
+                              of ``lb_tdata[0]``
+============================= ========================================== ==========================================
+
+The first run of the clock slew report, on the R8 layout, failed on 17
+pins of the register-file clock branches at SS, 4 at TT and 1 at FF,
+before the trees were built to the limit (run R9). The first comparison of the models with the
+netlist on the R9 layout failed on the setup of ``axil_rready`` at SS by
+3.73 ps. The model is pessimistic there, because the two timers time one
+AO32x1 gate apart, and that arc alone is waived within 0 to +4 ps in the
+comparison, with its reason.

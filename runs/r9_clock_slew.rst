@@ -14,8 +14,9 @@ slew to 80 ps, and the locked limits hold the die area as a goal.
 1 Cause and fix
 ===============
 
-The first clock slew report, run on the R8 layout, found 29 clock-tree
-pins over 80 ps at SS, all on the register-file clock pins. The schedule
+The first clock slew report, run on the R8 layout, found 17 clock-tree
+pins over 80 ps at SS, 4 at TT and 1 at FF, all on the branches to the
+register-file clock pins. The schedule
 trim had sized the buffer beside each pin down to BUFx2 or BUFx4 to delay
 the pin onto its plan, and those buffers drove the pins' 25 fF at up to
 158 ps. Some tap wires also ran 190 um from the tree net to the pin.
