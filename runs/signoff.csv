@@ -3,16 +3,16 @@ mlb,bench_first_beat_latency_cycles,8
 mlb,bench_grant_to_beat_cycles,2
 mlb,bench_intake_gbps,576
 mlb,bench_loopback_gbps,576
-mlb,cell_area_um2,7190.13
+mlb,cell_area_um2,7100.55
 mlb,core_area_um2,17193.7
 mlb,die_area_um2,18923.7
 mlb,excepted_endpoints,296
 mlb,exceptions,16
-mlb,hold_slack_ns,0.00639
+mlb,hold_slack_ns,0.003366
 mlb,max_delays_ns,10.8667
 mlb,period_ns,0.8889
-mlb,power_mw,81.4259
-mlb,setup_slack_ns,0.020949
+mlb,power_mw,80.4775
+mlb,setup_slack_ns,0.016196
 mlb,synth_cells,30869
 mlb,timed_endpoints,51546
-mlb,wire_length_um,295260
+mlb,wire_length_um,293658
