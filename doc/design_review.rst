@@ -20,7 +20,7 @@ performance corner.
 
 The test column names runs of the testbench, described in the MLB
 verification plan, and stages of the implementation flow (trial synthesis,
-placed timing, the clock report, the routed power and IR check and the
+placed timing, the skew schedule report, the routed power and IR check and the
 four-state reset simulation). Section numbers without a title refer to the
 MLB block specification. The findings are listed below.
 
@@ -242,7 +242,7 @@ MLB block specification. The findings are listed below.
        and the drops that follow fail a test that expects none.
      - low
      - The loss and the drops that follow are stated (Section 5.7 and the
-       integration notes, Section 6).
+       integration notes, Section 8).
      - statistics
    * - R3-10
      - The link macro's ``wclk`` or the statistics macro's ``rclk`` lands
@@ -251,14 +251,14 @@ MLB block specification. The findings are listed below.
      - low
      - Both pins count with the unscheduled flops in the 80 ps skew
        (Section 8).
-     - clock report
+     - skew schedule report
    * - R3-11
      - The core is held in reset during bring-up, software reads a
        statistics entry, and every later read of the AXI4-Lite master waits
        until the core runs.
      - low
      - None, because no port may accept a transfer for logic in reset.
-       Software reads ``STATUS[0]`` first (integration notes, Section 5).
+       Software reads ``STATUS[0]`` first (integration notes, Section 4).
      - resets_alone
    * - R3-12
      - The traffic manager sends the first beat of a 65-cell copy of class 7,
