@@ -31,6 +31,7 @@ R7    a290d51 sign-off         +20.9       +1,941.9    0     +6.4      0        
 R8    a290d51 sign-off         +20.9       +1,941.9    0     +6.4      0        0     5,335.6          `R8 <r8_signoff_pass.rst>`_
 R9    ccb7e02 sign-off         +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R9 <r9_clock_slew.rst>`_
 R10   c224d74 sign-off         +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R10 <r10_release_signoff.rst>`_
+R11   c224d74 release          +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R11 <r11_release.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -38,4 +39,5 @@ were committed in 5f7f339. R6 and R7 ran on the scripts that were then
 committed in a290d51, and R8 is the recorded whole sign-off run of that
 commit. R9 adds the clock transition limit and rebuilds from synthesis.
 R10 is the recorded sign-off of release 1.0 on a clean clone of its
-commit.
+commit, and R11 the release run of the sign-off command on the same
+layout.
