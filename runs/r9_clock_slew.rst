@@ -2,9 +2,9 @@
 .. r9_clock_slew.rst    Clock transition limit and rebuilt trees
 .. ===========================================================================
 
-==========================================
+===========================================
 R9 Clock transition limit and rebuilt trees
-==========================================
+===========================================
 
 R9 is the flow of commit ccb7e02 from synthesis to GDS, followed by
 ``make signoff`` on the routed GDS and by the project's reports of commits
