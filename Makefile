@@ -33,7 +33,8 @@ CHECK_DIR  := $(BUILD_DIR)/checks
 CTS_DIR    := $(BUILD_DIR)/cts
 GROUTE_DIR := $(BUILD_DIR)/groute
 ROUTE_DIR  := $(BUILD_DIR)/route
-FINAL_DIR  := $(BUILD_DIR)/final
+FINAL_STAGE_DIR := $(BUILD_DIR)/final
+FINAL_DIR  := $(FINAL_STAGE_DIR)
 CLOCK_LIBS := flow/clock_report.tcl flow/skew_schedule.tcl
 
 # Slow-corner views that the equivalence check reads beside the register files
@@ -49,7 +50,7 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,\
 .PHONY: all synth floorplan macros pins grid scan global stitch place timing image cts groute route gds routed-image \
         bench bench-four-state scan-flush scan-flush-selftest scan-flush-damaged \
         four-state-reset four-state-reset-selftest four-state-reset-damaged check-targets check-targets-selftest \
-        clock-slew clock-slew-selftest clock-tree-report path-report signoff signoff-release ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
+        clock-slew clock-slew-selftest clock-tree-report path-report signoff signoff-layout signoff-release ci-flow equivalence-check check-floorplan check-floorplan-selftest signoff-function signoff-early \
         clean FORCE
 
 all: timing image
@@ -219,9 +220,12 @@ $(ROUTE_DIR)/12_trim.odb: $(ROUTE_DIR)/trim_inputs.sha256
 
 FINAL_SOURCE := $(ROUTE_DIR)/12_trim.odb
 
-$(eval $(call content,$(FINAL_DIR)/13_inputs.sha256,$(FINAL_SOURCE) flow/13_final.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
-$(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.def $(FINAL_DIR)/mlb.v $(FINAL_DIR)/mlb.spef &: $(FINAL_DIR)/13_inputs.sha256
-	$(call layout_stage,final,flow/13_final.tcl,$(FINAL_DIR)/13_final.log,FINAL_SOURCE=$(FINAL_SOURCE))
+# The released layout is always written to FINAL_STAGE_DIR. FINAL_DIR names
+# the layout that the timing, GDS, picture and report targets read, which
+# the ECO's targets set to their own folder.
+$(eval $(call content,$(FINAL_STAGE_DIR)/13_inputs.sha256,$(FINAL_SOURCE) flow/13_final.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC)))
+$(FINAL_STAGE_DIR)/mlb.odb $(FINAL_STAGE_DIR)/mlb.def $(FINAL_STAGE_DIR)/mlb.v $(FINAL_STAGE_DIR)/mlb.spef &: $(FINAL_STAGE_DIR)/13_inputs.sha256
+	$(call layout_stage,final,flow/13_final.tcl,$(FINAL_STAGE_DIR)/13_final.log,FINAL_SOURCE=$(FINAL_SOURCE))
 
 $(eval $(call content,$(FINAL_DIR)/timing_inputs.sha256,$(FINAL_DIR)/mlb.odb $(FINAL_DIR)/mlb.spef flow/stage_timing.tcl $(CLOCK_LIBS) $(FLOW_LIBS) $(SDC_FUNC) $(SDC_SHIFT)))
 $(FINAL_DIR)/timing/func.summary.rpt $(FINAL_DIR)/timing/shift.summary.rpt &: $(FINAL_DIR)/timing_inputs.sha256
@@ -432,6 +436,7 @@ scan-flush-damaged:
 
 RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
 RESET_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
+RESET_RTL     ?= $(RTL)
 
 # $(call four_state_reset,DIR,RTL_FILES) runs the reset testbench on the RTL
 # from X. It passes on the last line FOUR-STATE RESET PASS alone.
@@ -446,18 +451,18 @@ define four_state_reset
 	[ $$simulated = 0 ] && grep -qx 'FOUR-STATE RESET PASS' $(1)/reset.log
 endef
 
-four-state-reset: $(RTL) tb/mlb_reset_tb.sv $(RESET_MODELS)
-	$(call four_state_reset,$(RESET_SIM_DIR)/design,$(RTL))
+four-state-reset: $(RESET_RTL) tb/mlb_reset_tb.sv $(RESET_MODELS)
+	$(call four_state_reset,$(RESET_SIM_DIR)/design,$(RESET_RTL))
 
 # The damaged copy loses the reset of axil_bvalid, which then stays unknown
 # from the start. The target passes only if the RTL passes and the copy fails.
-RESET_DAMAGED_RTL := $(patsubst rtl/%,$(RESET_SIM_DIR)/damaged/rtl/%,$(RTL))
+RESET_DAMAGED_RTL := $(addprefix $(RESET_SIM_DIR)/damaged/rtl/,$(notdir $(RESET_RTL)))
 
 four-state-reset-selftest: four-state-reset
 	@mkdir -p $(RESET_SIM_DIR)/damaged/rtl
-	cp $(RTL) $(RESET_SIM_DIR)/damaged/rtl/
+	cp $(RESET_RTL) $(RESET_SIM_DIR)/damaged/rtl/
 	sed -i '/^      axil_bvalid        <= 1.b0;$$/d' $(RESET_SIM_DIR)/damaged/rtl/mlb_csr.sv
-	@if cmp -s rtl/mlb_csr.sv $(RESET_SIM_DIR)/damaged/rtl/mlb_csr.sv; then echo "the damage was not applied"; exit 1; fi
+	@if cmp -s $(filter %/mlb_csr.sv,$(RESET_RTL)) $(RESET_SIM_DIR)/damaged/rtl/mlb_csr.sv; then echo "the damage was not applied"; exit 1; fi
 	@if $(MAKE) --no-print-directory four-state-reset-damaged; then \
 	    echo "the four-state reset check passed a damaged RTL"; exit 1; \
 	else \
@@ -540,14 +545,22 @@ signoff-function:
 # Whole sign-off and the project's own target scripts
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR    := $(BUILD_DIR)/signoff/full
+SIGNOFF_DIR    ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_RECORD ?=
+
+# Release 1.0 and then the ECO of release 1.1, each signed off whole. Both
+# run, and either failure fails the target.
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-layout || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	exit $$failed
 
 # Every check of the sign-off command on the GDS, then the scan flush of the
 # final netlist, the four-state reset run, the target, clock slew and path
 # reports, and the hand-off views with their read-backs. Every step runs,
 # and any failure fails the target.
-signoff: gds
+signoff-layout: gds
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/mlb.v || failed=1; \
@@ -565,8 +578,10 @@ signoff: gds
 	exit $$failed
 
 # The release bars of the sign-off command on the GDS, with nothing open
+SIGNOFF_RELEASE_DIR ?= $(BUILD_DIR)/signoff/release
+
 signoff-release: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD_DIR)/signoff/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --release --out $(SIGNOFF_RELEASE_DIR)
 
 # Constraints and taps of the placed design, in every mode and corner
 signoff-early: $(PLACE_DIR)/mlb.def
@@ -583,3 +598,4 @@ clean:
 
 include mk/reports.mk
 include mk/handoff.mk
+include mk/eco.mk
