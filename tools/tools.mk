@@ -82,3 +82,9 @@ define equivalence
 	cd $(1) && $(EQUIVALENCE) --config job.yaml
 endef
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Functional ECO: procedures of the router's edit session
+# ----------------------------------------------------------------------------
+
+ECO_HOOKS := tools/eco_hooks.tcl
