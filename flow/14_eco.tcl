@@ -16,6 +16,7 @@ set db      [ord::get_db]
 file mkdir $eco_dir
 
 source $::env(ECO_PATCH)
+source $::env(ECO_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Names
@@ -70,7 +71,7 @@ foreach inst [$block getInsts] {
 puts "released cells, fill and taps aside: [dict size $released_places], fill and taps: [dict size $released_fill]"
 
 # The router's edit session opens before the netlist changes.
-follow_edits
+eco_edits_begin
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -159,14 +160,10 @@ foreach net $touched_nets {
 }
 
 connect_supplies
-set result [follow_edits -detailed \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7} \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]]
-puts "router edit session: $result"
-global_route -end_incremental
+eco_edits_end $platform/rcx_patterns.rules
 
-# The router's edit session takes every filler out, so the rows are filled
-# again as in the released flow. Only the fill beside the new cells may
+# The edit session takes every filler out, so the rows are filled again as
+# in the released flow. Only the fill beside the new cells may
 # differ from the release.
 set fillers {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL}
 filler_placement $fillers

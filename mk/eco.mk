@@ -103,11 +103,11 @@ eco-patch-selftest: $(ECO_PATCH_DIR)/eco_patch.tcl
 # Layout
 # ----------------------------------------------------------------------------
 
-$(eval $(call content,$(ECO_LAYOUT_DIR)/14_inputs.sha256,$(FINAL_STAGE_DIR)/mlb.odb $(ECO_PATCH_DIR)/eco_patch.tcl flow/14_eco.tcl $(FLOW_LIBS) $(SDC_FUNC)))
+$(eval $(call content,$(ECO_LAYOUT_DIR)/14_inputs.sha256,$(FINAL_STAGE_DIR)/mlb.odb $(ECO_PATCH_DIR)/eco_patch.tcl flow/14_eco.tcl $(ECO_HOOKS) $(FLOW_LIBS) $(SDC_FUNC)))
 
 $(ECO_LAYOUT_DIR)/14_eco.odb: $(ECO_LAYOUT_DIR)/14_inputs.sha256
 	$(call layout_stage,eco,flow/14_eco.tcl,$(ECO_LAYOUT_DIR)/14_eco.log,\
-	    ECO_SOURCE=$(FINAL_STAGE_DIR)/mlb.odb ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl ECO_DIR=$(ECO_LAYOUT_DIR))
+	    ECO_SOURCE=$(FINAL_STAGE_DIR)/mlb.odb ECO_PATCH=$(ECO_PATCH_DIR)/eco_patch.tcl ECO_HOOKS=$(ECO_HOOKS) ECO_DIR=$(ECO_LAYOUT_DIR))
 
 $(eval $(call content,$(ECO_FINAL_DIR)/15_inputs.sha256,$(ECO_LAYOUT_DIR)/14_eco.odb flow/15_eco_final.tcl $(FLOW_LIBS) $(SDC_FUNC)))
 
