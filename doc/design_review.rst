@@ -13,7 +13,8 @@ The plan of the MLB, now the MLB block specification, was reviewed before
 design work began by working concrete cases through it. Rows DR-1 to DR-10
 come from the first review of the plan and rows R2-1 to R2-4 from a second
 one. Rows R3-1 to R3-13 come from a review of the specification and the
-MLB interface and register reference. Each finding is a failing case that
+MLB interface and register reference, and row E1-1 from the change of
+release 1.1. Each finding is a failing case that
 could be shown. High severity means lost or wrong data or a hang, medium a
 stated rule or target missed, and low a counter, a document or a
 performance corner.
@@ -279,3 +280,14 @@ MLB block specification. The findings are listed below.
      - None, because the kit has no slow-corner macro view. The figures
        that rest on it are marked as estimates (Section 11.2).
      - placed timing of the next-head loop
+   * - E1-1
+     - A disabled session receives copies of 256, 1,000, 40, 0 and
+       300 bytes whose ``mir_tlast`` comes early or late. Release 1.0
+       counts them in ``DISABLED_DROPS`` and also in ``LENGTH_ERRORS``,
+       which then reads 5 where release 1.1 asks for 0.
+     - low
+     - Release 1.1 qualifies the length-error event with the session
+       enable taken on the copy's first beat (Section 5.4), made as a
+       functional ECO (Section 12). Under 1.0 the case length_sessions fails
+       on its first read of ``LENGTH_ERRORS`` (5 for 0).
+     - length_errors (case length_sessions), ECO sign-off

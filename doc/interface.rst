@@ -113,7 +113,7 @@ Bytes      Bits     Field
 Input beats after beat E are discarded. If ``mir_tlast`` comes on a beat
 before beat E, the intake lowers ``mir_tready`` and pads the copy with zero
 bytes to its length L. In both cases, and when ``mir_tlast`` is missing on
-beat E, the copy counts once in ``LENGTH_ERRORS``. A late ``mir_tlast``
+beat E, the copy has a length error. A late ``mir_tlast``
 still ends the copy on the port, so the next beat is a first beat. Bytes of
 the last output beat past L are zero, with ``lb_tkeep`` low.
 
@@ -121,8 +121,14 @@ A copy that needs more output beats than the input beats that it keeps
 (L mod 64 from 1 to 16 with a payload, or padding) costs the intake one
 cycle of ``mir_tready`` low per extra beat. This holds for dropped and
 disabled copies too, because the intake decides it before admission.
-Length errors are counted for every copy, whatever its session or
-admission.
+
+A copy with a length error counts once in ``LENGTH_ERRORS`` when its
+session is enabled, whether the copy is admitted or dropped. A copy of a
+disabled session counts in ``DISABLED_DROPS`` alone. The session is judged
+enabled or not on the copy's first beat, as for the discard (Section 2.3),
+so a change of ``SESSION_CFG`` during the copy does not move its count.
+Release 1.0 counted every copy with a length error in ``LENGTH_ERRORS``,
+whatever its session.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
@@ -269,7 +275,7 @@ Offset          Name           Side Acc   Fields (reset value)
 0x0100 + 4s     SESSION_CFG s  cfg  RW    [0] enable (0), [27:16] snap length in bytes (0);
                                           s below SESSIONS, else unmapped
 0x0200 + 8c     DROPS c        core RO    48-bit drop count of class c: low word, then [15:0] at +4
-0x0240          LENGTH_ERRORS  core RO    32-bit count
+0x0240          LENGTH_ERRORS  core RO    32-bit count of length errors of enabled sessions
 0x0244          DISABLED_DROPS core RO    32-bit count
 0x0248          STRAY_GRANTS   core RO    32-bit count
 0x024C          OCCUPANCY      core RO    [6:0] cells reserved

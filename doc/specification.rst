@@ -22,6 +22,11 @@ The block is implemented flat as one level, ``mlb``, in ASAP7 at
 1.125 GHz, with ten SRAM macros. It carries a single-beat copy every cycle
 in each direction, which is 576 Gb/s on its 512-bit streams.
 
+This specification describes release 1.1. It differs from release 1.0 in
+one rule: a length error counts in ``LENGTH_ERRORS`` only for a copy of an
+enabled session (Section 5.4). Release 1.1 is made as a functional ECO on
+the routed layout of release 1.0 (Section 12).
+
 The plan estimated about 48,000 placed standard cells. The planned size is
 corrected to the measured one at ``SESSIONS`` = 64: 30,869 synthesized
 cells and about 40,200 standard cells in the routed layout (run R7). The
@@ -240,6 +245,14 @@ admission will keep a copy, so padding and the length-error count also
 apply to a copy that is then dropped. A copy of a disabled session is taken
 with a snap length of 0 (L = 16, one output beat), so it never costs
 ``mir_tready`` cycles.
+
+The intake flags a length error one cycle after the copy's last beat.
+Admission counts it only if ``intake_enabled``, the session's enable taken
+on the copy's first beat, is set. That register still holds the copy's own
+value in that cycle, because the next copy's first beat can update it at
+the end of the same cycle at the earliest. A length error of a disabled
+session's copy therefore counts in ``DISABLED_DROPS`` alone. Release 1.0
+counted every length error, whatever the session.
 
 Admission adds a copy's cells to the occupancy on its first beat and
 subtracts one for every freed cell. A copy that needs more cells than
@@ -553,29 +566,64 @@ and the west edge 216 pins on 58 um.
 8 Clock plan
 ============
 
-The ``core_clk`` root is at the middle of the south edge. A trunk on the
-upper layers runs along the strip and feeds each column, so the longest
-branch is half the strip, about 175 um, and the tree below it is built
-with bounded skew. The insertion delay must be at most 350 ps, to match the
-neighbours on the spine, and the skew among unscheduled ``core_clk`` flops
-at most 80 ps. The ``cfg_clk`` tree starts from the same point and is
-balanced to the ``core_clk`` tree within 30 ps.
+Each clock has its own tree, built by the tree builder from the clock's
+port (Section 4) with LVT buffers. The ``core_clk`` insertion delay must
+be at most 350 ps, to match the neighbours on the spine, and the skew among
+unscheduled ``core_clk`` sinks at most 80 ps. The ``cfg_clk`` tree starts
+from the same point as the ``core_clk`` tree and is balanced to it within
+30 ps. The register-file clock pins hang on the ``core_clk`` flop tree and
+are scheduled against the mean flop arrival.
 
-Clock buffers and clock gates use LVT. The plan also asked for LVT flops,
-but synthesis chose the Vt of each flop by timing and most came out RVT,
-which the placed and routed timing meets. Clock gates are ICG cells
-behind ``mlb_clock_gate`` with their test enable tied to ``scan_en``. They
-gate the configuration registers, the sequence counters, the drop counters
-and the slice registers when no copy moves.
+Clock gates are ICG cells behind ``mlb_clock_gate`` with their test enable
+tied to ``scan_en``. They gate the configuration registers, the sequence
+counters, the drop counters and the slice registers when no copy moves.
 
-Macro clock pins are scheduled against the mean ``core_clk`` flop arrival.
-No offset may exceed 120 ps, and every group must land within 15 ps of its
-plan. The plan's first schedule read the data macros 80 ps early. Placed
-timing (run R5) then showed 569 ps of setup slack on every data-macro read
-path at SS, so an early read clock buys no setup there, while 34 of their
-read-address pins missed hold at FF by up to 5.3 ps. The applied schedule,
-listed below, reads them 40 ps early, which covers that hold and keeps the
-four outer macros within reach of a short branch.
+8.1 Built trees
+---------------
+
+The trees of run R9, which R10 signed off unchanged, are summarized below
+at SS. Arrival is the mean late arrival at the outputs of each level,
+counted in cells from the clock port, clock gates included.
+
+========= ======= ========== ====== ================================= ===========================
+Clock     Sinks   Tree cells Levels Arrival by level (ps)             Flop arrival (ps)
+========= ======= ========== ====== ================================= ===========================
+core_clk  10,097  620        4 to 7 53, 91, 129, 167, 201, 236, 252   219.7 to 256.8
+cfg_clk   1,435   790        5 to 8 52, 101, 138, 171, 201, 227, 243  218.6 to 252.0
+tod_clk   72      16         3      51, 87, 118                       115.5 to 121.1
+========= ======= ========== ====== ================================= ===========================
+
+Each tree starts with a BUFx16f at its port and uses LVT buffers from
+BUFx4 to BUFx16f. The 563 clock gates stand at levels 2 to 7. Of these,
+451 are SLVT, 78 LVT and 34 RVT, and most flops are RVT, where the plan
+asked for LVT (Section 8.2). The ``core_clk`` tree has 25.7 mm of routed
+wire, of which 10.4 mm is on M6, 3.3 mm on M5 and 3.1 mm on M7.
+
+The insertion delay, skew and alignment of the trees at the three corners,
+from the project's skew schedule report in R9, are listed below.
+
+=============================================== ========= ========= =========
+Figure                                          SS        TT        FF
+=============================================== ========= ========= =========
+``core_clk`` insertion delay (latest flop)      256.8 ps  187.1 ps  149.6 ps
+Skew of unscheduled ``core_clk`` sinks          33.4 ps   24.5 ps   19.1 ps
+``cfg_clk`` mean flop latency less ``core_clk`` +1.1 ps   +0.5 ps   +0.1 ps
+=============================================== ========= ========= =========
+
+The ten register files' clock pins are taken off the ``core_clk`` net
+while the tree builder runs and are hung on the flop tree after it. The
+macro wrappers connect both clock pins of a macro to one net, so the
+clock-tree script drives each data macro's ``rclk`` and ``wclk`` from
+separate buffers. The buffer beside each pin is a BUFx16f and stays at
+that size, and the tap buffer at the tree net is a BUFx12f. The schedule
+is trimmed by sizing the tap buffer between BUFx4 and BUFx16f, and a size
+or tap net is kept only if every slew behind it stays under the clock
+transition limit (Section 8.3) less 8 ps at placement and global routing,
+and less 4 ps on extracted wires.
+
+No offset from the mean ``core_clk`` flop arrival may exceed 120 ps, and
+every group must land within 15 ps of its plan. The applied schedule is
+listed below.
 
 ============ ========================== ======== ===================================================
 Group        Pins                       Offset   Reason
@@ -587,10 +635,8 @@ data_wclk    8 data macro ``wclk``      0 ps     hold of the 512-bit write data 
 ============ ========================== ======== ===================================================
 
 The link macro's ``wclk`` and the statistics macro's ``rclk`` are in no
-group and count with the unscheduled flops in the 80 ps skew. The macro
-wrappers connect both clock pins of a macro to one net, so the clock-tree
-script drives each data macro's ``rclk`` and ``wclk`` from separate
-buffers.
+group and count with the unscheduled flops in the 80 ps skew. In R9 every
+register-file clock pin landed within 5.8 ps of its plan at SS.
 
 The project's skew schedule report gives planned against achieved latency
 for every group and pin at SS, TT and FF, the insertion delay and skew of
@@ -598,11 +644,42 @@ each clock, and the ``cfg_clk`` mean against ``core_clk``. The offsets are
 planned at SS. A schedule built from tree delay shrinks with the tree at
 the faster corners, so at TT and FF each group is held within 15 ps of its
 offset scaled by the ratio of the mean ``core_clk`` flop latencies, and
-the error against the unscaled offset is shown beside it. The hold-buffer
-report gives the hold buffers' share of standard-cell area, which must be
-under 8%.
+the error against the unscaled offset is shown beside it.
 
-8.1 Clock transition limit
+8.2 Differences from the plan
+-----------------------------
+
+The plan asked for a hand-built trunk on the upper layers along the strip.
+Fed from the ``core_clk`` root at the middle of the south edge, it would
+feed each column, so the longest branch would be half the strip, about
+175 um, and the tree below it would be built with bounded skew. No trunk
+was built. The tree builder's tree from the south-edge port was kept,
+because its upper levels already run along the strip on M6 and it meets
+the targets with room, at 256.8 ps of insertion delay against 350 ps and
+33.4 ps of skew against 80 ps at SS in R9.
+
+The plan also asked for LVT clock buffers, clock gates and flops. The
+clock buffers are LVT as planned. Synthesis chose the Vt of each flop by
+timing, and most came out RVT. The clock gates are set to LVT before the
+tree is built (run R6), and timing repair then moved 451 of them to SLVT
+and 34 to RVT in R9. The layout with these cells meets setup at SS by
+16.2 ps and hold at FF by 3.4 ps (R9), and SLVT cells make up 5.2% of all
+cells against the limit of 35% (R10). No run was made with LVT flops or with the
+clock gates kept at LVT through timing repair, so no measured reason for
+either difference is recorded, and the effect of the planned Vt on timing
+and power is not known.
+
+The plan's first schedule read the data macros 80 ps early. Placed timing
+(run R5) then showed 569 ps of setup slack on every data-macro read path
+at SS, so an early read clock buys no setup there, while 34 of their
+read-address pins missed hold at FF by up to 5.3 ps. At -80 ps the
+``rclk`` pins of the four outer data macros also stayed 14 to 46 ps late
+in R6, because the tree's early nets run down the middle of the strip and
+those macros lie about 100 um away. The applied schedule reads the data
+macros 40 ps early, which covers that hold and keeps the four outer macros
+within reach of a short branch.
+
+8.3 Clock transition limit
 --------------------------
 
 The constraints of both modes limit the slew at every pin of the clock
@@ -631,48 +708,18 @@ measured 1.39 times slower at SS than at TT in R7, so 80 ps at SS is about
 typical corner.
 
 The trees are built to meet the limit at SS. In R7 the register-file
-clock pins missed it: the buffer beside each pin was trimmed down to
+clock pins missed it. The buffer beside each pin had been trimmed down to
 BUFx2 or BUFx4 to delay the pin onto its schedule, and those buffers drove
 the pins' 25 fF at up to 158 ps, with 95 ps at the input of some after a
-190 um tap wire. From R9 on, the buffer beside each pin is a BUFx16f and
-stays at that size, the tap buffer at the tree net is a BUFx12f, the
-schedule is trimmed by sizing the tap buffer between BUFx4 and BUFx16f,
-and a size or tap net is kept only if every slew behind it stays under the
-limit less 8 ps at placement and global routing, and less 4 ps on
-extracted wires. The project's clock slew report reads the slew of every
-tree pin of the final layout at SS, TT and FF in both modes and fails
+190 um tap wire. The fixed BUFx16f beside each pin, the trim on the tap
+buffer and its slew guard (Section 8.1) are used from R9 on for this
+reason. The project's clock slew report reads the slew of every tree pin
+of the final layout at SS, TT and FF in both modes and fails
 ``make signoff`` on any pin over the limit. In R9 the worst pins were
 69.1 ps (``core_clk``, a tap wire to a register-file pin buffer), 63.2 ps
 (``cfg_clk``) and 43.0 ps (``tod_clk``) at SS.
 
-8.2 Built trees
----------------
-
-The trees of run R9 are summarized below at SS. Arrival is the mean late
-arrival at the outputs of each level, counted in cells from the clock
-port, clock gates included.
-
-========= ======= ========== ====== ================================= ===========================
-Clock     Sinks   Tree cells Levels Arrival by level (ps)             Flop arrival (ps)
-========= ======= ========== ====== ================================= ===========================
-core_clk  10,097  620        4 to 7 53, 91, 129, 167, 201, 236, 252   219.7 to 256.8
-cfg_clk   1,435   790        5 to 8 52, 101, 138, 171, 201, 227, 243  218.6 to 252.0
-tod_clk   72      16         3      51, 87, 118                       115.5 to 121.1
-========= ======= ========== ====== ================================= ===========================
-
-Each tree starts with a BUFx16f at its port and uses LVT buffers from
-BUFx4 to BUFx16f. The 563 clock gates stand at levels 2 to 7; repair
-moved 451 of them to SLVT and left 34 at RVT, where the plan asked for
-LVT throughout. The ``core_clk`` tree has 25.7 mm of routed wire, of which
-10.4 mm is on M6, 3.3 mm on M5 and 3.1 mm on M7.
-
-The plan asked for a hand-built trunk along the strip on the upper layers.
-The tree builder's tree from the south-edge port was kept instead: its
-upper levels already run along the strip on M6, and it meets the targets
-with room (insertion 256.8 ps against 350 ps, skew 33.4 ps against 80 ps
-at SS in R9), so a separate trunk was not built.
-
-8.3 Hold repair margin
+8.4 Hold repair margin
 ----------------------
 
 Hold is repaired after the tree and again on the global routes with a
@@ -684,6 +731,10 @@ of them with slack to spare. The 5 ps margin therefore covers the usual
 loss twice over, while a larger one would pad thousands of endpoints for
 no gain at sign-off. The sign-off command's own extraction read the worst
 FF hold 1.1 ps lower than the project's (+3.4 ps against +4.5 ps).
+
+The project's hold-buffer report gives the hold buffers' share of
+standard-cell area, which must be under 8%. In R9 the 4,744 hold buffers
+took 5.4%.
 
 9 Power plan
 ============
@@ -839,3 +890,70 @@ Utilization after routing                   R7               58.4%
 The routed design adds about 4,900 hold buffers, the clock trees and the
 repair buffers to the synthesized cells. The outline stays at 336.96 um by
 56.16 um.
+
+12 Release 1.1 ECO
+==================
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+the routed database of release 1.0 (commit c224d74). The released RTL,
+testbench, cases and constraints do not change. The change to the RTL, the
+reference model, the cases and the testbench is kept as patches, which the
+build applies to a copy of the released files.
+
+12.1 Change
+-----------
+
+The length-error event of admission is registered as the intake's length
+error AND ``intake_enabled`` (Section 5.4). Nothing else changes at the
+ports or registers. The new case length_sessions, replayed by the
+length_errors run, has length errors on a disabled session, on an enabled
+session whose copies a class threshold of 0 drops, on an enabled session
+whose copies are admitted, and errors whose next copy starts at once with
+another session. None of the released cases changes under the patched
+model.
+
+12.2 Method
+-----------
+
+The patched RTL is synthesized with the released script and constraints.
+The functional patch is found by simulating both netlists on random values
+of the register outputs, macro outputs and inputs, with ``scan_en`` held
+at 0. Every register data pin, clock-gate enable, macro input and output
+port of the routed netlist is compared with the new netlist. For each one
+that differs, the new netlist's fan-in is copied into the routed netlist
+down to the nets that already exist there, and the cells that then drive
+nothing are removed. The patch is accepted only if every endpoint of the
+patched netlist then equals the new netlist on fresh random values.
+
+The edits are made on the routed database. The new cells are placed in
+free sites beside their load and only the touched nets are routed again.
+No released cell moves or changes size, and the clock trees, pins and
+outline stay. Timing is repaired only at the new cells, where it is
+needed.
+
+12.3 ECO targets
+----------------
+
+The patch for the change copies an OR3x1 and an INVx1 in front of the D
+pin of ``u_admit.length_error_event`` and removes the NOR2x1 that drove it.
+The three inputs of the OR3 (the core reset, the intake's length error
+and ``intake_enabled``) already exist as nets of the routed design. The
+targets below were set from that patch before the layout run, and the
+sign-off configuration of the ECO holds them as goals on the figures of
+its frozen-layout check against the released DEF.
+
+=============================== ======= ===========================================
+Figure                          Target  Reason
+=============================== ======= ===========================================
+Cells added                     2       the OR3x1 and the INVx1 of the patch
+Cells removed                   1       the NOR2x1 that drove the D pin
+Cells resized                   0       no repair outside the new cells
+Cells moved                     0       released cells stay in place
+Nets rerouted                   7       the 2 new nets, the 4 nets whose pins
+                                        change and the net of the removed cell
+=============================== ======= ===========================================
+
+The frozen check keeps the ports, pins, pin order, outline, clock trees and
+placement of release 1.0, with the removed NOR2x1 as its one listed
+exception. Fillers are not counted. Eight fillers beside the two new cells
+differ from release 1.0.

@@ -95,9 +95,12 @@ pulse of all three resets.
      - Buckets parked and grants stopped, the buffer filled past the class
        thresholds, thresholds of 121 to 127, drops per class.
    * - ``+test=length_errors``
-     - length_errors
+     - length_errors, length_sessions (release 1.1)
      - ``mir_tlast`` early and late against the original length, each
-       followed by copies of the same class, with and without gaps.
+       followed by copies of the same class, with and without gaps. In
+       release 1.1 also length errors on a disabled session, on dropped
+       and admitted copies of enabled sessions, and back to back with the
+       next copy's session (Section 11).
    * - ``+test=grants``
      - grants
      - Phases at each grant latency, front-panel demand with a reserved
@@ -755,3 +758,44 @@ netlist on the R9 layout failed on the setup of ``axil_rready`` at SS by
 3.73 ps. The model is pessimistic there, because the two timers time one
 AO32x1 gate apart, and that arc alone is waived within 0 to +4 ps in the
 comparison, with its reason.
+
+11 Release 1.1
+==============
+
+The testbench of release 1.1 is the released one with the patch of the
+ECO, which adds the case length_sessions to the length_errors run and the
+plusarg ``+cases=FOLDER/`` for the patched case folder. Every released run
+stays. The case is written by the patched reference model, and its
+expected counts follow from the change (MLB block specification,
+Section 12).
+
+========================= =====================================================
+Read in length_sessions   Expected
+========================= =====================================================
+After 5 disabled errors   ``LENGTH_ERRORS`` 0, ``DISABLED_DROPS`` 5
+After 3 dropped errors    ``LENGTH_ERRORS`` 3, class 5 drops 3
+After 3 admitted errors   ``LENGTH_ERRORS`` 6
+After 6 back-to-back      ``LENGTH_ERRORS`` 12, ``DISABLED_DROPS`` 17,
+pairs                     class 5 drops 3, other drops 0, occupancy 0
+========================= =====================================================
+
+The checks of the change and what they showed on a bad input are listed
+below. The first two run in continuous integration, and the patch
+self-test in ``make signoff``, because it needs the routed layout.
+
+============================ ============================================ =============================================
+Check                        Bad input                                    Reported
+============================ ============================================ =============================================
+``make eco-bench-release``   the released RTL with the patched bench      the first read of ``LENGTH_ERRORS`` in
+                             (the target passes only if this fails)       length_sessions gives 5 for 0, BENCH FAIL
+``make eco-cases-check``     one hex digit changed in a copy of the       the patch differs from the cases of the
+                             case patch                                   patched model, FAIL
+``make eco-patch-selftest``  the patch with the changed D pin left on     one of 14,248 endpoints differs, check
+                             its old net                                  FAILED
+============================ ============================================ =============================================
+
+The patch check compares 512-bit random signatures, so it is not a proof.
+The equivalence of the ECO's routed netlist with the resynthesized
+netlist, and of both with the patched RTL, is left to the sign-off run of
+the ECO's configuration. Design, bench, mutants and coverage run on the
+patched sources under that configuration in continuous integration.
