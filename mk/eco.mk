@@ -26,7 +26,7 @@ ECO_SETTINGS := FINAL_DIR=$(ECO_FINAL_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_
                 CHECK_DIR=$(ECO_DIR)/checks SCAN_SIM_DIR=$(ECO_DIR)/scan_sim RESET_SIM_DIR=$(ECO_DIR)/reset_sim \
                 RESET_RTL="$(ECO_RTL)"
 
-.PHONY: eco eco-sources eco-synth eco-patch eco-cases-patch eco-cases-check eco-function eco-bench-release eco-patch-selftest signoff-eco signoff-eco-release
+.PHONY: eco eco-sources eco-synth eco-patch eco-cases-patch eco-cases-check eco-function eco-bench-release eco-patch-selftest signoff-eco signoff-eco-release handoff handoff-1.0
 
 # ----------------------------------------------------------------------------
 # Patched copy of the released sources
@@ -130,6 +130,14 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-layout $(ECO_SETTINGS) || failed=1; \
 	$(MAKE) --no-print-directory eco-patch-selftest || failed=1; \
 	exit $$failed
+
+# The hand-off views of the current release, 1.1, come from the ECO's
+# layout; those of release 1.0 from the released one.
+handoff: eco
+	$(MAKE) --no-print-directory -j2 handoff-views $(ECO_SETTINGS)
+
+handoff-1.0: gds
+	$(MAKE) --no-print-directory -j2 handoff-views
 
 # The release bars on the ECO's configuration, with nothing open
 signoff-eco-release: eco

@@ -34,7 +34,7 @@ HANDOFF_SDC_COPIES := $(addprefix $(HANDOFF_WORK)/,$(notdir $(SDC_FUNC) $(SDC_SH
 # The copy without driving cells of the constraints of a mode: $(call handoff_sdc,MODE)
 handoff_sdc = $(HANDOFF_WORK)/$(notdir $(SDC_$(if $(filter func,$(1)),FUNC,SHIFT)))
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff-views handoff-selftest
 .SECONDARY: $(HANDOFF_TABLES) $(HANDOFF_SDC_COPIES)
 
 # $(call handoff_step,NAME,COMMAND,LOG) runs COMMAND into LOG and notes its
@@ -144,7 +144,7 @@ $(HANDOFF_WORK)/arcs_%.passed: $(HANDOFF_WORK)/arcs_model_%.txt $(HANDOFF_WORK)/
 	    --table $(HANDOFF_LOGS)/arcs_$*.txt,$(HANDOFF_LOGS)/readback_arcs_$*.log)
 	touch $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_TABLES) $(HANDOFF_PASSED)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_TABLES) $(HANDOFF_PASSED)
 	@echo "hand-off views in $(HANDOFF_DIR), read-back logs in $(HANDOFF_LOGS)"
 
 # ----------------------------------------------------------------------------
