@@ -253,8 +253,9 @@ the arcs of the block's timing models that pass through a macro.
 =================
 
 The views of the block are written from the signed-off layout by ``make
-handoff`` into ``build/handoff`` and read back there with the tools that
-integration uses. Each file is also a make target of its own, named by
+handoff`` and read back with the tools that integration uses. For release
+1.1 they come from the ECO's layout into ``build/eco/handoff``, and ``make
+handoff-1.0`` writes those of release 1.0 into ``build/handoff``. Each file is also a make target of its own, named by
 its path. The views are listed below. The figures in this section come from
 the R9 layout.
 
@@ -388,5 +389,10 @@ func constraints, less their driving cells, in both read-back sessions.
 10.6 Release
 ------------
 
-The views of release 1.0 are built by ``make handoff`` from the commit
-named in the MLB release notes.
+The views of release 1.1 are built by ``make handoff``, and those of
+release 1.0 by ``make handoff-1.0``, from the commit named in the MLB
+release notes. The ECO of release 1.1 keeps the pins, outline and clock
+trees. Its LEF is byte for byte that of release 1.0, and the port arcs of
+its func timing models differ from those of release 1.0 by at most 0.17 ps
+at SS and 0.09 ps at FF (run R12). The shift models were not compared
+between the releases.

@@ -6,10 +6,48 @@
 MLB release notes
 =================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 of the MLB block is commit c224d74. Its figures come from two
+Release 1.1 of the MLB block is commit c8e50f9. It differs from release
+1.0 in one rule: a length error counts in ``LENGTH_ERRORS`` only for a
+copy of an enabled session, judged on the copy's first beat, whether the
+copy is admitted or dropped. A copy of a disabled session counts in
+``DISABLED_DROPS`` alone (MLB interface and register reference,
+Section 2.2). Release 1.0 counted every copy with a length error.
+
+The change is a functional ECO on the routed database of release 1.0. Its
+RTL, model, case and testbench changes are the patches in ``eco/``, which
+the build applies to a copy of the released files; the released files do
+not change. The ECO adds an OR3x1 and an INVx1 in front of the D pin of
+``u_admit.length_error_event``, removes the NOR2x1 that drove it and
+reroutes seven nets. No released cell moves or changes size, and the
+pins, outline and clock trees are those of release 1.0 (MLB block
+specification, Section 12).
+
+Its figures come from two runs on a clean checkout of c8e50f9: ``make
+signoff`` with the figures recorded (run R13), which rebuilds release 1.0
+byte for byte, signs it off, builds the ECO and signs it off, and ``make
+signoff-eco-release`` on the ECO's layout (run R14). The views of release
+1.1 are built by ``make handoff`` from the ECO's layout, and the items of
+the table in Section 2 stand as for 1.0, with the patched sources in
+place of the released ones and ``make handoff-1.0`` for the views of
+release 1.0.
+
+R13 gave SIGNOFF PASS for the ECO's configuration with 29 checks: the
+frozen-layout check (ports, pins, pin order, outline, clock trees and
+placement against the released DEF, with the removed NOR2x1 as its one
+exception), the goals on the ECO's figures (2 cells added, 1 removed,
+0 resized, 0 moved, 7 nets rerouted), equivalence of the routed netlist
+with the resynthesized one and with the patched RTL, and every check of
+release 1.0. The project's scripts passed on the ECO's layout, each with
+its self-test. R14 passed the release bars with nothing open.
+
+2 Release 1.0
+=============
+
+Release 1.0 of the MLB block is commit c224d74, and stays buildable by
+``make`` at every later commit. Its figures come from two
 runs on a clean checkout of that commit: ``make signoff`` with the figures
 recorded (run R10), and ``make signoff-release`` on the same layout (run
 R11). Both are recorded in the project's run table.
@@ -31,8 +69,8 @@ Hold-buffer report              ``make hold-buffer-report``: FF
 Integration notes               MLB integration notes
 =============================== ==============================================================
 
-2 Sign-off
-==========
+3 Sign-off of release 1.0
+=========================
 
 R10 gave SIGNOFF PASS with 27 checks of the sign-off command on the routed
 GDS, and the project's scripts passed on the same layout: the scan flush
@@ -45,7 +83,7 @@ limits beside the clone, so the lock check was not applicable there;
 of the die's 204 windows. The figures against the targets are listed in
 the project's README.
 
-3 Estimates
+4 Estimates
 ===========
 
 The register files have typical-only timing and power views, which serve
@@ -56,15 +94,15 @@ the macro power of 6.2 mW each, the block's power and the IR drop of
 macro power stands above the required 3 mW and 1.5 mW, so no power was
 added for the IR analysis.
 
-4 Known weaknesses
+5 Known weaknesses
 ==================
 
 The items below pass their targets but differ from the plan or limit what
-was checked.
+was checked. They hold for both releases.
 
 - Most flops are RVT where the plan asked for LVT, and timing repair moved
-  451 of the 563 clock gates to SLVT and left 34 at RVT, where the plan
-  asked for LVT clock cells.
+  451 of the 563 clock gates to SLVT and 34 to RVT, where the plan asked
+  for LVT clock cells.
 - The ``core_clk`` tree is the tree builder's from the south-edge port,
   not a hand-built trunk along the strip (MLB block specification,
   Section 8.2).
@@ -83,3 +121,11 @@ was checked.
 - The hold slack at FF is +3.4 ps in sign-off and +4.5 ps in the
   project's own timing of the same layout, because the two extract
   apart. The block leaves no further margin for flat timing at the top.
+- The ECO's patch is found by comparing random signatures of the two
+  netlists, which is no proof, and it copies the resynthesized netlist's
+  cells, so it can be larger than the smallest patch (here an AND2 on the
+  old D net would have served). The sign-off run's equivalence checks prove
+  the result.
+- The ECO's routing moves the ``core_clk`` skew by 0.1 ps, because the
+  rerouted wires couple to clock nets beside them; the trees themselves
+  are unchanged.

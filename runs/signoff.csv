@@ -16,3 +16,20 @@ mlb,setup_slack_ns,0.016196
 mlb,synth_cells,30869
 mlb,timed_endpoints,51546
 mlb,wire_length_um,293658
+mlb_eco,bench_first_beat_latency_cycles,8
+mlb_eco,bench_grant_to_beat_cycles,2
+mlb_eco,bench_intake_gbps,576
+mlb_eco,bench_loopback_gbps,576
+mlb_eco,cell_area_um2,7100.59
+mlb_eco,core_area_um2,17193.7
+mlb_eco,die_area_um2,18923.7
+mlb_eco,excepted_endpoints,296
+mlb_eco,exceptions,16
+mlb_eco,hold_slack_ns,0.003366
+mlb_eco,max_delays_ns,10.8667
+mlb_eco,period_ns,0.8889
+mlb_eco,power_mw,80.4776
+mlb_eco,setup_slack_ns,0.016197
+mlb_eco,synth_cells,30673
+mlb_eco,timed_endpoints,51546
+mlb_eco,wire_length_um,293694
