@@ -9,7 +9,7 @@ MLB release notes
 1 Release 1.1
 =============
 
-Release 1.1 of the MLB block is commit c8e50f9. It differs from release
+Release 1.1 of the MLB block is commit b4a5642. It differs from release
 1.0 in one rule: a length error counts in ``LENGTH_ERRORS`` only for a
 copy of an enabled session, judged on the copy's first beat, whether the
 copy is admitted or dropped. A copy of a disabled session counts in
@@ -25,7 +25,7 @@ reroutes seven nets. No released cell moves or changes size, and the
 pins, outline and clock trees are those of release 1.0 (MLB block
 specification, Section 12).
 
-Its figures come from two runs on a clean checkout of c8e50f9: ``make
+Its figures come from two runs on a clean checkout of b4a5642: ``make
 signoff`` with the figures recorded (run R13), which rebuilds release 1.0
 byte for byte, signs it off, builds the ECO and signs it off, and ``make
 signoff-eco-release`` on the ECO's layout (run R14). The views of release
@@ -34,7 +34,7 @@ the table in Section 2 stand as for 1.0, with the patched sources in
 place of the released ones and ``make handoff-1.0`` for the views of
 release 1.0.
 
-R13 gave SIGNOFF PASS for the ECO's configuration with 29 checks: the
+R13 gave SIGNOFF PASS for the ECO's configuration with 28 checks: the
 frozen-layout check (ports, pins, pin order, outline, clock trees and
 placement against the released DEF, with the removed NOR2x1 as its one
 exception), the goals on the ECO's figures (2 cells added, 1 removed,

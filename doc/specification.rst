@@ -957,3 +957,26 @@ The frozen check keeps the ports, pins, pin order, outline, clock trees and
 placement of release 1.0, with the removed NOR2x1 as its one listed
 exception. Fillers are not counted. Eight fillers beside the two new cells
 differ from release 1.0.
+
+12.4 Results
+------------
+
+Run R13 built the ECO on a clean checkout and signed it off. The figures
+that the ECO can move are listed below against release 1.0 (R10).
+
+================================= ============= =============
+Figure                            1.0 (R10)     1.1 (R13)
+================================= ============= =============
+Cells added, removed, resized     n/a           2, 1, 0
+Released cells moved              n/a           0
+Nets rerouted                     n/a           7
+Setup slack, SS, func             +16.2 ps      +16.2 ps
+Hold slack, FF, both modes        +3.4 ps       +3.4 ps
+Slack through the new cells       n/a           +376.3 ps setup (SS),
+                                                +54.4 ps hold (FF)
+``core_clk`` skew, SS             33.4 ps       33.3 ps
+Placed standard cells             39,870        39,871
+================================= ============= =============
+
+No timing repair was needed at the new cells. The skew moves by 0.1 ps
+because the rerouted wires couple to clock nets beside them.

@@ -9,11 +9,12 @@ R12 and R13 Release 1.1 ECO sign-off
 R12 is the first ``make signoff-eco SIGNOFF_RECORD=--record`` of the
 release 1.1 ECO, in the project's folder on the released layout of
 commit c224d74, with the ECO scripts of commit 23f6bf9. R13 is ``make
-signoff SIGNOFF_RECORD=--record`` on a clean clone of commit c8e50f9,
-which rebuilds release 1.0 from synthesis, signs it off, builds the ECO
-on it and signs the ECO off. The ECO's layout stage of c8e50f9 calls the
-router's edit session through a hook file and wrote a database byte for
-byte equal to that of R12.
+signoff SIGNOFF_RECORD=--record`` on a clean clone of commit b4a5642 with
+an empty home folder, which rebuilds release 1.0 from synthesis, signs
+it off, builds the ECO on it and signs the ECO off. The ECO's layout
+stage of b4a5642 calls the router's edit session through a hook file,
+and its DEF and netlist are byte for byte those of R12. R14 is ``make
+signoff-eco-release`` on the same clone and layout.
 
 The patch
 =========
@@ -97,16 +98,32 @@ Placed cells                      39,870        39,871
 The clock trees are those of release 1.0. Their skew moves by 0.1 ps,
 because the wires of the rerouted nets couple to the clock nets nearby.
 
+R13 passed as a whole in 54.5 minutes (``exit 0`` of ``make signoff``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mlb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check has nothing to compare in a clone that stands alone, and
+``signoff lock`` in the project's folder gave LOCK PASS. The recorded
+figures equal those of R12, so ``runs/signoff.csv`` did not change. Every
+script of the project passed on both layouts, and each self-test failed
+on its damaged copy as it must (15 in all).
+
 Rebuild of release 1.0
 ======================
 
 R13 rebuilt release 1.0 from synthesis on the clean clone. The DEF and
-netlist are byte for byte those of release 1.0:
+netlist are byte for byte those of release 1.0, and the ECO's DEF and
+netlist those of R12:
 
 .. code-block:: text
 
    f629a549d5e3e4282828300c9f48694c50d882903579a44b95bcd61be7c761ce  build/final/mlb.def
    c500619ddc15be0c2cb656731a8b904183558ef907c6f075929ae70a39758c50  build/final/mlb.v
+   c8b6ae67f8952a0609a01a45b3e87f3b1971603fbfeefe1fb65b17ef29d8015b  build/eco/final/mlb.def
+   3411711e9459e822ac04016674ad88e9da090ed37d32090d7c4aa475228ecedc  build/eco/final/mlb.v
 
 Not checked
 ===========

@@ -32,6 +32,10 @@ R8    a290d51 sign-off         +20.9       +1,941.9    0     +6.4      0        
 R9    ccb7e02 sign-off         +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R9 <r9_clock_slew.rst>`_
 R10   c224d74 sign-off         +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R10 <r10_release_signoff.rst>`_
 R11   c224d74 release          +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R11 <r11_release.rst>`_
+R12   23f6bf9 ECO sign-off     +16.2       +1,964.7    0     +3.4      0        0     5,321.9          `R12 <r12_eco.rst>`_
+R13   b4a5642 sign-off, 1.0    +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R13 <r12_eco.rst>`_
+R13   b4a5642 ECO sign-off     +16.2       +1,964.7    0     +3.4      0        0     5,321.9          `R13 <r12_eco.rst>`_
+R14   b4a5642 ECO release      +16.2       +1,964.7    0     +3.4      0        0     5,321.9          `R14 <r12_eco.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -40,4 +44,8 @@ committed in a290d51, and R8 is the recorded whole sign-off run of that
 commit. R9 adds the clock transition limit and rebuilds from synthesis.
 R10 is the recorded sign-off of release 1.0 on a clean clone of its
 commit, and R11 the release run of the sign-off command on the same
-layout.
+layout. R12 is the first sign-off of the release 1.1 ECO on the released
+layout, whose synthesis area column is that of the patched RTL. R13 is
+the recorded ``make signoff`` of a clean clone, which rebuilds and signs
+off release 1.0 and then builds and signs off the ECO, and R14 the release
+run of the sign-off command on the ECO's layout.
