@@ -41,7 +41,8 @@ exception), the goals on the ECO's figures (2 cells added, 1 removed,
 0 resized, 0 moved, 7 nets rerouted), equivalence of the routed netlist
 with the resynthesized one and with the patched RTL, and every check of
 release 1.0. The project's scripts passed on the ECO's layout, each with
-its self-test. R14 passed the release bars with nothing open.
+its self-test. R14 passed the release bars with nothing open and 29
+checks, the record of the figures included.
 
 2 Release 1.0
 =============

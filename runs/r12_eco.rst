@@ -125,6 +125,22 @@ netlist those of R12:
    c8b6ae67f8952a0609a01a45b3e87f3b1971603fbfeefe1fb65b17ef29d8015b  build/eco/final/mlb.def
    3411711e9459e822ac04016674ad88e9da090ed37d32090d7c4aa475228ecedc  build/eco/final/mlb.v
 
+Release run
+===========
+
+R14, ``make signoff-eco-release`` (``signoff run --release`` on the ECO's
+configuration) on the clone and layout of R13, passed with nothing open in
+18.7 minutes. Its record check held the figures against those of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7        PASS  goals       10 of 10
+   PASS  equiv        6 of 6        PASS  rtl          6 of 6
+   PASS  slack       42 of 42       PASS  drc          3 of 3
+   PASS  record      19 of 19
+   SIGNOFF PASS mlb_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not checked
 ===========
 
