@@ -928,8 +928,10 @@ patched netlist then equals the new netlist on fresh random values.
 The edits are made on the routed database. The new cells are placed in
 free sites beside their load and only the touched nets are routed again.
 No released cell moves or changes size, and the clock trees, pins and
-outline stay. Timing is repaired only at the new cells, where it is
-needed.
+outline stay. The layout stage reports the setup and hold slack through
+the new cells at SS and FF. It has no repair step, because this patch
+needed none (Section 12.4); a patch that does would get its repair at
+its own cells only.
 
 12.3 ECO targets
 ----------------
