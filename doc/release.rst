@@ -127,6 +127,10 @@ was checked. They hold for both releases.
   cells, so it can be larger than the smallest patch (here an AND2 on the
   old D net would have served). The sign-off run's equivalence checks prove
   the result.
+- The ECO's layout stage reports the slack through the new cells but has
+  no timing repair step, since this patch had 376 ps of setup and 54 ps of
+  hold slack there. A later patch that misses timing at its cells needs
+  that step first.
 - The ECO's routing moves the ``core_clk`` skew by 0.1 ps, because the
   rerouted wires couple to clock nets beside them; the trees themselves
   are unchanged.
