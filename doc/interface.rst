@@ -122,13 +122,25 @@ A copy that needs more output beats than the input beats that it keeps
 cycle of ``mir_tready`` low per extra beat. This holds for dropped and
 disabled copies too, because the intake decides it before admission.
 
-A copy with a length error counts once in ``LENGTH_ERRORS`` when its
-session is enabled, whether the copy is admitted or dropped. A copy of a
-disabled session counts in ``DISABLED_DROPS`` alone. The session is judged
-enabled or not on the copy's first beat, as for the discard (Section 2.3),
-so a change of ``SESSION_CFG`` during the copy does not move its count.
-Release 1.0 counted every copy with a length error in ``LENGTH_ERRORS``,
-whatever its session.
+A copy with a length error counts once in ``LENGTH_ERRORS`` when
+admission admitted it. A discarded copy counts in exactly one counter:
+``DROPS[c]`` when its session is enabled and admission drops it
+(Section 2.3), ``DISABLED_DROPS`` when its session is disabled. The
+session's state and the admission decision are both taken on the copy's
+first beat, so a change of ``SESSION_CFG`` or of a threshold during the
+copy does not move its count. Earlier releases counted differently:
+
+========= ===================================================================
+Release   Copies with a length error counted in ``LENGTH_ERRORS``
+========= ===================================================================
+1.0       every copy, whatever its session
+1.1, 1.2  every copy of an enabled session, admitted or dropped
+1.3       every admitted copy (its session is then enabled)
+========= ===================================================================
+
+Software tells the releases apart by ``PARAMS`` (Section 5.2): 1.2 and 1.3
+share the ``ID`` value and the compact outline, and differ in
+``PARAMS[15:8]``.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
@@ -257,13 +269,16 @@ read of the same register just before it returns the live upper bits.
 
 The configuration registers (cfg side) are held in ``cfg_clk`` flops and
 reset by ``cfg_rst_n``. The counters and the time (core side) are held in
-the ``core_clk`` domain. Offsets are byte addresses.
+the ``core_clk`` domain. Offsets are byte addresses. Bits that a row does
+not list read 0. Releases 1.0 to 1.2 list no field in ``PARAMS[15:8]``,
+so it reads 0 there; release 1.3 gives it the metal revision, 1.
 
 =============== ============== ==== ===== ==========================================================
 Offset          Name           Side Acc   Fields (reset value)
 =============== ============== ==== ===== ==========================================================
 0x0000          ID             cfg  RO    0x4D4C4231 ('MLB1')
-0x0004          PARAMS         cfg  RO    [6:0] SESSIONS
+0x0004          PARAMS         cfg  RO    [6:0] SESSIONS, [15:8] metal revision: 1 in release 1.3,
+                                          0 in releases 1.0 to 1.2
 0x0008          STATUS         cfg  RO    [0] core running (not in reset or clearing)
 0x0010 + 4c     CLASS_THRESH c cfg  RW    [6:0] threshold in cells, 121 to 127 act as 120 (64 + 8c)
 0x0030 + 4c     CLASS_WEIGHT c cfg  RW    [7:0] copies per round (1)
@@ -275,7 +290,8 @@ Offset          Name           Side Acc   Fields (reset value)
 0x0100 + 4s     SESSION_CFG s  cfg  RW    [0] enable (0), [27:16] snap length in bytes (0);
                                           s below SESSIONS, else unmapped
 0x0200 + 8c     DROPS c        core RO    48-bit drop count of class c: low word, then [15:0] at +4
-0x0240          LENGTH_ERRORS  core RO    32-bit count of length errors of enabled sessions
+0x0240          LENGTH_ERRORS  core RO    32-bit count of length errors of admitted copies
+                                          (Section 2.2)
 0x0244          DISABLED_DROPS core RO    32-bit count
 0x0248          STRAY_GRANTS   core RO    32-bit count
 0x024C          OCCUPANCY      core RO    [6:0] cells reserved

@@ -1241,3 +1241,129 @@ and the die is at most 16,000 um2. The project's floorplan check holds the
 derivative to four-to-one and to 62% within 0.5 point, and the project's
 spare-cell report fails when any point of the core lies over 20 um from a
 spare cell.
+
+14 Release 1.3 metal-only revision
+==================================
+
+Release 1.3 is the compact derivative of release 1.2 (Section 13) with one
+functional change made in metal alone: every base layer of release 1.2
+stays as released, and the new logic is built only from the spare cells
+that release 1.2 placed (Section 13.7). It is signed off as the level
+``mlb_compact_eco``. The ports, port budgets, clocks, modes, outline,
+pins, macros and clock trees are those of release 1.2. The released
+sources of releases 1.0 and 1.1 do not change: the change to the RTL, the
+reference model, the testbench, the cases and the design description is
+kept as patches that the build applies to a copy of the 1.1 sources after
+the 1.1 patches.
+
+14.1 Change
+-----------
+
+Two rules of the MLB interface and register reference change (its
+Sections 2.2 and 5.2):
+
+- ``LENGTH_ERRORS`` counts a copy with a length error only when admission
+  admitted it. A copy of an enabled session that admission drops counts
+  in ``DROPS[c]`` alone, so a discarded copy counts in exactly one
+  counter: ``DROPS[c]`` when admission drops it, ``DISABLED_DROPS`` when
+  its session is disabled. The 1.1 rule, only enabled sessions, still
+  holds, since admission admits no copy of a disabled session.
+- ``PARAMS[15:8]`` holds the metal revision of the layout, 1 in release
+  1.3. It reads 0 in releases 1.0 to 1.2, where no field covers those
+  bits. Releases 1.2 and 1.3 share the ``ID`` value and the outline, so
+  software tells them apart by this field.
+
+In the RTL, admission registers its length-error event as the intake's
+length error AND ``intake_enabled`` AND the admission decision of the
+copy. The decision is the one that admission takes on the copy's first
+beat: ``intake_enabled`` and the threshold compare on that beat, and the
+register ``admitting`` on the later beats of the copy. That is the next
+state of ``admitting`` (Section 5.4), so in the routed netlist the
+decision is the net on the D pin of ``u_admit.admitting``. The
+configuration unit returns the constant 1 in bit 8 of the local read data
+when the read word is ``PARAMS``. Nothing else changes at the ports or in
+the registers.
+
+14.2 Timing of the length-error term
+------------------------------------
+
+The intake registers its length error in the same cycle as the output
+beat that the copy's last input beat gives, together with
+``intake_valid`` and ``intake_first`` of that beat (Section 5.4). So in
+the cycle in which admission sees the error, the copy whose error it is
+is one of two:
+
+- the copy whose first beat admission sees in that same cycle, when the
+  copy has a single input beat (a single-beat copy, and any copy whose
+  ``mir_tlast`` comes on its first beat), or
+- the copy whose first beat came in an earlier cycle, when the copy has
+  more than one input beat.
+
+A new copy's first beat reaches admission one cycle after the intake pops
+it, and the intake pops it after the last beat of the copy before, so in
+the second case no first beat is at admission in the error's cycle. The
+cases below name the value that the term must take; the patch must give
+each one.
+
+==================================== ===================================================
+Case                                 Admission decision in the error's cycle
+==================================== ===================================================
+Single-beat copy, first beat         decided in that cycle from ``intake_enabled`` and
+                                     the threshold compare: ``admitting`` still holds the
+                                     copy before, so the term reads ``admitting``'s D
+First beat of a multi-beat copy      no error can be flagged on it: the error comes with
+                                     the copy's last input beat
+Last beat of a multi-beat copy,      held in ``admitting`` since the first beat; no first
+``mir_tlast`` on beat E or late      beat is at admission, so ``admitting``'s D equals it
+Last-beat padding: ``mir_tlast``     as above; the padding beats that follow are
+before beat E                        flush beats with no new first beat, and the error
+                                     comes with the beat of the last input beat, before
+                                     them
+Late ``mir_tlast`` after the output  as above; ``intake_valid`` may be low in the error's
+ended (truncated copy)               cycle, so the term must not need a valid beat
+Drop decided on the same beat as the a single-beat copy dropped by its threshold (a
+error                                threshold of 0, or a full buffer): the decision of
+                                     that cycle is a drop, so the error counts in
+                                     ``DROPS[c]`` only
+Next copy at once                    its first beat reaches admission one cycle after
+                                     the error at the earliest, so it cannot move the
+                                     term of the copy before
+==================================== ===================================================
+
+The ``PARAMS`` term feeds ``local_data_held[8]`` of the configuration unit,
+which is loaded on every ``cfg_clk`` cycle and read one cycle after the
+read word settles (Section 5.9). It has no case of its own: a read of
+``PARAMS`` returns bit 8 high, every other read returns what release 1.2
+returns.
+
+14.3 Method
+-----------
+
+The patched RTL is synthesized with the released script and constraints
+(the reference for the equivalence of the result). The script of the
+metal-only patch simulates the routed 1.2 netlist and the new netlist on
+random values of the register outputs, macro outputs and inputs, with
+``scan_en`` held at 0, and finds the register data pins and clock-gate
+enables that differ. The random values are drawn with the ones and zeros
+of each lane weighted from 1 in 2 to 1 in 64, so that a decode of a
+14-bit word, such as the read word of ``PARAMS``, is hit. For each
+changed pin it writes the new function as the old function ANDed or ORed
+with one term, finds that term among the existing nets of the routed
+netlist, and maps the two-level result onto the kinds of the spare cells
+(NAND2, NOR2, INV, BUF, AOI21, OAI21, AO22; the spare flops stay unused).
+It then chooses, for each new gate, the free spare of its kind nearest to
+the pins that the gate must reach, and keeps the last spare of a kind in
+a cluster where another cluster has one within the same distance plus
+5 um. The patch is accepted only if every endpoint of the patched netlist
+equals the new netlist on fresh random values. The sign-off equivalence
+check then proves it.
+
+The layout stage starts from the routed database of release 1.2, rebuilt
+by the build from the committed sources. It stops unless the rebuilt DEF
+and netlist have the hashes recorded in runs R17 and R18. It takes the
+chosen spares' inputs off the cluster's tie net, connects them and their
+outputs, and routes only the changed nets. Every cell, filler and tap
+keeps its place and size, and no cell is added or removed. Timing repair
+that adds, sizes or moves cells is not used: a path that misses is
+mended by the choice of spares, a spare BUFx2 or the layers of the new
+wires.
