@@ -617,3 +617,5 @@ include mk/eco.mk
 include mk/spares.mk
 include mk/pictures.mk
 include mk/compact.mk
+include mk/metal.mk
+include mk/metal_bench.mk
