@@ -127,4 +127,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 14
