@@ -139,3 +139,71 @@ metal-views: $(METAL_FINAL_DIR)/mlb.def
 
 metal: compact $(METAL_SRC)/applied
 	$(MAKE) --no-print-directory metal-views
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off of release 1.3
+# ----------------------------------------------------------------------------
+
+METAL_MAKE = $(COMPACT_MAKE) $(METAL_SETTINGS)
+
+.PHONY: signoff-metal signoff-metal-release handoff-1.3 metal-spares
+
+# The spare cells of the 1.3 layout: the used ones connected, the rest tied,
+# a free spare within 20 um of every point
+metal-spares: metal
+	$(COMPACT_MAKE) spare-report-selftest SPARE_DEF=$(METAL_FINAL_DIR)/mlb.def \
+	    SPARE_USED=$(METAL_PATCH_DIR)/spare_patch.json SPARE_DIR=$(METAL_DIR)/checks/spares
+
+# Every check of the sign-off command and every own script on the 1.3
+# layout, with the spare cells and the self-tests of the patch and of the
+# check of the rebuilt release 1.2
+signoff-metal: metal
+	@failed=0; \
+	$(METAL_MAKE) signoff-layout || failed=1; \
+	$(MAKE) --no-print-directory metal-spares || failed=1; \
+	$(MAKE) --no-print-directory metal-patch-selftest || failed=1; \
+	$(MAKE) --no-print-directory metal-base-selftest || failed=1; \
+	exit $$failed
+
+signoff-metal-release: metal
+	$(METAL_MAKE) signoff-release SIGNOFF_RELEASE_DIR=$(BUILD_DIR)/signoff/metal-release
+
+handoff-1.3: metal
+	$(METAL_MAKE) -j2 handoff-views
+
+# ----------------------------------------------------------------------------
+# Picture of the patch region
+# ----------------------------------------------------------------------------
+
+# Used spares (first highlight group), the cells that they feed (second)
+# and the patch nets (third), with the other signal wires hidden
+$(METAL_FINAL_DIR)/patch.png: $(METAL_FINAL_DIR)/mlb.def $(METAL_PATCH_DIR)/spare_patch.tcl flow/patch_image.tcl
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    [print("spare", s["name"]) for s in r["spares_used"]]; \
+	    [print("cell", c["cell"]) for c in r["reconnect"]]; \
+	    [print("net", n["net"]) for n in r["reroute_nets"] if not n["net"].startswith("spare_")]' \
+	    $(METAL_PATCH_DIR)/spare_patch.json > $(METAL_FINAL_DIR)/patch_objects.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PATCH=$(METAL_FINAL_DIR)/patch_objects.txt IMAGE_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/patch_image.tcl > $(METAL_FINAL_DIR)/patch_image.log 2>&1 \
+	    || { tail -20 $(METAL_FINAL_DIR)/patch_image.log; exit 1; }
+
+metal-patch-image: $(METAL_FINAL_DIR)/patch.png
+
+# ----------------------------------------------------------------------------
+# Patch nets: routed length, layers and slack at SS and FF
+# ----------------------------------------------------------------------------
+
+$(METAL_DIR)/reports/patch_nets.rpt: $(METAL_FINAL_DIR)/mlb.odb $(METAL_FINAL_DIR)/mlb.spef $(METAL_PATCH_DIR)/spare_patch.tcl \
+        flow/patch_slack.tcl scripts/patch_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; [print(n["net"]) for n in json.load(open(sys.argv[1]))["reroute_nets"] \
+	    if not n["net"].startswith("spare_")]' $(METAL_PATCH_DIR)/spare_patch.json > $(@D)/patch_nets.txt
+	LEVEL=mlb_compact PATCH_DB=$(METAL_FINAL_DIR)/mlb.odb PATCH_SPEF=$(METAL_FINAL_DIR)/mlb.spef \
+	    PATCH_NETS=$(@D)/patch_nets.txt PATCH_SLACK=$(@D)/patch_slack.txt \
+	    $(call run_layout,flow/patch_slack.tcl) > $(@D)/patch_slack.log 2>&1 || { tail -20 $(@D)/patch_slack.log; exit 1; }
+	$(PYTHON) scripts/patch_nets.py --def $(METAL_FINAL_DIR)/mlb.def --patch $(METAL_PATCH_DIR)/spare_patch.json \
+	    --slack $(@D)/patch_slack.txt --base-def $(METAL_BASE)/mlb.def > $@.new
+	mv $@.new $@
+	cat $@
+
+metal-patch-nets: $(METAL_DIR)/reports/patch_nets.rpt

@@ -4,7 +4,8 @@
 
 # Included after the Makefile's settings: PLACE_DIR, CHECK_DIR, PLATFORM_DIR
 # and PYTHON must be set. SPARE_DEF may be any placed or routed DEF, such as
-# the one of the compact derivative.
+# the one of the compact derivative. SPARE_USED names the patch report of a
+# metal change, whose spares are checked as used.
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -14,7 +15,8 @@ SPARE_DEF ?= $(PLACE_DIR)/mlb.def
 SPARE_DIR ?= $(CHECK_DIR)/spares
 
 SPARE_REPORT   := scripts/spare_report.py
-SPARE_CHECK     = $(PYTHON) $(SPARE_REPORT) --platform $(PLATFORM_DIR)
+SPARE_USED     ?=
+SPARE_CHECK     = $(PYTHON) $(SPARE_REPORT) --platform $(PLATFORM_DIR) $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_SELFTEST := $(SPARE_DIR)/selftest
 
 .PHONY: spare-report spare-report-selftest

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import collections
 import glob
 import math
@@ -320,6 +321,40 @@ def core_box(design, sites, faults):
 # Structure
 # ----------------------------------------------------------------------------
 
+def check_used(design, masters, spares, used, faults, report):
+    """Spare cells that a metal change connected: every input off the tie
+    net and on a signal net, the output driving at least one pin."""
+    nets = design["nets"]
+    net_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst in used:
+                net_of[inst, pin] = net
+    report.append("")
+    report.append(f"{'used spare':<20} {'kind':<6} {'cluster':>7}  output net")
+    for name in sorted(used, key=lambda item: spare_order((item, spares.get(item, {"cluster": None}))) if item in spares else (0, item)):
+        spare = spares.get(name)
+        if spare is None:
+            faults.add(f"{name}: listed as used but no such spare cell in the DEF")
+            continue
+        master = masters.get(spare["component"]["master"])
+        if master is None:
+            continue
+        tie_net = TIE_NET.format(spare["cluster"])
+        output = None
+        for pin, direction in sorted(signal_pins(master).items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                if net is None or net == tie_net or net.startswith("spare_"):
+                    faults.add(f"{name}: used spare input {pin} is on {describe(net)}, not on a signal net")
+            else:
+                others = [item for item in nets.get(net, []) if item != (name, pin)] if net else []
+                if not others:
+                    faults.add(f"{name}: used spare output {pin} drives {describe(net)} with no load")
+                output = net
+        report.append(f"{name:<20} {spare['kind']:<6} {spare['cluster']:>7}  {output}")
+
+
 def check_structure(design, masters, spares, faults):
     nets = design["nets"]
     net_of = {}
@@ -569,6 +604,9 @@ def main():
     parser.add_argument("--platform", default=DEFAULT_PLATFORM, help="platform folder with lef/*.lef")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE_UM,
                         help="largest allowed distance from the core to a spare cell, um")
+    parser.add_argument("--used", metavar="JSON",
+                        help="patch report whose spares_used a metal change connected; they are checked as used "
+                             "and left out of the distance")
     parser.add_argument("--damage", nargs=2, metavar=("K", "OUT_DEF"),
                         help="write a copy without cluster K (or 'auto': the one whose loss is worst) and stop")
     args = parser.parse_args()
@@ -633,7 +671,19 @@ def main():
 
     report.append("")
     report_cells(design, masters, spares, report)
-    check_structure(design, masters, spares, faults)
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                used = {row["name"]: row for row in json.load(handle)["spares_used"]}
+        except (OSError, ValueError, KeyError) as error:
+            faults.add(f"{args.used}: no list of used spares ({error})")
+            return finish(report, faults)
+        check_used(design, masters, spares, used, faults, report)
+    check_structure(design, masters, {name: spare for name, spare in spares.items() if name not in used}, faults)
+    spares = {name: spare for name, spare in spares.items() if name not in used}
+    if used:
+        report.append(f"free spares    {len(spares)} of {len(spares) + len(used)}, the distance below counts them alone")
 
     # Distance
     boxes, owners = spare_boxes(design, masters, spares)
