@@ -459,3 +459,72 @@ for none, as listed below.
        insertion delays and views, and say that a chip holding both must
        rename one.
      - hand-off read-back of the 1.2 views
+
+3 Release 1.3 metal-only revision
+=================================
+
+The findings below came from the bench, the layout stage and the text of
+the release 1.3 change (Section 14 of the MLB block specification). Each
+has its fix, or the reason for none, and the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M-1
+     - The change says that ``PARAMS[15:8]`` reads 0 in releases 1.0 to
+       1.2 because the register map says so of unused bits, but the
+       register map said nothing of bits that a row does not list.
+     - low
+     - The interface reference, Section 5.2, now states that such bits
+       read 0, which is what every release does.
+     - axi (``PARAMS`` reads 0x40 under 1.1 and 0x140 under 1.3)
+   * - M-2
+     - In the new case, a copy whose first beat follows a dropped copy of
+       1,000 bytes in 9 beats left 15 cycles after it entered the empty
+       buffer, against the 10-cycle bound, because the intake was still
+       padding the dropped copy. Section 5.2 did not exempt the case. The
+       intake is the same in every release.
+     - low
+     - Section 5.2 now leaves a copy taken while the intake pads the copy
+       before it out of the bound. The bench does not time such a first
+       beat. No released case has that order, so no other run times fewer
+       beats.
+     - admission (case length_admission)
+   * - M-3
+     - The first mapping of the length-error term, one AO22 on the D net
+       of ``admitting``, put a gate and a 38 um wire after the threshold
+       compare and missed setup at SS by 28.6 ps in the layout stage.
+     - high
+     - The patch script ranks circuits by logic levels from a register
+       before gate count, and now takes the compare's own output two
+       levels earlier (Section 14.4). The layout stage stops on a negative
+       slack through a spare cell.
+     - layout stage, sign-off slack
+   * - M-4
+     - Cluster 4 gives up its only AO22 and AOI21.
+     - low
+     - No change: each cluster holds one of each by plan. The nearest
+       free AO22 and AOI21 are 19.4 um away, and the spare-cell report
+       still finds a free spare within 20 um of every point.
+     - spare-cell report with the used spares
+   * - M-5
+     - The inverter that drove the old D pin of ``length_error_event`` is
+       left with no load.
+     - low
+     - No change: a metal-only revision removes no cell. Its input net
+       still has other loads, and the sign-off structure check passes it.
+     - sign-off structure
+   * - M-6
+     - Uniform random values hit the decode of ``PARAMS`` (read word 1 of
+       2^14) in too few lanes to show the change.
+     - medium
+     - The patch script weights the ones of each lane from 1 in 2 to 1
+       in 64. The patch rests on the sign-off equivalence checks, which
+       prove it, not on the random values.
+     - sign-off equiv and rtl

@@ -195,7 +195,11 @@ The 10-cycle bound applies to a copy whose first beat is accepted while the
 occupancy is 0, whose class is eligible by its token bucket, while
 ``lb_fp_demand`` is low or the reserved-rate bucket holds credit, and with
 a grant latency of at most 3 cycles. A copy held back by a bucket waits for
-credit and is not counted against the bound.
+credit and is not counted against the bound. Nor is a copy whose first
+beat the intake takes while it still pads the copy before it (Section 5.4):
+the beat waits behind the padding beats, whether that copy is admitted or
+dropped, and a dropped copy of 1,000 bytes in 9 beats delays it by 7
+cycles.
 
 5.3 Slot grants and output skid
 -------------------------------
@@ -1367,3 +1371,87 @@ keeps its place and size, and no cell is added or removed. Timing repair
 that adds, sizes or moves cells is not used: a path that misses is
 mended by the choice of spares, a spare BUFx2 or the layers of the new
 wires.
+
+14.4 Patch
+----------
+
+The patch script finds two changed register inputs, the D pins of
+``u_admit.length_error_event`` and ``u_csr.local_data_held[8]``. Every
+other register data pin, clock-gate enable and macro input of the 1.2
+netlist (14,248 in all) matches the new netlist. The nets that the patch
+reads are listed below with their meaning in the 1.2 netlist.
+
+=============== ===================================================================
+Net             Value in the routed netlist of release 1.2
+=============== ===================================================================
+``_30540_``     OR3 of the core reset, the inverted length error and the inverted
+                ``intake_enabled``: low when an enabled copy's error is to count
+                in release 1.2
+``_14242_``     OR3 of the inverted ``intake_enabled``, the inverted threshold
+                compare and the inverted first beat: low when admission admits a
+                copy on its first beat
+``_30519_``     ``admitting``, the decision held for the rest of the copy
+``_14241_``     low on a copy's first beat (``intake_valid`` and ``intake_first``)
+``_17189_``     D of ``local_data_held[8]`` in release 1.2
+``_12925_``     low for the read words 0 to 3 (``ID``, ``PARAMS``, ``STATUS`` and
+                the unmapped word 3)
+``_16753_``     low for the read words whose low three bits are 001
+=============== ===================================================================
+
+The patch uses four spare cells of two clusters, as the table below
+shows. The cells are chosen by the fewest logic levels from a register,
+then by the fewest gates, and then by the shortest wire to the pins that
+they join. The first mapping, one AO22 on the D net of ``admitting``
+(Section 14.2), added its gate and a 38 um wire after the threshold
+compare and missed setup at SS by 28.6 ps in the layout stage. The patch
+therefore rebuilds the decision from the compare's own output, ``_14242_``,
+two levels earlier.
+
+================== ======= ======= ================================= =================================
+Spare cell         Kind    Cluster Inputs                            Output
+================== ======= ======= ================================= =================================
+spare_5_nand2_0    NAND2   5       ``_30519_``, ``_14241_``          ``metal_net_1``, low while a held
+                                                                     decision admits and no first beat
+spare_4_aoi21_0    AOI21   4       A1 ``_14242_``, A2 ``metal_net_1``, ``metal_net_2`` to the D pin of
+                                   B ``_30540_``                     ``length_error_event``
+spare_4_nor2_0     NOR2    4       ``_12925_``, ``_16753_``          ``metal_net_3``, high for
+                                                                     ``PARAMS``
+spare_4_ao22_0     AO22    4       A1 ``_17189_``, A2 ``_12925_``,   ``metal_net_4`` to the D pin of
+                                   B1 and B2 ``metal_net_3``         ``local_data_held[8]``
+================== ======= ======= ================================= =================================
+
+So the length-error event becomes NOT ``_30540_`` AND (the first-beat
+admission OR (``admitting`` AND no first beat)), which is the new RTL's
+next state for each case of Section 14.2. Bit 8 of the local read data
+keeps its 1.2 value outside the words 0 to 3, and within them reads 1 for
+word 1 alone. The 1.2 value there is 0 for every word, because the
+``ID`` value has bit 8 clear. The inverter that drove the old D pin of
+``length_error_event`` (``_49033_``) is left in place with no load, as a
+metal-only change must leave it. Clusters 4 and 5 keep their other cells.
+Cluster 4 has no AO22 and no AOI21 left. The nearest of each is in
+cluster 13, 19.4 um above it, and the next in clusters 3 and 5, 32.5 um
+along the strip.
+
+14.5 Targets of the change
+--------------------------
+
+The targets below were set from the patch before the sign-off run. The
+sign-off configuration of the level holds them as goals on the figures of
+its frozen-layout check against the routed DEF of release 1.2, which
+keeps the ports, pins, pin order, outline, clock trees, placement and
+base layers, with no exception.
+
+=============================== ======= ==========================================
+Figure                          Target  Reason
+=============================== ======= ==========================================
+Cells added                     0       spare cells only
+Cells removed                   0       unused logic stays in place
+Cells resized                   0       no repair
+Cells moved                     0       base layers as released
+Nets rerouted                   14      4 new nets, 8 nets whose pins change and
+                                        the tie nets of clusters 4 and 5
+=============================== ======= ==========================================
+
+Every target of release 1.2 (Section 13.9) holds for release 1.3. The
+spare-cell report counts the free spares alone and must still find one
+within 20 um of every point of the core.

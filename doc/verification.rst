@@ -832,3 +832,70 @@ still fails on any other flop that is on no chain. The equivalence of the
 derivative's placed netlist with the 1.1 RTL runs in continuous
 integration, and the sign-off run proves its routed netlist with the
 spare cells present.
+
+13 Release 1.3
+==============
+
+The testbench of release 1.3 is that of release 1.1 with the patch of the
+metal-only revision, written from the MLB block specification (Section 14)
+and the interface reference, not from the RTL patch. The admission run
+replays the new case length_admission after admission, and the 1.1 case
+length_sessions and the released case axi take the 1.3 counts and the
+``PARAMS`` value. The case is written by the patched reference model. It
+uses sessions 56 (snap length 4,095), 57 (snap length 48, one cell) and 0
+(disabled), and covers the parts listed below.
+
+============================ ================================================== ===================================
+Part                         Copies                                             Reads checked
+============================ ================================================== ===================================
+Dropped by threshold 0       eight kinds of length error on class 6:            ``LENGTH_ERRORS`` 0,
+                             ``mir_tlast`` early on one beat with padding,      ``DISABLED_DROPS`` 0, class 6
+                             early on several beats with padding, late with     drops 8
+                             one beat expected, late on several beats, late
+                             with an original length of 0, truncated and
+                             early on one beat, truncated and early, and
+                             truncated and late long after the output ended
+Back to back                 for each kind, nine copies in a row: admitted      occupancy 0, ``LENGTH_ERRORS`` 24,
+                             errors, errors dropped by threshold 0, clean       ``DISABLED_DROPS`` 16, class 2
+                             admitted and dropped copies and disabled errors,   drops 0, class 6 drops 32
+                             so every error has neighbours of another decision
+Full buffer                  class 3 held by an empty bucket with grants off    occupancy 116 and 120,
+                             and filled to 116 cells, then single-beat and      ``LENGTH_ERRORS`` 27,
+                             multi-beat errors admitted up to 120 cells and     ``DISABLED_DROPS`` 17, class 3
+                             dropped beyond, a clean drop, class 1 drops at     drops 8, class 1 drops 2
+                             its threshold of 72 and one disabled error
+End                          buffer released and drained                        every counter, all eight drop
+                                                                                counts, statistics of sessions 0,
+                                                                                56 and 57, ``PARAMS`` 0x140
+============================ ================================================== ===================================
+
+The checks of the change and what they showed on a bad input are listed
+below. The first two run in continuous integration, with design, bench,
+mutants and coverage of the patched sources. The others need the routed
+layout of release 1.2 and run in ``make signoff``.
+
+================================ ============================================ =============================================
+Check                            Bad input                                    Reported
+================================ ============================================ =============================================
+``make metal-bench-1.1``         the 1.1 RTL with the 1.3 bench and cases     admission fails first at ``LENGTH_ERRORS``
+                                 (the target passes only if each run fails    8 for 0, length_errors at 3 for 0, registers
+                                 first at the read that 1.1 gets wrong)       at ``PARAMS`` 0x40 for 0x140
+``make metal-cases-check``       one digit of a ``PARAMS`` read changed in a  the patch differs from the cases of the
+                                 copy of the case patch                       patched model, FAIL
+``make metal-patch-selftest``    the patch with each gate's inputs tied to    endpoints differ, check FAILED
+                                 its first input
+``make metal-base-selftest``     a copy of the 1.2 DEF with one byte added    the recorded hash does not match, FAILED
+``make metal-spares``            the 1.3 layout without the list of used      22 structure faults, FAIL
+                                 spares
+================================ ============================================ =============================================
+
+The patch check compares 4,096-bit weighted random signatures and is not a
+proof. The sign-off run of the level proves the routed netlist equal to
+the resynthesized 1.3 netlist and to the patched RTL. Coverage on the
+patched sources is 98.30% of lines and 95.76% of branches, and the
+mutants score 30 of 30 and 20 of 20. A second draw of mutants with
+another seed scored 26 of 30 and 16 of 20, with survivors in logic that
+1.3 does not touch: scheduler bucket bits, the read response around core
+reset and the byte strobes of ``SESSION_CFG``, which the bench never
+drives below all ones. Those survivors stand as a weakness of the bench.
+No case changes ``SESSION_CFG`` or a threshold during a copy.

@@ -33,6 +33,23 @@ mlb_compact,setup_slack_ns,0.019095
 mlb_compact,synth_cells,30673
 mlb_compact,timed_endpoints,51546
 mlb_compact,wire_length_um,260073
+mlb_compact_eco,bench_first_beat_latency_cycles,8
+mlb_compact_eco,bench_grant_to_beat_cycles,2
+mlb_compact_eco,bench_intake_gbps,576
+mlb_compact_eco,bench_loopback_gbps,576
+mlb_compact_eco,cell_area_um2,7092.48
+mlb_compact_eco,core_area_um2,14458.8
+mlb_compact_eco,die_area_um2,15830.7
+mlb_compact_eco,excepted_endpoints,296
+mlb_compact_eco,exceptions,16
+mlb_compact_eco,hold_slack_ns,0.005027
+mlb_compact_eco,max_delays_ns,10.8667
+mlb_compact_eco,period_ns,0.8889
+mlb_compact_eco,power_mw,80.8861
+mlb_compact_eco,setup_slack_ns,0.01895
+mlb_compact_eco,synth_cells,30676
+mlb_compact_eco,timed_endpoints,51546
+mlb_compact_eco,wire_length_um,260256
 mlb_eco,bench_first_beat_latency_cycles,8
 mlb_eco,bench_grant_to_beat_cycles,2
 mlb_eco,bench_intake_gbps,576
