@@ -528,3 +528,41 @@ has its fix, or the reason for none, and the test or run that shows it.
        in 64. The patch rests on the sign-off equivalence checks, which
        prove it, not on the random values.
      - sign-off equiv and rtl
+   * - M-7
+     - The new sweep of reads against ``core_rst_n`` found a core-side read
+       taken on the fifth ``core_clk`` edge after assertion, where the
+       verification plan allowed none from the fourth. The core's running
+       state reaches ``axil_arready`` through a ``cfg_clk`` flop and the
+       ready register, so at one ``cfg_clk`` phase the fifth edge still
+       takes a read. Every release behaves the same. The read is answered
+       SLVERR with data 0, and the interface reference sets no bound on
+       when the slave stops taking core-side reads.
+     - low
+     - The bound was the plan's and one cycle too tight. The 1.3 bench
+       allows the fifth edge, and the verification plan says so. The
+       released benches keep their bound, which their sweeps never reach.
+     - resets_alone (core-side read sweep)
+   * - M-8
+     - The reference model reloads the class credits only when no waiting
+       class has credit, counting a class held back by its bucket as
+       waiting. In one scratch scene of two classes with copies of mixed
+       length, the design read ``OCCUPANCY`` 4, as Section 3.1 of the
+       interface reference predicts, where the model expected 7.
+     - medium
+     - Not fixed in release 1.3: a model that follows the text changes the
+       expected values of the released case buckets, and the change does
+       not touch the scheduler. No committed case has that scene. It stands
+       as a known weakness of the model.
+     - none (scratch scene only)
+   * - M-9
+     - A second draw of mutants with another seed left three survivors in
+       logic that the change leaves alone: a class compare in the
+       scheduler that costs a few cycles of order no observable shows, and
+       two faults of the core response flag in the configuration unit whose
+       answers the interface reference allows either way.
+     - low
+     - The new cases write_strobes and scheduler and the read sweep killed
+       five of the eight survivors of that draw. The three left are listed
+       as a weakness of the bench. The default draw of the sign-off command
+       scores 30 of 30 and 20 of 20.
+     - sign-off mutants (second seed)

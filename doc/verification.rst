@@ -275,7 +275,8 @@ the pulses. The checks around resets are listed below.
      - ``mir_tready``, ``lb_tvalid`` and ``lb_slot_req`` are low from the
        second edge after assertion until 64 cycles after release. No
        core-side read is taken from the fourth cycle after assertion, and
-       no time load from the twelfth, until 64 cycles after release.
+       no time load from the twelfth, until 64 cycles after release. The
+       release 1.3 bench allows a read up to the fifth cycle (Section 13).
    * - ``cfg_rst_n``
      - ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low from
        the second edge after assertion
@@ -888,6 +889,24 @@ Check                            Bad input                                    Re
 ``make metal-spares``            the 1.3 layout without the list of used      22 structure faults, FAIL
                                  spares
 ================================ ============================================ =============================================
+
+The 1.3 bench also adds three checks of logic that the change leaves
+alone, written against mutants that survived a second draw with another
+seed. The case write_strobes, in the registers run, writes every writable
+register and every ``SESSION_CFG`` with each byte lane alone and with none,
+with every byte inverted, and reads each back. The case scheduler, in the
+buckets run, checks the round robin of all eight classes with the output
+paced to one beat in 256 cycles, four 64-byte copies from a 200-byte
+bucket with no refill for each class alone and for two classes together,
+and the 256-cycle wait after a copy charged from a full bucket, with probe
+copies 16 cycles either side. The crossing sweeps of resets_alone read the
+high word of ``TIME`` against ``core_rst_n`` in each of 32 cycles. That
+sweep found the released bound on a core-side read one cycle too tight: at
+one ``cfg_clk`` phase the design takes a read on the fifth ``core_clk``
+edge after assertion, because the core's running state reaches
+``axil_arready`` through a ``cfg_clk`` flop and the ready register, and
+answers it SLVERR with data 0 as the interface reference asks. The 1.3
+bench allows the fifth edge (design review M-7).
 
 The patch check compares 4,096-bit weighted random signatures and is not a
 proof. The sign-off run of the level proves the routed netlist equal to

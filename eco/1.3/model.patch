@@ -1,13 +1,22 @@
-Release 1.3: reference model and the case of length errors by admission
+Release 1.3: reference model, the case of length errors by admission, and
+cases for write strobes and the scheduler
 
 The model counts a length error only for a copy that admission admits, and
 PARAMS reads the metal revision, 1, in bits 15:8. The expected counts of
 length_sessions and the PARAMS reads of axi follow the new rules. The new
 case length_admission has every kind of length error admitted, dropped by
 a class threshold of 0, dropped by a full buffer and on a disabled
-session, with the next copy at once, and a read of PARAMS. It is added
-last, so the copy ids of the other cases stay as they are. Applied with
-patch -p1 after the release 1.1 patches.
+session, with the next copy at once, and a read of PARAMS.
+
+A write record may carry a byte strobe, written as op 12 when it is not
+0xF. The case write_strobes writes every writable register with each lane
+alone and with none, and reads it back after each write. The case
+scheduler checks the round robin at a weight of 1 with the output paced,
+the reservation of picks not yet charged in one class and in two at once,
+and the charge of a copy from a full bucket, timed by probe copies
+admitted or dropped at a threshold of 1 cell. The three new cases are
+added last, so the copy ids of the other cases stay as they are. Applied
+with patch -p1 after the release 1.1 patches.
 
 --- a/model/mlb_model.py
 +++ b/model/mlb_model.py
@@ -47,8 +56,36 @@ patch -p1 after the release 1.1 patches.
          if name == "STATUS":
              return int(self.running)
          if name == "CLASS_THRESH":
+@@ -503,6 +503,7 @@
+ class WriteOp:
+     address: int
+     data: int
++    strobe: int = 0xF
+ 
+ 
+ @dataclass
+@@ -862,7 +863,7 @@
+         start = max(self.now, self.cfg_ready_at)
+         self.run_until(start)
+         self.at(start + self.timing.axi_write,
+-                lambda: self.mlb.write(op.address, op.data))
++                lambda: self.mlb.write(op.address, op.data, op.strobe))
+         self.now = start + self.timing.axi_done
+         self.run_until(self.now)
+ 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
+@@ -56,8 +56,8 @@
+         self.next_id += count
+         self.copies += count
+ 
+-    def write(self, address, data):
+-        self.ops.append(m.WriteOp(address, data & FULL))
++    def write(self, address, data, strobe=0xF):
++        self.ops.append(m.WriteOp(address, data & FULL, strobe))
+ 
+     def read(self, address, mask=FULL, expect=None, resp=None):
+         self.ops.append(m.ReadOp(address, mask, expect, resp))
 @@ -612,7 +612,7 @@
  
      # reset values
@@ -94,7 +131,7 @@ patch -p1 after the release 1.1 patches.
      script.read(m.DISABLED_DROPS, expect=len(disabled_errors) + 12)
      for cls in range(m.CLASSES):
          script.drops(cls, len(dropped_errors) if cls == 5 else 0)
-@@ -975,6 +975,117 @@
+@@ -975,6 +975,230 @@
          script.stats(session)
  
  
@@ -209,6 +246,129 @@ patch -p1 after the release 1.1 patches.
 +    script.read(m.PARAMS, expect=SESSIONS | m.METAL_REVISION << 8)
 +
 +
++@case
++def case_write_strobes(script):
++    script.start()
++    fields = [(m.CLASS_THRESH + 4 * cls, 0x0000007F) for cls in range(m.CLASSES)]
++    fields += [(m.CLASS_WEIGHT + 4 * cls, 0x000000FF) for cls in range(m.CLASSES)]
++    fields += [(m.CLASS_RATE + 4 * cls, 0xFFFFFFFF) for cls in range(m.CLASSES)]
++    fields += [(m.BUCKET_ENABLE, 0x000000FF), (m.RESERVED_RATE, 0x00FF01FF)]
++    fields += [(m.SESSION_CFG + 4 * session, 0x0FFF0001) for session in range(SESSIONS)]
++
++    # The data inverts every byte, so each lane that must hold is offered a
++    # new value. The last write has no lane at all.
++    for index, (address, mask) in enumerate(fields):
++        value = (0x5A3C96E1 * (index + 1)) & FULL
++        script.write(address, value)
++        script.read(address, expect=value & mask)
++        for strobe in (0x1, 0x2, 0x4, 0x8, 0x0):
++            script.write(address, ~value, strobe=strobe)
++            value ^= sum(0xFF << 8 * lane for lane in range(4) if strobe >> lane & 1)
++            script.read(address, expect=value & mask)
++
++
++@case
++def case_scheduler(script):
++    script.start()
++    script.thresholds(127)
++    for cls in range(m.CLASSES):
++        script.session(8 + cls, 48)
++    script.session(16, 48)
++    script.port(1, True, False)
++
++    # Round robin at a weight of 1. Every class holds 14 single-beat copies
++    # and the output is paced at one beat in 256 cycles. After about 44
++    # picks each class must have 4 to 7 of its copies read.
++    script.park_buckets(range(m.CLASSES))
++    for cls in range(m.CLASSES):
++        script.copy(16, cls, 48)
++    script.drain()
++    for _ in range(14):
++        for cls in range(m.CLASSES):
++            script.copy(8 + cls, cls, 48)
++    script.idle(32)
++    script.read(m.OCCUPANCY, expect=112)
++    script.write(m.RESERVED_RATE, 1 | 1 << 16)
++    script.port(1, True, True)
++    script.idle(20)
++    script.write(m.BUCKET_ENABLE, 0)
++    script.idle(9300)
++    for cls in range(m.CLASSES):
++        script.read(m.STATS + 8 * (8 + cls), mask=0x1FFFFFFC, expect=4)
++    script.port(1, True, False)
++    script.drain()
++    script.write(m.RESERVED_RATE, 64 | 8 << 16)
++    for cls in range(m.CLASSES):
++        script.stats(8 + cls, 14, 14 * 64)
++
++    # Picks not yet charged. A bucket of 200 bytes with no gain passes
++    # exactly four 64-byte copies, the last one taking it to -56.
++    for cls in range(m.CLASSES):
++        script.write(m.CLASS_RATE + 4 * cls, 200 << 16 | 0xFFFF)
++        script.idle(64)
++        script.write(m.CLASS_RATE + 4 * cls, 200 << 16)
++        script.write(m.BUCKET_ENABLE, 1 << cls)
++        for _ in range(8):
++            script.copy(8 + cls, cls, 48)
++        script.idle(64)
++        script.read(m.OCCUPANCY, expect=4)
++        script.read(m.STATS + 8 * (8 + cls), mask=0x1FFFFFFF, expect=14 + 4)
++        script.write(m.BUCKET_ENABLE, 0)
++        script.drain()
++
++    # Two classes at once, copies in turn
++    for cls in range(0, m.CLASSES, 2):
++        for pair in (cls, cls + 1):
++            script.write(m.CLASS_RATE + 4 * pair, 200 << 16 | 0xFFFF)
++        script.idle(64)
++        for pair in (cls, cls + 1):
++            script.write(m.CLASS_RATE + 4 * pair, 200 << 16)
++        script.write(m.BUCKET_ENABLE, 3 << cls)
++        for _ in range(8):
++            script.copy(8 + cls, cls, 48)
++            script.copy(8 + cls + 1, cls + 1, 48)
++        script.idle(64)
++        script.read(m.OCCUPANCY, expect=8)
++        script.write(m.BUCKET_ENABLE, 0)
++        script.drain()
++
++    # Charge from a full bucket. At a burst of 63 bytes a 64-byte copy
++    # leaves the bucket at -1 byte, and at 1/256 byte a cycle the next copy
++    # of the class waits 256 cycles. A probe copy of the next class, at a
++    # threshold of 1 cell, is dropped while that copy still holds its cell
++    # and admitted once it has been read. The probes' first beats come 247
++    # and 279 cycles after the first copy's, 16 cycles either side of the
++    # end of the wait.
++    for cls in range(m.CLASSES):
++        probe = (cls + 1) % m.CLASSES
++        script.write(m.CLASS_RATE + 4 * cls, 63 << 16 | 0xFFFF)
++        script.idle(64)
++        script.write(m.CLASS_RATE + 4 * cls, 63 << 16 | 1)
++        script.write(m.BUCKET_ENABLE, 1 << cls)
++        script.write(m.CLASS_THRESH + 4 * probe, 1)
++        script.idle(32)
++        script.copy(8 + cls, cls, 48)
++        script.copy(8 + cls, cls, 48)
++        script.copy(8 + probe, probe, 48, idle=245)
++        script.copy(8 + probe, probe, 48, idle=31)
++        script.drain()
++        script.write(m.BUCKET_ENABLE, 0)
++        script.write(m.CLASS_THRESH + 4 * probe, 127)
++    for cls in range(m.CLASSES):
++        script.drops(cls, 1)
++        script.stats(8 + cls)
++
++
  class CaseError(Exception):
      pass
  
+@@ -1119,6 +1343,9 @@
+                 | field(beats, 74, 67) | field(op.copy_id, 66, 35))
+     if isinstance(op, m.RepeatOp):
+         return field(11, 127, 124) | field(op.count, 123, 92)
++    if isinstance(op, m.WriteOp) and op.strobe != 0xF:
++        return (field(12, 127, 124) | field(op.address, 123, 108) | field(op.data, 107, 76)
++                | field(op.strobe, 75, 72))
+     if isinstance(op, m.WriteOp):
+         return field(2, 127, 124) | field(op.address, 123, 108) | field(op.data, 107, 76)
+     if isinstance(op, m.IdleOp):
