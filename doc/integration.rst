@@ -480,3 +480,56 @@ routed netlist's timing within 3 ps at SS and FF, but for the setup arc of
 same reason as in release 1.0 (Section 10.2). The files and the cell keep the name ``mlb``, because a chip takes
 one of the two hard macros. A chip library that holds both must rename
 one of them in every view.
+
+12 Metal-only revision, release 1.3
+===================================
+
+Release 1.3 is release 1.2 with two register rules changed in metal alone
+(MLB interface and register reference, Sections 2.2 and 5.2). Its outline,
+pins, supply straps, clock trees, insertion delays, port budgets and
+scan chains are those of release 1.2, and Section 11 holds for it
+unchanged. The figures below come from runs R21 and R23 on its layout.
+
+12.1 What changes for the chip
+------------------------------
+
+The layers below M2 are those of release 1.2, so a wafer held before M2
+can be finished as release 1.3. The views that change, and how, are
+listed below.
+
+=================== ==================================================================
+View                Against release 1.2
+=================== ==================================================================
+LEF                 byte for byte the same: the pins do not move, and the
+                    obstructions cover the outline on M1 to M7
+Timing models       port arcs within 0.35 ps; ``cfg_clk`` minimum period at FF
+                    653.8 ps for 647.6 ps
+Netlist, SPEF       four spare cells connected, 14 nets changed
+GDS                 M2 to M7 and their vias changed around the four spare cells
+SDC                 the same
+=================== ==================================================================
+
+Software must read ``PARAMS[15:8]`` to tell release 1.3 (1) from release
+1.2 (0), since the ``ID`` value and the outline are the same, and must
+expect a copy that admission drops to count in ``DROPS[c]`` and not in
+``LENGTH_ERRORS``.
+
+12.2 Views
+----------
+
+``make handoff-1.3`` writes the views of Section 10 from the layout of
+release 1.3 into ``build/metal/handoff`` and reads them back as for
+release 1.2. The 2,823 port arcs of the func models agree with the routed
+netlist's timing within 3 ps at SS and FF, but for the setup arc of
+``axil_rready`` at SS (+3.08 ps, the model pessimistic), waived as in
+release 1.0 (Section 10.2). The cell keeps the name ``mlb``. A chip takes
+either release 1.2 or release 1.3, never both, since they share the
+outline and pins.
+
+12.3 Spare cells left
+---------------------
+
+347 spare cells stay free. The largest straight-line distance from any
+point of the core to a free spare cell is 18.00 um. Cluster 4 has no AO22
+and no AOI21 left, and cluster 5 one NAND2 fewer. A later revision can use
+the same method (MLB block specification, Section 14.3).

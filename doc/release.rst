@@ -6,7 +6,76 @@
 MLB release notes
 =================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of the MLB block is the compact derivative of release 1.2 with
+two rules changed in metal alone (MLB interface and register reference,
+Sections 2.2 and 5.2). ``LENGTH_ERRORS`` counts a copy with a length error
+only when admission admitted it, so a discarded copy counts in exactly one
+counter: ``DROPS[c]`` when admission drops it, ``DISABLED_DROPS`` when its
+session is disabled. ``PARAMS[15:8]`` reads the metal revision, 1, where
+releases 1.0 to 1.2 read 0. Software tells 1.3 from 1.2 by that field,
+since their ``ID`` is the same. It is signed off as the level
+``mlb_compact_eco``.
+
+A metal-only revision keeps every base layer of release 1.2: the same
+cells in the same places, fill and taps included, the same outline, pins
+and clock trees. The change is built from four of the 351 spare cells that
+release 1.2 placed (a NAND2, an AOI21, a NOR2 and an AO22 in clusters 4
+and 5) and rewires 14 nets on M2 to M7 (MLB block specification,
+Section 14.4). For the chip this means:
+
+- The LEF of release 1.3 is byte for byte that of release 1.2, because it
+  holds the pins, which do not change, and obstructions that cover the
+  whole outline on M1 to M7. The chip's floorplan, routing and supply
+  connections stay as they are for 1.2.
+- The timing models differ from 1.2's by at most 0.35 ps on any port arc.
+  The ``cfg_clk`` minimum period of the FF model rises from 647.6 ps to
+  653.8 ps, against a period of 1,777.8 ps. The chip's timing should be
+  run again with the 1.3 models, SPEF and netlist.
+- The masks from M2 up change, those below do not. A wafer held before
+  M2 can be finished as 1.3.
+- 347 spare cells stay free, within 18.0 um of every point of the core,
+  for a later revision.
+
+Its figures come from the runs R20 to R23 (runs/r20_metal_eco.rst). The
+release holds the items listed below. The views are built from the commit
+and are not committed.
+
+=============================== ==============================================================
+Item                            Source
+=============================== ==============================================================
+RTL                             ``rtl/`` with the patches of ``eco/`` and ``eco/1.3``
+                                (``make metal-sources``)
+Constraints, func and shift     ``constraints/``, and resolved copies in the hand-off views
+GDS                             ``make metal``: ``build/metal/final/mlb.gds``
+LEF, timing models (func and    ``make handoff-1.3``: ``build/metal/handoff``
+shift at SS and FF), netlist,
+SPEF, SDC
+Patch report, patch nets,       ``make metal-patch``, ``make metal-patch-nets``,
+spare cells                     ``make metal-spares``
+Integration notes               MLB integration notes, Section 12
+=============================== ==============================================================
+
+The figures that the change can move, release 1.2 from run R17 and
+release 1.3 from run R21, are listed below.
+
+==================================== ======================== ========================
+Figure                               Release 1.2 (R17)        Release 1.3 (R21)
+==================================== ======================== ========================
+Cells added, removed, resized, moved n/a                      0, 0, 0, 0
+Nets rerouted                        n/a                      14
+Spare cells used, free               0, 351                   4, 347
+Setup slack, SS func                 +19.10 ps                +18.95 ps
+Hold slack, FF                       +5.03 ps                 +5.03 ps
+core_clk skew, SS                    26.9 ps                  27.0 ps
+Signal wire length                   260,072.5 um             260,256.5 um
+Power, workload at TT                80.8859 mW               80.8861 mW
+Largest distance to a free spare     17.97 um                 18.00 um
+==================================== ======================== ========================
+
+2 Release 1.2
 =============
 
 Release 1.2 of the MLB block is commit d50d158. It is a second hard
@@ -68,7 +137,7 @@ Power, workload at TT                80.5 mW                  80.9 mW
 Wire length                          293.7 mm                 260.1 mm
 ==================================== ======================== ========================
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of the MLB block is commit b4a5642. It differs from release
@@ -92,7 +161,7 @@ signoff`` with the figures recorded (run R13), which rebuilds release 1.0
 byte for byte, signs it off, builds the ECO and signs it off, and ``make
 signoff-eco-release`` on the ECO's layout (run R14). The views of release
 1.1 are built by ``make handoff`` from the ECO's layout, and the items of
-the table in Section 2 stand as for 1.0, with the patched sources in
+the table in Section 4 stand as for 1.0, with the patched sources in
 place of the released ones and ``make handoff-1.0`` for the views of
 release 1.0.
 
@@ -106,7 +175,7 @@ release 1.0. The project's scripts passed on the ECO's layout, each with
 its self-test. R14 passed the release bars with nothing open and 29
 checks, the record of the figures included.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of the MLB block is commit c224d74, and stays buildable by
@@ -132,7 +201,7 @@ Hold-buffer report              ``make hold-buffer-report``: FF
 Integration notes               MLB integration notes
 =============================== ==============================================================
 
-4 Sign-off of release 1.0
+5 Sign-off of release 1.0
 =========================
 
 R10 gave SIGNOFF PASS with 27 checks of the sign-off command on the routed
@@ -146,7 +215,7 @@ limits beside the clone, so the lock check was not applicable there;
 of the die's 204 windows. The figures against the targets are listed in
 the project's README.
 
-5 Estimates
+6 Estimates
 ===========
 
 The register files have typical-only timing and power views, which serve
@@ -157,7 +226,7 @@ the macro power of 6.2 mW each, the block's power and the IR drop of
 macro power stands above the required 3 mW and 1.5 mW, so no power was
 added for the IR analysis.
 
-6 Known weaknesses
+7 Known weaknesses
 ==================
 
 The items below pass their targets but differ from the plan or limit what
@@ -219,3 +288,29 @@ release 1.2.
   not before, and its findings were applied to a flow that already ran.
 - The commit 089547f alone does not build, because its Makefile includes
   the picture rules of the commit after it.
+
+The items below pass their targets but limit what was checked for
+release 1.3.
+
+- The patch script finds the change by comparing 4,096-bit weighted random
+  signatures of the two netlists, which is no proof. The sign-off run's
+  equivalence checks prove the routed netlist equal to the resynthesized
+  netlist and to the patched RTL.
+- The patch script ranks circuits by logic levels from a register, an
+  estimate of timing, and the layout stage measures the slack after
+  routing. Its first mapping missed setup by 28.6 ps (R20), which the
+  level ranking then avoided.
+- The inverter that drove the old D pin of ``length_error_event`` stays in
+  place with no load, as a metal-only change must leave it.
+- Cluster 4 has no AO22 and no AOI21 left. The nearest of each is 19.4 um
+  away.
+- The reference model reloads class credits in one case that Section 3.1
+  of the interface reference and the design treat otherwise (design
+  review M-8). No committed case reaches it.
+- A second draw of mutants with another seed leaves three survivors in
+  logic that the change does not touch (design review M-9).
+- The released benches allow no core-side read from the fourth
+  ``core_clk`` edge after a core reset, a bound that the design misses by
+  one edge at one ``cfg_clk`` phase. Their sweeps never reach that phase.
+  The 1.3 bench allows the fifth edge (design review M-7).
+

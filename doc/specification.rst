@@ -1455,3 +1455,31 @@ Nets rerouted                   14      4 new nets, 8 nets whose pins change and
 Every target of release 1.2 (Section 13.9) holds for release 1.3. The
 spare-cell report counts the free spares alone and must still find one
 within 20 um of every point of the core.
+
+14.6 Results
+------------
+
+Run R21 signed off the layout of release 1.3 with the frozen-layout check
+against release 1.2 unchanged in every kept item. The figures that the
+change can move are listed below against release 1.2 (R17).
+
+================================= ================= =================
+Figure                            1.2 (R17)         1.3 (R21)
+================================= ================= =================
+Cells added, removed, resized     n/a               0, 0, 0
+Cells moved                       n/a               0
+Nets rerouted                     n/a               14
+Slack through the spare cells     n/a               +181.4 ps setup (SS),
+                                                    +78.1 ps hold (FF)
+Setup slack, SS, func             +19.10 ps         +18.95 ps
+Hold slack, FF, both modes        +5.03 ps          +5.03 ps
+``core_clk`` skew, SS             26.9 ps           27.0 ps
+Signal wire length                260,072.5 um      260,256.5 um
+Largest distance to a free spare  17.97 um          18.00 um
+================================= ================= =================
+
+No repair, spare BUFx2 or layer assignment was needed once the patch took
+the compare's output (Section 14.4). The worst setup path of the block is
+the same token-bucket path as in release 1.2 (``u_csr.g_class[6].rate[0]``
+to ``u_sched.g_bucket[6].level[17]``), 0.15 ps slower in the extraction of
+the changed layout.
