@@ -911,10 +911,10 @@ bench allows the fifth edge (design review M-7).
 The patch check compares 4,096-bit weighted random signatures and is not a
 proof. The sign-off run of the level proves the routed netlist equal to
 the resynthesized 1.3 netlist and to the patched RTL. Coverage on the
-patched sources is 98.30% of lines and 95.76% of branches, and the
-mutants score 30 of 30 and 20 of 20. A second draw of mutants with
-another seed scored 26 of 30 and 16 of 20, with survivors in logic that
-1.3 does not touch: scheduler bucket bits, the read response around core
-reset and the byte strobes of ``SESSION_CFG``, which the bench never
-drives below all ones. Those survivors stand as a weakness of the bench.
-No case changes ``SESSION_CFG`` or a threshold during a copy.
+patched sources is 99.64% of lines (821 of 824) and 99.39% of branches
+(328 of 330), and the mutants of the sign-off command's default draw score
+30 of 30 and 20 of 20. A second draw with seed 2 scored 26 of 30 and 16
+of 20 before the cases write_strobes and scheduler and the read sweep, and
+29 of 30 and 18 of 20 after them. Its three survivors (design review M-9)
+stand as a weakness of the bench. No case changes ``SESSION_CFG`` or a
+threshold during a copy.
