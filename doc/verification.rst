@@ -888,6 +888,8 @@ Check                            Bad input                                    Re
 ``make metal-base-selftest``     a copy of the 1.2 DEF with one byte added    the recorded hash does not match, FAILED
 ``make metal-spares``            the 1.3 layout without the list of used      22 structure faults, FAIL
                                  spares
+``make metal-patch-nets``        the slack list without ``metal_net_2``, run  no slack for ``metal_net_2``, exit 1
+                                 by hand on the report's script
 ================================ ============================================ =============================================
 
 The 1.3 bench also adds three checks of logic that the change leaves
