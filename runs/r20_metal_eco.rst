@@ -119,3 +119,18 @@ reports, the hand-off views and their read-backs (2,823 arcs within 3 ps
 at SS and FF, the ``axil_rready`` setup arc waived as for 1.2), the
 spare-cell report with the used spares, the patch self-test and the base
 hash self-test.
+
+Release run, R23
+================
+
+``make signoff-metal-release`` in the project's folder, on the layout of
+R21 with the sources of b156257, took 20.3 minutes beside run R22 and
+passed with nothing open:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 124 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlb_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
