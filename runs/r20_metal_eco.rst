@@ -120,6 +120,36 @@ at SS and FF, the ``axil_rready`` setup arc waived as for 1.2), the
 spare-cell report with the used spares, the patch self-test and the base
 hash self-test.
 
+Clean rebuild, R22
+==================
+
+``make signoff SIGNOFF_RECORD=--record`` on a clean clone of b156257 with
+an empty home folder took 119.7 minutes, beside run R23 for part of that
+time, and exited 0. It rebuilt releases 1.0, 1.1 and 1.2 to the hashes of
+runs R13 and R18, the check of the rebuilt release 1.2 passed, and the
+patch and the 1.3 layout came out equal to R21's:
+
+::
+
+    f629a549d5e3e428  build/final/mlb.def           c500619ddc15be0c  build/final/mlb.v
+    c8b6ae67f8952a06  build/eco/final/mlb.def       3411711e9459e822  build/eco/final/mlb.v
+    439eb7f8079d3214  build/compact/final/mlb.def   8058aa75a793e405  build/compact/final/mlb.v
+    a25ccff9d9dcde34  build/metal/final/mlb.def     9f56301dcd355062  build/metal/final/mlb.v
+
+    SIGNOFF PASS mlb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlb_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlb_compact_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every own script passed on each of the four layouts, and all 33 self-tests
+failed on their damaged copies as they must: on 1.3 the scan flush of all
+16 chains, the four-state reset run, the targets, the clock slew, the
+hand-off read-backs (2,823 arcs at SS and FF), the spare-cell report
+(18.00 um over the 347 free spares), the patch self-test and the check of
+the rebuilt release 1.2. The lock check has nothing to compare in a clone.
+The recorded figures equal those of R21, so ``runs/signoff.csv`` is
+unchanged.
+
 Release run, R23
 ================
 

@@ -45,6 +45,11 @@ R18   d50d158 compact sign-off +19.1       +1,921.3    0     +5.0      0        
 R19   d50d158 compact release  +19.1       +1,921.3    0     +5.0      0        0     5,321.9          `R19 <r16_compact_signoff.rst>`_
 R20   1196ba9 metal ECO layout -28.6       +1,918.4    -28.6 +4.1      0        0     5,319.7          `R20 <r20_metal_eco.rst>`_
 R21   71ade52 metal sign-off   +19.0       +1,921.9    0     +5.0      0        0     5,319.7          `R21 <r20_metal_eco.rst>`_
+R22   b156257 sign-off, 1.0    +16.2       +1,963.1    0     +3.4      0        0     5,335.6          `R22 <r20_metal_eco.rst>`_
+R22   b156257 ECO sign-off     +16.2       +1,964.7    0     +3.4      0        0     5,321.9          `R22 <r20_metal_eco.rst>`_
+R22   b156257 compact sign-off +19.1       +1,921.3    0     +5.0      0        0     5,321.9          `R22 <r20_metal_eco.rst>`_
+R22   b156257 metal sign-off   +19.0       +1,921.9    0     +5.0      0        0     5,319.7          `R22 <r20_metal_eco.rst>`_
+R23   b156257 metal release    +19.0       +1,921.9    0     +5.0      0        0     5,319.7          `R23 <r20_metal_eco.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -66,5 +71,7 @@ derivative, and R19 the release run on the derivative's layout. The
 derivative's synthesis area is that of the 1.1 netlist. R20 is the first
 layout of the release 1.3 metal-only ECO, whose timing is the project's
 own timing of its layout with extracted wires, and R21 its recorded
-sign-off. The metal ECO's synthesis area is that of the 1.3 netlist; its
-layout has the cells of release 1.2.
+sign-off. R22 is the ``make signoff`` of a clean clone that signs off all
+four levels in turn, and R23 the release run on the 1.3 layout. The metal
+ECO's synthesis area is that of the 1.3 netlist; its layout has the cells
+of release 1.2.
