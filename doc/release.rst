@@ -9,8 +9,8 @@ MLB release notes
 1 Release 1.3
 =============
 
-Release 1.3 of the MLB block is the compact derivative of release 1.2 with
-two rules changed in metal alone (MLB interface and register reference,
+Release 1.3 of the MLB block is commit b156257. It is the compact
+derivative of release 1.2 with two rules changed in metal alone (MLB interface and register reference,
 Sections 2.2 and 5.2). ``LENGTH_ERRORS`` counts a copy with a length error
 only when admission admitted it, so a discarded copy counts in exactly one
 counter: ``DROPS[c]`` when admission drops it, ``DISABLED_DROPS`` when its
@@ -39,7 +39,10 @@ Section 14.4). For the chip this means:
 - 347 spare cells stay free, within 18.0 um of every point of the core,
   for a later revision.
 
-Its figures come from the runs R20 to R23 (runs/r20_metal_eco.rst). The
+Its figures come from the runs R20 to R23 (``runs/r20_metal_eco.rst``).
+R22 is ``make signoff`` on a clean checkout of b156257, which rebuilds and
+signs off all four levels in turn, and R23 the release run on the 1.3
+configuration, with nothing open. The
 release holds the items listed below. The views are built from the commit
 and are not committed.
 
