@@ -566,3 +566,84 @@ has its fix, or the reason for none, and the test or run that shows it.
        as a weakness of the bench. The default draw of the sign-off command
        scores 30 of 30 and 20 of 20.
      - sign-off mutants (second seed)
+
+4 Release 1.4 speed grade
+=========================
+
+The findings below came from a review of the grade's plan (Section 15 of
+the MLB block specification) against its limits, at resets, time loads
+and mode changes, and against its loop, port, area and clock budgets.
+Each has its fix and the test or run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-14
+     - The sign-off testbench cannot override parameters, so a time step
+       given as a parameter would leave the bench, coverage, mutants and
+       the RTL check at the released 14,913,081 while the grade's netlist
+       counts 13,421,773. The carry threshold is a second constant that
+       must change with the step. Editing the released sources in place
+       would move the netlists that releases 1.2 and 1.3 rebuild.
+     - high
+     - The grade's changes are patches applied after those of releases
+       1.1 and 1.3, with a design description of their own. The grade's
+       time unit holds the step of 0.8 ns and the carry threshold of
+       3,355,443.
+     - ``make fast-bench-1.3`` (the grade's bench fails on the release
+       1.3 sources at the stamp check); ``make signoff`` rebuilds
+       releases 1.0 to 1.3 to their recorded hashes
+   * - DR-15
+     - The release 1.3 cases read ``PARAMS`` with a full mask and expect
+       0x00000140, so a grade with a new field fails them, and a rule
+       that regenerates only step-dependent cases leaves them stale.
+       Software that tells release 1.3 from 1.2 by ``PARAMS[15:8]`` would
+       take a grade with revision 0 for release 1.2.
+     - high
+     - ``PARAMS[15:8]`` reads 1 on the grade and ``PARAMS[31:16]`` the
+       core period in ps, 800. The model returns both, and every case
+       that reads ``PARAMS`` is regenerated for the grade.
+     - registers and admission runs (``PARAMS`` reads 0x03200140);
+       ``make fast-case-diff``
+   * - DR-16
+     - After ``core_rst_n`` falls, ``tod_load_ready`` falls on the third
+       ``tod_clk`` edge after the core's running state drops. The bench's
+       allowance of 12 core cycles covers 11.8 cycles at 0.8889 ns but
+       not the 13 cycles at 0.8 ns. With ``tod_clk`` at exactly four core
+       periods, every ``tod_clk`` edge also falls at one phase of
+       ``core_clk``, so the crossing would be tested at that phase alone.
+     - medium
+     - The bench derives every allowance that depends on the clock ratio
+       from the run's periods, and runs ``tod_clk`` at 3.21 ns so that its
+       phase drifts through every value.
+     - resets_alone and resets_together on the grade; ``make
+       fast-reset-12`` (the reset sweep fails with the released allowance)
+   * - DR-17
+     - The 1.0 core is 17,193.7 um2, and the 1.1 netlist with its macros
+       already fills 51.9% of it. Spare cells and synthesis at 0.8 ns add
+       more, so the floorplan check's 52% within half a point could fail
+       on the first run.
+     - medium
+     - The chip fixes the outline, so the grade's starting utilization
+       follows from its trial netlist with spare cells, at most 62%, and
+       replaces 52% for this level alone. The floorplan check holds the
+       grade to that figure.
+     - trial run with density, overflow and hold-buffer share;
+       ``make fast-floorplan-selftest``
+   * - DR-18
+     - A first draft held the neighbours to nine tenths of each released
+       port budget (319.5 ps for ``mir_``, 360 ps for ``lb_`` outputs).
+       The neighbours' clock-to-output, the wire between blocks and the
+       spine skew do not shrink with the period.
+     - medium
+     - The grade keeps the released outside budgets (355, 400, 445, 980
+       and 1,120 ps). Every port is registered at its pin, so the inside
+       budgets of 331 to 421 ps on ``core_clk`` still hold a port register
+       and a short wire.
+     - port timing of the grade at SS in its sign-off run

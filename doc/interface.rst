@@ -135,12 +135,13 @@ Release   Copies with a length error counted in ``LENGTH_ERRORS``
 ========= ===================================================================
 1.0       every copy, whatever its session
 1.1, 1.2  every copy of an enabled session, admitted or dropped
-1.3       every admitted copy (its session is then enabled)
+1.3, 1.4  every admitted copy (its session is then enabled)
 ========= ===================================================================
 
 Software tells the releases apart by ``PARAMS`` (Section 5.2): 1.2 and 1.3
 share the ``ID`` value and the compact outline, and differ in
-``PARAMS[15:8]``.
+``PARAMS[15:8]``. Release 1.4 counts as release 1.3 does and reads 1 in
+``PARAMS[15:8]`` too.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
@@ -225,7 +226,9 @@ from the buffer: the packet count gains 1 and the byte count gains L. The
 =============
 
 The block keeps a 64-bit time in ns with a 24-bit fraction. It advances by
-14,913,081 / 2^24 ns (0.888889 ns) each ``core_clk`` cycle and wraps.
+one ``core_clk`` period each cycle and wraps: 14,913,081 / 2^24 ns
+(0.888889 ns) in releases 1.0 to 1.3, and 13,421,773 / 2^24 ns (0.8 ns) in
+release 1.4, the 1.25 GHz grade.
 
 A load is one transfer on ``tod_load_``. The value is held in the
 ``tod_clk`` domain and handed to ``core_clk`` by a four-phase request and
@@ -271,14 +274,24 @@ The configuration registers (cfg side) are held in ``cfg_clk`` flops and
 reset by ``cfg_rst_n``. The counters and the time (core side) are held in
 the ``core_clk`` domain. Offsets are byte addresses. Bits that a row does
 not list read 0. Releases 1.0 to 1.2 list no field in ``PARAMS[15:8]``,
-so it reads 0 there; release 1.3 gives it the metal revision, 1.
+so it reads 0 there; release 1.3 gives it the metal revision, 1. Releases
+1.0 to 1.3 list no field in ``PARAMS[31:16]``; release 1.4 gives it the
+core period in ps, 800, so a full read of ``PARAMS`` gives 0x00000040 in
+releases 1.0 to 1.2, 0x00000140 in release 1.3 and 0x03200140 in release
+1.4.
+
+The rates of ``CLASS_RATE`` and ``RESERVED_RATE`` are counted in
+``core_clk`` cycles, so one setting gives 11.1% more bandwidth on release
+1.4 (0.8 ns) than on releases 1.0 to 1.3 (0.8889 ns). Software that reads
+a non-zero core period in ``PARAMS[31:16]`` scales the rates by it.
 
 =============== ============== ==== ===== ==========================================================
 Offset          Name           Side Acc   Fields (reset value)
 =============== ============== ==== ===== ==========================================================
 0x0000          ID             cfg  RO    0x4D4C4231 ('MLB1')
-0x0004          PARAMS         cfg  RO    [6:0] SESSIONS, [15:8] metal revision: 1 in release 1.3,
-                                          0 in releases 1.0 to 1.2
+0x0004          PARAMS         cfg  RO    [6:0] SESSIONS, [15:8] metal revision: 1 in releases 1.3
+                                          and 1.4, 0 in releases 1.0 to 1.2, [31:16] core period
+                                          in ps: 800 in release 1.4, 0 in releases 1.0 to 1.3
 0x0008          STATUS         cfg  RO    [0] core running (not in reset or clearing)
 0x0010 + 4c     CLASS_THRESH c cfg  RW    [6:0] threshold in cells, 121 to 127 act as 120 (64 + 8c)
 0x0030 + 4c     CLASS_WEIGHT c cfg  RW    [7:0] copies per round (1)

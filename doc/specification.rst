@@ -1407,18 +1407,18 @@ compare and missed setup at SS by 28.6 ps in the layout stage. The patch
 therefore rebuilds the decision from the compare's own output, ``_14242_``,
 two levels earlier.
 
-================== ======= ======= ================================= =================================
-Spare cell         Kind    Cluster Inputs                            Output
-================== ======= ======= ================================= =================================
-spare_5_nand2_0    NAND2   5       ``_30519_``, ``_14241_``          ``metal_net_1``, low while a held
-                                                                     decision admits and no first beat
-spare_4_aoi21_0    AOI21   4       A1 ``_14242_``, A2 ``metal_net_1``, ``metal_net_2`` to the D pin of
-                                   B ``_30540_``                     ``length_error_event``
-spare_4_nor2_0     NOR2    4       ``_12925_``, ``_16753_``          ``metal_net_3``, high for
-                                                                     ``PARAMS``
-spare_4_ao22_0     AO22    4       A1 ``_17189_``, A2 ``_12925_``,   ``metal_net_4`` to the D pin of
-                                   B1 and B2 ``metal_net_3``         ``local_data_held[8]``
-================== ======= ======= ================================= =================================
+================== ======= ======= ===================================== =================================
+Spare cell         Kind    Cluster Inputs                                Output
+================== ======= ======= ===================================== =================================
+spare_5_nand2_0    NAND2   5       ``_30519_``, ``_14241_``              ``metal_net_1``, low while a held
+                                                                         decision admits and no first beat
+spare_4_aoi21_0    AOI21   4       A1 ``_14242_``, A2 ``metal_net_1``,    ``metal_net_2`` to the D pin of
+                                   B ``_30540_``                         ``length_error_event``
+spare_4_nor2_0     NOR2    4       ``_12925_``, ``_16753_``              ``metal_net_3``, high for
+                                                                         ``PARAMS``
+spare_4_ao22_0     AO22    4       A1 ``_17189_``, A2 ``_12925_``,       ``metal_net_4`` to the D pin of
+                                   B1 and B2 ``metal_net_3``             ``local_data_held[8]``
+================== ======= ======= ===================================== =================================
 
 So the length-error event becomes NOT ``_30540_`` AND (the first-beat
 admission OR (``admitting`` AND no first beat)), which is the new RTL's
@@ -1483,3 +1483,170 @@ the compare's output (Section 14.4). The worst setup path of the block is
 the same token-bucket path as in release 1.2 (``u_csr.g_class[6].rate[0]``
 to ``u_sched.g_bucket[6].level[17]``), 0.15 ps slower in the extraction of
 the changed layout.
+
+15 Release 1.4 speed grade
+==========================
+
+Release 1.4 is a second grade of the block for a chip whose pipelines run
+at 1.25 GHz. It carries the function of release 1.3 at a 0.8 ns
+``core_clk``, with the time-of-day step changed to match, and keeps the
+outline, pins and pin order of releases 1.0 and 1.1, so that the chip's
+floorplan takes either grade in the same place. It is laid out anew from
+the 1.0 floorplan and signed off as the level ``mlb_fast`` against the
+limits ``signoff/mlb_fast.limits.toml``. The RTL, reference model,
+testbench, cases and design description of the grade are patches that
+the build applies to a copy of the released sources after the patches of
+releases 1.1 and 1.3, so the released sources and patches stay as they
+are and releases 1.0 to 1.3 still rebuild to their recorded layouts.
+
+15.1 Clocks and port budgets
+----------------------------
+
+The grade's clocks are listed below. Setup uncertainty stays at 3% of
+each period and hold uncertainty at 8 ps. The ``shift`` mode is that of
+Section 2.2.
+
+=========== ================== ================== ===================================
+Clock       Period             Setup uncertainty  Relation
+=========== ================== ================== ===================================
+core_clk    0.8 ns (1.25 GHz)  24 ps              main
+cfg_clk     1.6 ns (625 MHz)   48 ps              core_clk divided by 2, edges aligned
+tod_clk     3.2 ns (312.5 MHz) 96 ps              asynchronous, unchanged
+=========== ================== ================== ===================================
+
+The budgets outside the block stay as released, because the neighbours'
+clock-to-output, the wire between blocks and the spine skew do not
+shrink with the period. The inside budget is the period less the setup
+uncertainty and the outside delay. Every port is registered at its pin,
+so each inside budget still holds a port register and a short wire.
+
+================================ ======== ======== ======== ========================
+Interface                        Clock    Outside  Inside   Inside at 1.125 GHz
+================================ ======== ======== ======== ========================
+``mir_`` inputs, ``mir_tready``  core_clk 355 ps   421 ps   507 ps
+``lb_`` outputs, ``lb_slot_req`` core_clk 400 ps   376 ps   462 ps
+``lb_slot_grant``,               core_clk 445 ps   331 ps   417 ps
+``lb_fp_demand``
+``axil_``                        cfg_clk  980 ps   572 ps   744 ps
+``tod_load_``                    tod_clk  1,120 ps 1,984 ps 1,984 ps
+================================ ======== ======== ======== ========================
+
+Every cycle count stays as released: one single-beat copy every cycle
+each way, now 640 Gb/s (512 bits at 1.25 GHz), a beat on the loopback
+stream within 4 cycles of a slot grant, and the first beat of a copy
+within 10 cycles.
+
+15.2 Time of day and PARAMS
+---------------------------
+
+The time advances by one core period a cycle. The grade's time unit adds
+0.8 ns a cycle, 13,421,773 in units of 2^-24 ns (0.8 ns less 0.02 fs),
+and carries into the ns count from fractions at or above 2^24 -
+13,421,773 = 3,355,443. Release 1.3 uses 14,913,081 and 1,864,135. The
+carry rule of Section 5.8 holds for any step of at least half a ns. The
+sign-off testbench cannot override parameters, so both values stand in
+the grade's patched source of the time unit.
+
+Token-bucket rates and the reserved rate are counted in ``core_clk``
+cycles, so the same setting gives 11.1% more bandwidth on the grade
+(888.9 / 800), and software must tell the grades apart. The register
+``PARAMS`` gives the metal revision and the core period:
+
+=========== =============== ================ =========================
+Release     ``PARAMS[6:0]`` ``PARAMS[15:8]`` ``PARAMS[31:16]``
+=========== =============== ================ =========================
+1.0 to 1.2  64              0                0
+1.3         64              1                0
+1.4         64              1                800 (core period in ps)
+=========== =============== ================ =========================
+
+``PARAMS[15:8]`` reads 1 on the grade, because the grade counts length
+errors by the rule of release 1.3, so software that tells release 1.3 by
+that field reads the grade correctly. A full read of ``PARAMS`` gives
+0x03200140 on the grade. Software that finds a non-zero core period
+scales ``CLASS_RATE`` and ``RESERVED_RATE`` by it, a rate of r bytes per
+cycle giving r / 0.8 GB/s.
+
+15.3 One-cycle loops at 0.8 ns
+------------------------------
+
+The loop budgets of Section 6 shrink with the period, derived the same
+way with 24 ps of setup uncertainty. The usage is the logic and wire that
+each loop took in the release 1.0 path report (run R9), at SS with 5% OCV.
+
+=================== ============================= ============== =========== ============
+Loop                Budget at 0.8 ns              At 1.125 GHz   Used in R9  Short by
+=================== ============================= ============== =========== ============
+Class pick          (800 - 24 - 25) / 1.05 - 85   712 ps         618 ps      none (12 ps
+                    = 630 ps                                                  left)
+Token bucket        630 ps                        712 ps         698 ps      68 ps
+Next head           (800 - 24 - 218 x 1.1 x 1.05  529 ps         310 ps      none
+                    - 50 x 1.1) / 1.05 = 447 ps
+Statistics forward  630 ps                        712 ps         684 ps      54 ps
+=================== ============================= ============== =========== ============
+
+The loops stay one cycle each. The token-bucket and statistics-forward
+loops are restructured in the grade's RTL patch where the trial shows
+the need (Section 15.4), before threshold-voltage and sizing changes are
+counted on. The ``rate`` registers of the ``cfg_clk`` half that feed the
+bucket stay timed as single-cycle ``core_clk`` paths, as released.
+
+15.4 Floorplan and trial
+------------------------
+
+The grade uses the 1.0 floorplan of Section 7: the 336.96 um by 56.16 um
+die, the 331.668 um by 51.840 um core (17,193.7 um2), the eight slice
+columns with their data macros against the north edge, the control
+column with the link and statistics macros, and the pins of release 1.1
+in their places and order. It carries spare cells as in Section 13.7,
+three clusters in each of the nine columns. The chip fixes the outline,
+so the starting utilization is what the trial netlist with its spare
+cells fills of the core, in place of the 52% of Section 7. The level's
+settings hold that figure, and the floorplan check holds the grade to it
+within half a point.
+
+The trial synthesizes the grade at 0.8 ns with scan flops, clock gates,
+5% OCV and the uncertainties above, and places it on that floorplan. It
+gives the loop table, the worst path of each unit and the starting
+utilization, and then the density, overflow and hold-buffer share after
+the trees and global route. The RTL is changed until the placed worst
+slack at SS is within 40 ps (5% of the period) with no one-cycle loop
+negative, and only then is the layout carried through the trees and
+routing.
+
+15.5 Targets
+------------
+
+The grade is held to the targets below on its final layout, each measured
+in a sign-off run of the level or by the project's own scripts.
+
+============================================ ================================= ===============================
+Target                                       Limit                             Checked by
+============================================ ================================= ===============================
+Setup slack at SS, func at 0.8 ns and shift  >= 0                              sign-off slack
+Hold slack at SS, TT and FF, both modes      >= 0                              sign-off slack
+Port timing                                  outside budgets of Section 15.1   sign-off slack
+Throughput, intake and loopback              >= 640 Gb/s each                  sign-off bench
+Slot grant to beat                           <= 4 cycles                       sign-off bench
+First beat of a copy                         <= 10 cycles                      sign-off bench
+Clock-path slew                              <= 80 ps                          clock slew report
+``core_clk`` insertion delay                 <= 350 ps                         sign-off clocks
+Skew of unscheduled ``core_clk`` sinks       <= 80 ps                          sign-off clocks
+``cfg_clk`` against ``core_clk``             within 30 ps                      sign-off clocks
+Scheduled clock offsets                      <= 120 ps                         sign-off clocks
+Hold buffers                                 < 8% of standard-cell area        sign-off electrical
+SLVT cells                                   <= 35%                            sign-off electrical
+Static IR drop                               <= 2% per rail                    sign-off power
+Signal routing                               M1 to M7                          sign-off layout
+DRC and router violations                    0                                 sign-off drc
+Die                                          <= 18,924 um2, outline and pins   sign-off area and frozen
+                                             of release 1.1
+Spare cells                                  within 20 um of every core point  spare-cell report
+Scan                                         16 chains flushed                 scan flush of the routed netlist
+Reset                                        no control output unknown         four-state reset run
+Equivalence                                  netlists equal to the RTL         sign-off equiv and rtl
+============================================ ================================= ===============================
+
+Power at the workload is reported against release 1.1, with the cause of
+the rise: dynamic power grows with the clock by about 11%, and leakage
+with the lower threshold voltages.
