@@ -620,3 +620,4 @@ include mk/pictures.mk
 include mk/compact.mk
 include mk/metal.mk
 include mk/metal_bench.mk
+include mk/fast.mk

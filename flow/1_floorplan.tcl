@@ -84,6 +84,15 @@ set margin_x    [expr {($die_width - $core_width) / 2.0}]
 set margin_x    [expr {round($margin_x / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
 
+# A level whose outline the chip fixes gives its die and core, in um, and
+# the utilization above is then only what the cells fill of that core.
+if {[info exists fixed_die]} {
+    lassign $fixed_die die_width die_height
+    lassign $fixed_core margin_x m core_right core_top
+    set core_width  [expr {$core_right - $margin_x}]
+    set core_height [expr {$core_top - $m}]
+}
+
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $m [expr {$margin_x + $core_width}] [expr {$m + $core_height}]] \

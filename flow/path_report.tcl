@@ -10,12 +10,20 @@ set mode   $::env(TIMING_MODE)
 set sdc    $::env(SDC_[string toupper $mode])
 set report $::env(PATH_REPORT)
 
+# A placed database has ideal clocks and estimated wires, for the trial's
+# loop table.
+set placed [expr {$::env(PATH_SPEF) eq "placement"}]
+
 read_db $::env(PATH_DB)
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_constraints $sdc
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $::env(PATH_SPEF)
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(PATH_SPEF)
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,10 +37,30 @@ proc point_pins {path} {
 }
 
 # Routed length of a net in um
+# Routed length, or the half perimeter of the pins on a placed database
 proc net_length {name} {
     set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { return 0.0 }
-    expr {[[$net getWire] getLength] / double($::dbu)}
+    if {$net eq "NULL"} { return 0.0 }
+    if {[$net getWire] ne "NULL"} {
+        return [expr {[[$net getWire] getLength] / double($::dbu)}]
+    }
+    if {!$::placed} { return 0.0 }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}
 }
 
 # {levels cells wire_um} of a path: levels are the cell arcs after the
@@ -181,6 +209,17 @@ foreach entry [lrange $ranked 0 9] {
     puts $out [format "endpoint %9.1f %-14s %3d %8.1f  %s -> %s" [get_property $path slack] \
         [string map {" " _} [path_class $path]] $levels $wire \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+# Worst setup endpoint of each unit, for the trial
+if {$placed && $side eq "max"} {
+    puts $out "worst setup by unit"
+    foreach unit {u_intake u_admit u_bufmgr u_sched u_output u_stats u_tod u_csr} {
+        set path [lindex [find_timing_paths -path_delay max -to [get_pins -hierarchical $unit.*/D] -sort_by_slack] 0]
+        if {$path eq ""} { error "no timed path into $unit" }
+        lassign [path_figures $path] levels cells wire
+        puts $out [format "unit %-9s %9.1f %3d %8.1f  %s -> %s" $unit [get_property $path slack] $levels $wire \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 puts $out "end"
 close $out

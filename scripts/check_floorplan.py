@@ -16,10 +16,13 @@ import sys
 
 # Starting utilization and aspect of each level. The compact derivative
 # replaces the six-to-one outline at 52% of the requirements by four-to-one
-# at 62% (specification, Section 13).
+# at 62% (specification, Section 13). The 1.25 GHz grade keeps the outline
+# of release 1.0, and its start is what its trial netlist with spare cells
+# fills of that core (specification, Section 15.4).
 LEVELS = {
     "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0},
     "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0},
+    "mlb_fast":    {"utilization": 0.5245, "aspect": 6.0, "die_area": 18924.0},
 }
 UTILIZATION = None
 ASPECT = None
@@ -196,6 +199,10 @@ def read_settings(flow_dir, level):
 # Checks
 # ----------------------------------------------------------------------------
 
+def percent(fraction):
+    return f"{100 * fraction:.2f}".rstrip("0").rstrip(".")
+
+
 def check_settings(settings, routing, faults):
     expected = {"utilization": UTILIZATION, "aspect": ASPECT, "min_rows_below": MIN_ROWS_BELOW_UM}
     for name, value in expected.items():
@@ -256,11 +263,11 @@ def check_start(path, sizes, faults, report):
         return
     core_area, cell_area, macro_area = layout_utilization(design, sizes, core, faults)
     utilization = (cell_area + macro_area) / core_area
-    report.append(f"start          {100 * utilization:.2f}% before placement (target {100 * UTILIZATION:.0f}%, "
+    report.append(f"start          {100 * utilization:.2f}% before placement (target {percent(UTILIZATION)}%, "
                   f"within {100 * START_BAND:.1f} point), cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
     if abs(utilization - UTILIZATION) > START_BAND + 1e-9:
         faults.add(f"starting utilization {100 * utilization:.2f}% is not within {100 * START_BAND:.1f} point of "
-                   f"{100 * UTILIZATION:.0f}%")
+                   f"{percent(UTILIZATION)}%")
 
 
 def check_outline(design, sizes, core, faults, report):
@@ -279,7 +286,7 @@ def check_outline(design, sizes, core, faults, report):
     core_area, cell_area, macro_area = layout_utilization(design, sizes, core, faults)
     utilization = (cell_area + macro_area) / core_area
     report.append(f"core           {core_area:.1f} um2, cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
-    report.append(f"placed         {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}%, "
+    report.append(f"placed         {100 * utilization:.2f}% (target {percent(UTILIZATION)}%, "
                   f"{100 * (UTILIZATION - UTILIZATION_BELOW):.1f} to {100 * (UTILIZATION + UTILIZATION_ABOVE):.1f} allowed)")
     if not UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE:
         faults.add(f"utilization {100 * utilization:.2f}% is outside the allowed band")
@@ -569,7 +576,7 @@ def main():
     DIE_AREA = LEVELS[args.level]["die_area"]
 
     faults = Faults()
-    report = [f"level          {args.level}: aspect {ASPECT}, starting utilization {100 * UTILIZATION:.0f}%"]
+    report = [f"level          {args.level}: aspect {ASPECT}, starting utilization {percent(UTILIZATION)}%"]
     sizes = read_lef_sizes(args.platform)
     settings, routing = read_settings(args.flow, args.level)
     design = read_def(args.def_file)

@@ -1,0 +1,144 @@
+# ============================================================================
+# fast.mk    Release 1.4, the 1.25 GHz speed grade mlb_fast
+# ============================================================================
+
+# Included after eco.mk, compact.mk and metal.mk. The grade runs the
+# Makefile's own stages on a copy of the released sources with the patches
+# of releases 1.1, 1.3 and 1.4 applied, with its own level settings, its own
+# functional constraints and its own build folder.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+FAST_DIR      := $(BUILD_DIR)/fast
+FAST_SRC      := $(FAST_DIR)/src
+FAST_CONFIG   := signoff/mlb_fast.toml
+FAST_SDC      := constraints/mlb_fast_func.sdc
+FAST_PERIOD   := 0.8
+
+# The grade's patches in the order applied, after those of 1.1 and 1.3
+FAST_LOOPS_PATCH ?= eco/1.4/loops.patch
+FAST_PATCH_ORDER := eco/1.4/rtl.patch $(FAST_LOOPS_PATCH) eco/1.4/model.patch eco/1.4/tb.patch \
+                    eco/1.4/cases.patch eco/1.4/design.patch
+FAST_PATCHES     := $(filter $(wildcard eco/1.4/*.patch $(FAST_LOOPS_PATCH)),$(FAST_PATCH_ORDER))
+FAST_RTL         := $(addprefix $(FAST_SRC)/rtl/,$(notdir $(RTL)))
+
+FAST_SETTINGS := LEVEL=mlb_fast BUILD_DIR=$(FAST_DIR) ECO_DIR=$(ECO_DIR) SDC_FUNC=$(FAST_SDC) PERIOD_NS=$(FAST_PERIOD) \
+                 RTL="$(FAST_RTL)" RESET_RTL="$(FAST_RTL)" SIGNOFF_CONFIG=$(FAST_CONFIG)
+FAST_MAKE      = $(MAKE) --no-print-directory $(FAST_SETTINGS)
+
+.PHONY: fast-sources fast-function
+
+# ----------------------------------------------------------------------------
+# Patched copy of the released sources
+# ----------------------------------------------------------------------------
+
+# The 1.1 patches go first, then those of 1.3 and of the grade, on a copy
+# of the released files; the 1.1 design description is the base of the
+# grade's.
+ifeq ($(LEVEL),mlb)
+$(eval $(call content,$(FAST_SRC)/inputs.sha256,$(ECO_RELEASED) $(ECO_PATCHES) eco/design.json $(METAL_PATCHES) $(FAST_PATCHES)))
+
+$(FAST_SRC)/applied: $(FAST_SRC)/inputs.sha256
+	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model $(FAST_SRC)/tests $(FAST_SRC)/design.json $@
+	mkdir -p $(FAST_SRC)/tests
+	cp -r rtl tb model $(FAST_SRC)/
+	cp -r tests/cases $(FAST_SRC)/tests/
+	cp eco/design.json $(FAST_SRC)/design.json
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES); do \
+	    patch -d $(FAST_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+$(FAST_RTL): $(FAST_SRC)/applied ;
+endif
+
+fast-sources: $(FAST_SRC)/applied
+
+# Design, bench, mutants and coverage of the patched sources
+fast-function: $(FAST_SRC)/applied
+	$(SIGNOFF) run $(FAST_CONFIG) --only design,bench,mutants,coverage -j 8 --out $(BUILD_DIR)/signoff/fast-function
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: fast fast-place fast-trial
+
+# Synthesis, floorplan, spare cells, scan and placement with its timing and
+# picture: the trial's placed figures
+fast-place: fast-sources
+	$(FAST_MAKE) place timing image
+
+# Clock trees, schedule, hold repair and global route, with the congestion
+# map and the trial report
+fast-trial: fast-sources
+	$(FAST_MAKE) timing cts groute trial-report
+
+fast: fast-sources
+	$(FAST_MAKE) route gds routed-image
+
+# ----------------------------------------------------------------------------
+# Trial figures
+# ----------------------------------------------------------------------------
+
+.PHONY: fast-loop-report
+
+# The four one-cycle loops and the worst endpoint of each unit on the
+# placed database, at SS with ideal clocks and estimated wires
+FAST_LOOP_REPORT := $(FAST_DIR)/reports/paths/placed_slow_func.rpt
+
+$(FAST_LOOP_REPORT): $(FAST_DIR)/place/8_detail.odb flow/path_report.tcl flow/libraries.tcl flow/levels/mlb_fast.tcl $(FAST_SDC)
+	@mkdir -p $(@D)
+	PATH_CORNER=slow TIMING_MODE=func PATH_REPORT=$@.new PATH_DB=$< PATH_SPEF=placement \
+	    LEVEL=mlb_fast BUILD_DIR=$(FAST_DIR) SDC_FUNC=$(FAST_SDC) \
+	    $(call run_layout,flow/path_report.tcl) > $(@D)/placed_slow_func.log 2>&1 || { tail -20 $(@D)/placed_slow_func.log; exit 1; }
+	@tail -1 $@.new | grep -qx end || { echo "$@ is cut short"; exit 1; }
+	mv $@.new $@
+
+fast-loop-report: fast-place
+	$(MAKE) --no-print-directory $(FAST_LOOP_REPORT)
+	@cat $(FAST_LOOP_REPORT)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: fast-ci-flow fast-spares fast-equivalence fast-signoff-early fast-floorplan-selftest fast-ci
+
+# The flow through placement with its checks in both modes and the
+# floorplan check, the spare cells, equivalence of the placed netlist with
+# the grade's RTL and the sign-off command's early run
+fast-ci-flow: fast-sources
+	$(FAST_MAKE) ci-flow
+
+fast-spares: fast-sources
+	$(FAST_MAKE) spare-report-selftest
+
+fast-equivalence: fast-sources
+	$(FAST_MAKE) equivalence-check
+
+fast-signoff-early: fast-sources
+	$(FAST_MAKE) signoff-early
+
+fast-ci: fast-ci-flow fast-spares fast-equivalence fast-signoff-early fast-floorplan-selftest
+
+# A copy of the grade's settings that starts at 52%, the figure of the
+# requirements, must fail the floorplan check on the grade's own placed
+# layout.
+FAST_FLOORPLAN_SELFTEST := $(FAST_DIR)/checks/floorplan_selftest
+
+fast-floorplan-selftest: scripts/check_floorplan.py flow/levels/mlb_fast.tcl
+	@test -f $(FAST_DIR)/place/mlb.def || { echo "no placed layout of the grade; run make fast-ci-flow first"; exit 1; }
+	rm -rf $(FAST_FLOORPLAN_SELFTEST) && mkdir -p $(FAST_FLOORPLAN_SELFTEST)/flow/levels
+	cp flow/*.tcl $(FAST_FLOORPLAN_SELFTEST)/flow/
+	sed -e 's/^set utilization .*/set utilization    0.52/' flow/levels/mlb_fast.tcl > $(FAST_FLOORPLAN_SELFTEST)/flow/levels/mlb_fast.tcl
+	@if cmp -s flow/levels/mlb_fast.tcl $(FAST_FLOORPLAN_SELFTEST)/flow/levels/mlb_fast.tcl; then echo "the damage was not applied"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow $(FAST_FLOORPLAN_SELFTEST)/flow --level mlb_fast \
+	        --start-def $(FAST_DIR)/place/start.def $(FAST_DIR)/place/mlb.def > $(FAST_FLOORPLAN_SELFTEST)/check.log; then \
+	    echo "check_floorplan passed the grade at a 52% start"; exit 1; \
+	fi
+	@grep -E '^FAULT flow setting utilization is 0.52, not ' $(FAST_FLOORPLAN_SELFTEST)/check.log || \
+	    { cat $(FAST_FLOORPLAN_SELFTEST)/check.log; echo "the 52% setting was not reported"; exit 1; }
+	@echo "check_floorplan failed on the grade's settings at 52%, as it must"
