@@ -109,7 +109,7 @@ $(eval $(call content,$(FLOOR_DIR)/2_inputs.sha256,$(FLOOR_DIR)/1_floorplan.odb 
 $(FLOOR_DIR)/2_macros.odb: $(FLOOR_DIR)/2_inputs.sha256
 	$(call layout_stage,macros,flow/2_macros.tcl,$(FLOOR_DIR)/2_macros.log)
 
-$(eval $(call content,$(FLOOR_DIR)/3_inputs.sha256,$(FLOOR_DIR)/2_macros.odb flow/3_pins.tcl $(FLOW_LIBS)))
+$(eval $(call content,$(FLOOR_DIR)/3_inputs.sha256,$(FLOOR_DIR)/2_macros.odb flow/3_pins.tcl $(FLOW_LIBS) $(wildcard flow/pins/*.tcl)))
 $(FLOOR_DIR)/3_pins.odb: $(FLOOR_DIR)/3_inputs.sha256
 	$(call layout_stage,pins,flow/3_pins.tcl,$(FLOOR_DIR)/3_pins.log)
 

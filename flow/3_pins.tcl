@@ -78,6 +78,12 @@ set_io_pin_constraint -pin_names [port_names {axil_* cfg_rst_n}] -region left:*
 set_io_pin_constraint -pin_names [port_names {tod_clk tod_rst_n tod_load_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region left:*
 
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+# A level that keeps the pins of a release places each pin where that
+# release has it, from a file written by release_pins.tcl.
+if {[info exists release_pins]} {
+    source [file join [file dirname [info script]] $release_pins]
+} else {
+    place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+}
 
 save_stage $build_dir/floorplan/3_pins.odb

@@ -124,21 +124,91 @@ fast-signoff-early: fast-sources
 
 fast-ci: fast-ci-flow fast-spares fast-equivalence fast-signoff-early fast-floorplan-selftest
 
-# A copy of the grade's settings that starts at 52%, the figure of the
-# requirements, must fail the floorplan check on the grade's own placed
-# layout.
+# The grade's floorplan targets must fail on release 1.0's placed layout,
+# which starts at 52%, and a copy of the grade's settings at 52% must fail
+# on the grade's own placed layout.
 FAST_FLOORPLAN_SELFTEST := $(FAST_DIR)/checks/floorplan_selftest
 
-fast-floorplan-selftest: scripts/check_floorplan.py flow/levels/mlb_fast.tcl
+fast-floorplan-selftest: $(PLACE_DIR)/mlb.def $(PLACE_DIR)/start.def scripts/check_floorplan.py flow/levels/mlb_fast.tcl
 	@test -f $(FAST_DIR)/place/mlb.def || { echo "no placed layout of the grade; run make fast-ci-flow first"; exit 1; }
 	rm -rf $(FAST_FLOORPLAN_SELFTEST) && mkdir -p $(FAST_FLOORPLAN_SELFTEST)/flow/levels
+	@if $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow flow --level mlb_fast \
+	        --start-def $(PLACE_DIR)/start.def $(PLACE_DIR)/mlb.def > $(FAST_FLOORPLAN_SELFTEST)/release_1.0.log; then \
+	    echo "check_floorplan passed release 1.0's 52% start under the grade's targets"; exit 1; \
+	fi
+	@grep -E '^FAULT starting utilization 52.0[0-9]% is not within 0.5 point of' $(FAST_FLOORPLAN_SELFTEST)/release_1.0.log || \
+	    { cat $(FAST_FLOORPLAN_SELFTEST)/release_1.0.log; echo "the 52% start was not reported"; exit 1; }
 	cp flow/*.tcl $(FAST_FLOORPLAN_SELFTEST)/flow/
 	sed -e 's/^set utilization .*/set utilization    0.52/' flow/levels/mlb_fast.tcl > $(FAST_FLOORPLAN_SELFTEST)/flow/levels/mlb_fast.tcl
 	@if cmp -s flow/levels/mlb_fast.tcl $(FAST_FLOORPLAN_SELFTEST)/flow/levels/mlb_fast.tcl; then echo "the damage was not applied"; exit 1; fi
 	@if $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow $(FAST_FLOORPLAN_SELFTEST)/flow --level mlb_fast \
-	        --start-def $(FAST_DIR)/place/start.def $(FAST_DIR)/place/mlb.def > $(FAST_FLOORPLAN_SELFTEST)/check.log; then \
-	    echo "check_floorplan passed the grade at a 52% start"; exit 1; \
+	        --start-def $(FAST_DIR)/place/start.def $(FAST_DIR)/place/mlb.def > $(FAST_FLOORPLAN_SELFTEST)/settings.log; then \
+	    echo "check_floorplan passed the grade's settings at 52%"; exit 1; \
 	fi
-	@grep -E '^FAULT flow setting utilization is 0.52, not ' $(FAST_FLOORPLAN_SELFTEST)/check.log || \
-	    { cat $(FAST_FLOORPLAN_SELFTEST)/check.log; echo "the 52% setting was not reported"; exit 1; }
-	@echo "check_floorplan failed on the grade's settings at 52%, as it must"
+	@grep -E '^FAULT flow setting utilization is 0.52, not ' $(FAST_FLOORPLAN_SELFTEST)/settings.log || \
+	    { cat $(FAST_FLOORPLAN_SELFTEST)/settings.log; echo "the 52% setting was not reported"; exit 1; }
+	@echo "check_floorplan failed on release 1.0's 52% start and on the grade's settings at 52%, as it must"
+
+# ----------------------------------------------------------------------------
+# Pins of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: release-1.1-pins fast-pins-check fast-pins-selftest
+
+# The grade places its signal pins from flow/pins/release_1.1.tcl, which
+# this target writes from the routed layout of release 1.1. The check
+# writes it again from the rebuilt 1.1 layout and compares.
+FAST_PINS     := flow/pins/release_1.1.tcl
+FAST_PINS_DIR := $(FAST_DIR)/checks/pins
+WRITE_PINS     = PINS_DEF=$(ECO_FINAL_DIR)/mlb.def PINS_SOURCE="make release-1.1-pins" $(OPENROAD) -exit flow/release_pins.tcl
+
+release-1.1-pins: $(ECO_FINAL_DIR)/mlb.def flow/release_pins.tcl
+	PINS_TCL=$(FAST_PINS) $(WRITE_PINS)
+
+fast-pins-check: $(ECO_FINAL_DIR)/mlb.def flow/release_pins.tcl
+	@mkdir -p $(FAST_PINS_DIR)
+	PINS_TCL=$(FAST_PINS_DIR)/release_1.1.tcl $(WRITE_PINS) > $(FAST_PINS_DIR)/write.log 2>&1 || { tail -5 $(FAST_PINS_DIR)/write.log; exit 1; }
+	@cmp $(FAST_PINS) $(FAST_PINS_DIR)/release_1.1.tcl || { echo "$(FAST_PINS) is not the pin placement of the rebuilt release 1.1"; exit 1; }
+	@echo "$(FAST_PINS) equals the pin placement of the rebuilt release 1.1"
+
+# One pin moved by one track in a copy must fail the comparison.
+fast-pins-selftest: fast-pins-check
+	sed -e 's/^\(place_pin -pin_name {axil_araddr\[0\]} -layer M4 -location {0.0420\) 55.3080}/\1 55.2120}/' \
+	    $(FAST_PINS_DIR)/release_1.1.tcl > $(FAST_PINS_DIR)/damaged.tcl
+	@if cmp -s $(FAST_PINS_DIR)/release_1.1.tcl $(FAST_PINS_DIR)/damaged.tcl; then echo "the damage was not applied"; exit 1; fi
+	@if cmp -s $(FAST_PINS) $(FAST_PINS_DIR)/damaged.tcl; then echo "the pin comparison passed a moved pin"; exit 1; fi
+	@echo "the pin comparison failed on a copy with one pin moved, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off of release 1.4
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-fast signoff-fast-release handoff-1.4 fast-lef-compare
+
+# Every check of the sign-off command and every own script on the grade's
+# layout, then the spare cells of the final layout and the pin file
+# against the rebuilt release 1.1
+signoff-fast: fast
+	@failed=0; \
+	$(FAST_MAKE) signoff-layout || failed=1; \
+	$(FAST_MAKE) spare-report-selftest SPARE_DEF=$(FAST_DIR)/final/mlb.def SPARE_DIR=$(FAST_DIR)/checks/spares_final || failed=1; \
+	$(MAKE) --no-print-directory fast-pins-selftest || failed=1; \
+	exit $$failed
+
+signoff-fast-release: fast
+	$(FAST_MAKE) signoff-release SIGNOFF_RELEASE_DIR=$(BUILD_DIR)/signoff/fast-release
+
+# The grade's views, read back, and its LEF against that of release 1.1
+handoff-1.4: fast
+	$(FAST_MAKE) -j2 handoff-views
+	$(MAKE) --no-print-directory fast-lef-compare
+
+fast-lef-compare:
+	@test -f $(ECO_DIR)/handoff/mlb.lef || { echo "no LEF of release 1.1; run make handoff first"; exit 1; }
+	@test -f $(FAST_DIR)/handoff/mlb.lef || { echo "no LEF of the grade; run make handoff-1.4 first"; exit 1; }
+	@if cmp -s $(ECO_DIR)/handoff/mlb.lef $(FAST_DIR)/handoff/mlb.lef; then \
+	    echo "the grade's LEF equals that of release 1.1 byte for byte"; \
+	else \
+	    diff $(ECO_DIR)/handoff/mlb.lef $(FAST_DIR)/handoff/mlb.lef | tee $(FAST_DIR)/handoff/lef_1.1.diff | head -40; \
+	    echo "the grade's LEF differs from that of release 1.1: see $(FAST_DIR)/handoff/lef_1.1.diff"; \
+	fi

@@ -22,7 +22,7 @@ import sys
 LEVELS = {
     "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0},
     "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0},
-    "mlb_fast":    {"utilization": 0.5245, "aspect": 6.0, "die_area": 18924.0},
+    "mlb_fast":    {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0},
 }
 UTILIZATION = None
 ASPECT = None

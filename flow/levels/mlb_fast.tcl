@@ -10,11 +10,14 @@
 # are given. The starting utilization is what the trial netlist with its
 # spare cells fills of that core, and the floorplan check holds the grade
 # to it within half a point.
-set utilization    0.5245
+set utilization    0.5266
 set aspect         6.0
 set core_margin    2.16
 set fixed_die      {336.96 56.16}
 set fixed_core     {2.646 2.16 334.314 54.0}
+
+# Pins of release 1.1, in its places and order
+set release_pins   pins/release_1.1.tcl
 
 # ----------------------------------------------------------------------------
 # Columns and macros
