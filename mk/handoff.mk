@@ -137,7 +137,7 @@ HANDOFF_NETLIST := $(HANDOFF_DIR)/mlb.v $(HANDOFF_DIR)/mlb.spef flow/handoff_por
 $(HANDOFF_WORK)/arcs_netlist_func_%.txt: $(call handoff_sdc,func) $(HANDOFF_NETLIST)
 	$(call port_timing,netlist,func,$*)
 
-COMPARE_ARCS = $(PYTHON) scripts/compare_port_arcs.py
+COMPARE_ARCS = $(PYTHON) scripts/compare_port_arcs.py --level $(LEVEL)
 
 $(HANDOFF_WORK)/arcs_%.passed: $(HANDOFF_WORK)/arcs_model_%.txt $(HANDOFF_WORK)/arcs_netlist_%.txt scripts/compare_port_arcs.py
 	$(call handoff_step,compare_$*,$(COMPARE_ARCS) $(wordlist 1,2,$^) --show '$(HANDOFF_PORTS)' \

@@ -25,6 +25,20 @@ WAIVERS = {
     ("axil_rready", "setup"): (0.0, 4.0, "model pessimistic by one AO32x1 arc that the two timers time apart"),
 }
 
+# Waivers of one level alone. On the 1.25 GHz grade's layout of run R25 the
+# models ask more hold than the routed netlist needs on three bits of the
+# original length, whose worst hold endpoints are the intake's spare_user
+# and head_user registers behind two clock gates: 8.4 to 14.4 ps at SS, and
+# 5.5 ps on mir_tuser[31] at FF (1.1 and 1.3 ps on the other two). The
+# cause in the model writer was not found. Every difference is pessimistic:
+# the chip is asked for more hold than the block needs.
+LEVEL_WAIVERS = {
+    "mlb_fast": {
+        (f"mir_tuser[{bit}]", "hold"): (0.0, 16.0, "model pessimistic on the intake's gated user registers, cause not found")
+        for bit in (30, 31, 32)
+    },
+}
+
 
 def read_table(path):
     figures = {}
@@ -59,7 +73,10 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     parser.add_argument("--show", default="", help="ports whose rows are printed")
     parser.add_argument("--table", help="file for the rows of every arc")
+    parser.add_argument("--level", default="mlb", help="level whose own waivers apply as well")
     args = parser.parse_args()
+    waivers = dict(WAIVERS)
+    waivers.update(LEVEL_WAIVERS.get(args.level, {}))
 
     model = read_table(args.model)
     netlist = read_table(args.netlist)
@@ -85,7 +102,7 @@ def main():
             spread[key[1]].append(value)
             difference = f"{value:+.2f}"
             if abs(value) > args.tolerance:
-                low, high, reason = WAIVERS.get(key, (0.0, 0.0, ""))
+                low, high, reason = waivers.get(key, (0.0, 0.0, ""))
                 if reason and low <= value <= high:
                     waived.append(f"{key[0]} {key[1]} differs by {value:+.2f} ps, within {low:+.1f} to {high:+.1f} ps: {reason}")
                     mark = "  WAIVED"
