@@ -621,3 +621,4 @@ include mk/compact.mk
 include mk/metal.mk
 include mk/metal_bench.mk
 include mk/fast.mk
+include mk/fast_bench.mk

@@ -578,7 +578,7 @@ of the RTL with that one fault.
 The rule on two copies in a row was also seen to fail, in the workload run
 with 2 ns added to the stamps of the copies taken from cycle 3,000 on. The
 statistics run now takes 2.6 s in Verilator, and all twelve runs take
-6.4 s of simulation in the signoff tool's bench check.
+6.4 s of simulation in the sign-off command's bench check.
 
 8 Running
 =========
@@ -920,3 +920,326 @@ of 20 before the cases write_strobes and scheduler and the read sweep, and
 29 of 30 and 18 of 20 after them. Its three survivors (design review M-9)
 stand as a weakness of the bench. No case changes ``SESSION_CFG`` or a
 threshold during a copy.
+
+14 Release 1.4 speed grade
+==========================
+
+The testbench of the grade is that of release 1.3 with the patch of the
+grade, written from the MLB block specification (Section 15), the
+interface reference and the design review (Sections 3 and 4), not from
+the RTL patches. It runs at ``+period_ns=0.8``. Its changes are listed
+below, and nothing else in the bench changes.
+
+================================= ================================== ========================================
+Item                              Bench of release 1.3               Bench of the grade
+================================= ================================== ========================================
+Time step                         14,913,081 / 2^24 ns a cycle       13,421,773 / 2^24 ns (0.8 ns) a cycle
+``tod_clk``                       3.2 ns, first edge at 1.237 ns     3.21 ns, first edge at 1.237 ns
+Allowances from the clock periods fixed numbers of cycles            derived at the start of each run
+                                                                     (Section 14.1)
+``+released_tod_refusal``         none                               restores the released 12 cycles for
+                                                                     ``tod_load_ready``
+Run buckets                       buckets, scheduler                 adds reload, weights and high_rates
+Run resets_alone                  five cases and the crossing sweeps adds abandoned_read before the sweeps
+================================= ================================== ========================================
+
+At 3.2 ns, four core periods of the grade, every ``tod_clk`` edge would
+fall 37 ps after a ``core_clk`` edge, so each crossing into or out of the
+``tod_clk`` domain would be tested at that one phase (design review
+DR-16). At 3.21 ns the phase moves 10 ps an edge and passes through every
+value in 80 edges. The reference model takes the grade's step, the core
+period in ``PARAMS[31:16]`` and the credit reload of the interface
+reference, Section 3.1 (Section 14.3). Its cases are written by
+``scripts/eco_cases.py --release 1.4``.
+
+14.1 Allowances from the clock periods
+--------------------------------------
+
+The bench works out each allowance below from ``+period_ns`` and its own
+``tod_clk`` period when a run starts, and prints them on a line starting
+with ``allowances``. After ``core_rst_n`` is asserted, the core's running
+state falls on the next ``core_clk`` edge (MLB block specification,
+Section 3). The time load is counted from the transfer, and each of the
+other two is the last ``core_clk`` cycle, counted from the assertion, in
+which the port may still accept.
+
+=============================== ================================================ ============ ============
+Allowance                       Derivation                                       0.8889 ns,   0.8 ns,
+                                                                                 3.2 ns       3.21 ns
+=============================== ================================================ ============ ============
+A time load takes effect        2,000 ns in ``core_clk`` cycles, rounded up      2,250        2,500
+A core-side read is taken       1 + 2 x 2: the running state's edge, then a      5            5
+                                ``cfg_clk`` flop and the ready register, each
+                                up to one ``cfg_clk`` period of 2 cycles
+``tod_load_ready`` samples high 1 + ceil(3 T\ :sub:`tod` / T\ :sub:`core`): the  12           14
+                                running state's edge, then the third
+                                ``tod_clk`` edge, up to three ``tod_clk``
+                                periods later
+Throughput of a steady window   one 512-bit beat a cycle, 512 / T\ :sub:`core`   576.0 Gb/s   640.0 Gb/s
+                                Gb/s to 0.1 Gb/s, each way
+=============================== ================================================ ============ ============
+
+With ``tod_clk`` at 3.2 ns the last allowance is 1 + 12 = 13 at 0.8 ns,
+as design review DR-16 derives. The bench's 3.21 ns makes three
+``tod_clk`` periods 9.63 ns, 30 ps more than twelve core periods, so at
+the phases within 30 ps of a whole ``tod_clk`` period the third edge still
+samples the ready high in the thirteenth cycle, and the allowance is 14.
+At 0.8889 ns the bench's 3.21 ns still gives the released 12.
+
+The released bench held the throughput windows to a fixed 576 Gb/s,
+which at 0.8 ns would have let the intake run at 90% of line rate in the
+cases workload_grant2, workload_grant3 and stats_sweep. The grade's bench
+derives the line rate from ``+period_ns``, so every window is held to
+640.0 Gb/s.
+
+The other allowances of the bench count cycles of one clock and stay as
+released: 64 core cycles for a load pending at a core reset (the core
+applies a load within 5 cycles, MLB block specification, Section 5.8),
+100 cycles for the time to restart after a core reset (70 by Section 3),
+the 64 cycles of the statistics clear, two edges of each reset's own
+clock, the grant and first-beat bounds and the time-outs of Section 1.
+The crossing sweeps take 31,388 ``core_clk`` cycles at 0.8 ns against
+their watchdog budget of 102,400.
+
+14.2 New cases
+--------------
+
+The four cases below are written by the grade's model and added last,
+so the copy ids of every other case stay as they are. The last answers a
+survivor of the grade's own second mutant draw (Section 14.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 44 24
+
+   * - Case
+     - Run
+     - Finding
+     - Copies
+     - Reads checked
+   * - reload
+     - buckets
+     - M-8
+     - Class 1 at weight 2 takes a 216-byte copy from a 100-byte bucket
+       that gains 4/256 byte a cycle, which holds it back for about 7,400
+       cycles with one credit left and a 1,016-byte copy waiting. Class 2
+       then has no credit and four copies of 64, 316, 116 and 64 bytes.
+     - ``OCCUPANCY`` 16 and 7 packets of session 60 after 400 cycles,
+       where the release 1.3 model gives 25 and 3
+   * - weights
+     - buckets
+     - M-9
+     - Each class c at weight 1 against class c + 4 at weight 3, with 12
+       and 30 single-beat copies held by parked buckets, then released
+       with the output paced at one beat in 64 cycles.
+     - packets of class c's session 900 cycles after the release, 4 to
+       7 with the copy that parked it (about 21 picks)
+   * - abandoned_read
+     - resets_alone
+     - M-9
+     - 105 single-beat copies held with grants off, then released with
+       the statistics sweep on, so each statistics read waits 64 cycles
+       behind the updates. ``cfg_rst_n`` comes 12, 24 and 36 cycles
+       after the release, one pulse in each of three rounds.
+     - ``LENGTH_ERRORS`` 0 in the first cycle after each pulse, while
+       the abandoned read of session 0 (5 packets) is still in the
+       pipeline
+   * - high_rates
+     - buckets
+     - second draw
+     - Each class in turn, from a bucket of 1,000 bytes that gains 128
+       bytes a cycle (rate 0x8000), sends three copies of 4,111 bytes (65
+       cells) back to back. Each charge is refilled in 25 cycles, within
+       the 65 cycles that its copy takes to leave.
+     - ``OCCUPANCY`` 0 100 cycles after the last copy
+
+14.3 Reference model and M-8
+----------------------------
+
+The model of release 1.3 reloaded the credits only when no waiting class
+had credit, and counted a class held back by its bucket as waiting
+(design review M-8). The interface reference, Section 3.1, reloads when
+no eligible class has credit, a class being eligible only when its bucket
+allows it. The model is wrong and the design follows the text. In the
+case reload the design read ``OCCUPANCY`` 16, and the bench with that
+case written by the release 1.3 model failed with ``read of 024c gave
+00000010 response 0, expected 00000019``. The grade's model patch reloads
+when no eligible waiting class has credit. The fix changes no word of
+the cases of releases 1.0 to 1.3, although the design review expected it
+to change the case buckets, because no earlier case reaches the scene.
+
+``scripts/case_diff.py`` compares the cases of release 1.3 with those of
+the grade. It fails on a file or line that is not a case word, a file
+without its end record, a case that the grade drops, and a new case that
+answers neither a design review finding nor a mutant draw. A changed word is put down to a change
+of the grade when the grade's model writes it and the model with that
+change alone undone writes the word of release 1.3 in its place: the
+step of release 1.3, ``PARAMS[31:16]`` at 0, or the credit reload of the
+release 1.3 model. A new case for a model fix must depend on it. Any
+other difference fails. The grade's cases differ as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Words
+     - Change
+     - Cause
+   * - axi words 5 and 781, length_admission word 171
+     - the read of ``PARAMS`` expects 0x03200140 for 0x00000140
+     - ``PARAMS``
+   * - none
+     - every ``TIME`` read of the case time is masked to 512 ns or more,
+       or reads a high word that is the same at 0.8 ns
+     - the step
+   * - none
+     - no earlier case has the scene
+     - M-8
+   * - reload (46 words)
+     - new, and refused by the model with the reload rule of release 1.3
+     - M-8
+   * - weights (919 words) and abandoned_read (795 words)
+     - new
+     - M-9
+   * - high_rates (151 words)
+     - new
+     - the grade's second mutant draw
+
+14.4 Checks and targets
+-----------------------
+
+The checks of the grade's bench and cases and what each showed on a bad
+input are listed below. Each bench target builds the grade's bench in
+Verilator.
+
+================================ ============================================ =============================================
+Check                            Bad input                                    Reported
+================================ ============================================ =============================================
+``make fast-bench-1.3``          the 1.3 RTL with the grade's bench and       workload fails first at the stamp of its first
+                                 cases (the target passes only if each run    copy, 177 ns at cycle 277, and time_load at
+                                 fails first at the stamp check, design       1,000,000,000,208 ns at cycle 6,927
+                                 review DR-14)
+``make fast-reset-12``           the grade's RTL with                         resets_alone fails first in the crossing
+                                 ``+released_tod_refusal`` (the target        sweeps, ``tod_load_ready high while the core
+                                 passes only if resets_alone fails first at   is in reset or clearing``, and passes with
+                                 the ``tod_load_ready`` check and passes      14 cycles
+                                 with the derived allowance, DR-16)
+``make fast-cases-check``        one digit of a ``PARAMS`` read changed in a  the patch differs from the cases of the
+                                 copy of the case patch                       patched model, FAIL
+``make fast-case-diff-selftest`` a copy of the cases with the first ``ID``    word 4 of axi from no change of the grade, and
+                                 read of axi expecting 0x4D4C4232, and one    record 2 not a word of 32 hex digits, each
+                                 with a record of reload cut to 31 digits     FAIL
+================================ ============================================ =============================================
+
+The released benches, cases and checks are unchanged, and ``make
+eco-cases-check metal-cases-check`` still passes.
+
+14.5 Results, mutants and coverage
+----------------------------------
+
+All twelve runs pass on the grade's sources in Verilator and in the
+sign-off command's bench check, which took 9.95 s of simulation in the
+default draw's run. The intake and loopback run at 640.0 Gb/s, the first
+beat leaves within 10 cycles (8 in the workload run) and every beat
+within 2 cycles of its grant.
+
+The three survivors of the second draw on release 1.3 (design review
+M-9) were each seen by building the grade's bench in Verilator against a
+copy of the grade's RTL with that one fault, as listed below. Lines are
+those of the release 1.3 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Mutant
+     - Fault
+     - Test and first failure
+   * - 16, ``mlb_sched.sv:162``, constant of ``pending_class == 3'(c)``
+     - The compare of class 4 takes class 5, so a pick of class 4 spends
+       no credit of its own and a pick of class 5 spends it instead.
+     - weights. With class 5 idle, class 4 at weight 3 never runs out of
+       credit, no reload comes and class 0 gets no pick: ``read of 0480
+       gave 00000001 response 0, expected 00000004 under mask 1ffffffc``
+   * - 107, ``mlb_csr.sv:684``, ``core_response <= 1'b1`` stuck at 1
+     - A statistics read that ``cfg_rst_n`` abandoned still raises the
+       response when its entry returns, so the next core-side read is
+       answered with that entry (MLB block specification, Section 5.9).
+     - abandoned_read: ``read of 0240 gave 00000005 response 0, expected
+       00000000``, the packet count of session 0, at each of the three
+       pulses
+   * - 98, ``mlb_csr.sv:657``, ``core_rst`` stuck at 0 for
+       ``core_response``
+     - The core reset does not clear the response flag.
+     - Not caught, and no documented behaviour tells it apart. The
+       ``cfg_clk`` half drops its request within two ``cfg_clk`` cycles
+       of the running state falling, which clears the flag anyway, so the
+       only change is that a read whose value the core half had raised
+       before the reset is answered OKAY with that value instead of
+       SLVERR and 0. The interface reference, Section 6.2, allows both
+       for a read taken before the reset.
+
+The second draw on the grade's own sources, with the loop patch of the
+grade, first scored 28 of 30 and 19 of 20. Its survivors were mutant 98
+above and the two below, in the grade's restructured bucket logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Mutant
+     - Fault
+     - Test and first failure
+   * - 1, ``mlb_sched.sv:115``, bit 15 of ``rate_fixed`` stuck at 0 in
+       the carry of class 3's refill
+     - At a rate with bit 15 set the refill loses 256 bytes in every
+       cycle in which bit 15 of the level is 0. At 0x8000 the level swings
+       between two values and never refills. No case had a rate of 128
+       bytes a cycle with the level below its burst.
+     - high_rates: ``read of 024c gave 00000041 response 0, expected
+       00000000``, one 65-cell copy of class 3 still held
+   * - 25, ``mlb_sched.sv:162``, bit 2 of ``uncharged + 3'd1`` stuck at
+       0 for class 7
+     - The count of picks not yet charged wraps from 3 to 0 on a fourth
+       pick.
+     - Not caught. A class is picked at most once a cycle and each pick
+       is charged three cycles later (MLB block specification, Section
+       5.6), so the count never passes 3. A trial case with a burst of
+       20,000 bytes and 40 single-beat copies back to back left it alive
+       too.
+
+The sign-off runs of the grade's function on the final sources gave the
+figures below. Mutant 98 survives in the second draw's control logic and
+mutant 25 among all mutants.
+
+======================================= ======= ========== ========== ==================== ====================
+Run folder                              Draw    Mutants    Control    Lines                Branches
+======================================= ======= ========== ========== ==================== ====================
+``build/signoff/fast-function``         default 30 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+``build/signoff/fast-function-seed2``   seed 2  29 of 30   19 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+======================================= ======= ========== ========== ==================== ====================
+
+The lines not covered are the bucket rule for four or more picks of one
+class not yet charged (``mlb_sched.sv:184``), unreachable for the reason
+given for mutant 25, and the reserved-rate take with less than a beat in
+the bucket (``mlb_sched.sv:369`` to ``372``), which the request rule
+does not allow.
+
+14.6 Weaknesses
+---------------
+
+- The ``tod_load_ready`` allowance of 14 cycles is one cycle looser than
+  the 13 that a 3.2 ns ``tod_clk`` needs. In resets_alone the latest
+  sample of the ready high came 12 cycles after the assertion, and the
+  phases that reach the thirteenth cycle, about 1 in 100, were not hit.
+- The model does not hold a bucket whose ``BUCKET_ENABLE`` bit is clear
+  at its burst, as the interface reference, Section 3.1, states. Its
+  level stays where it was and gains at its rate. The cases fill each
+  bucket at a rate of 0xFFFF before they turn it on, so no case depends
+  on it.
+- Mutants 98 and 25 stay survivors for the reasons in Section 14.5.
+- The grade's bench was run in Verilator only, not in the four-state
+  simulator.
+- The model keeps ``tod_clk`` at 3.2 ns for the length of a time-of-day
+  reset in core cycles. The bench's 3.21 ns adds at most one cycle to an
+  8-cycle pulse, within the spread of the model's timing profiles.
