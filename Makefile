@@ -560,16 +560,17 @@ signoff-function:
 SIGNOFF_DIR    ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_RECORD ?=
 
-# Release 1.0, the ECO of release 1.1, the compact derivative and its
-# metal-only ECO, each signed off whole, one after the other: three
-# sign-off runs side by side with a fourth job ran this machine out of
-# memory. All run, and any failure fails the target.
+# Release 1.0, the ECO of release 1.1, the compact derivative, its
+# metal-only ECO and the 1.25 GHz grade, each signed off whole, one after
+# the other: three sign-off runs side by side with a fourth job ran this
+# machine out of memory. All run, and any failure fails the target.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-layout || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory signoff-compact || failed=1; \
 	$(MAKE) --no-print-directory signoff-metal || failed=1; \
+	$(MAKE) --no-print-directory signoff-fast || failed=1; \
 	exit $$failed
 
 # Every check of the sign-off command on the GDS, then the scan flush of the

@@ -647,3 +647,102 @@ Each has its fix and the test or run that answers it.
        budgets of 331 to 421 ps on ``core_clk`` still hold a port register
        and a short wire.
      - port timing of the grade at SS in its sign-off run
+
+The findings below came from the grade's trial, layout, bench and
+mutant draws, after the rows above. Each has its fix, or the reason for
+none, and the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G-1
+     - The pin placer orders the pins inside each region by the netlist,
+       so the grade's first route put 1,310 of its 1,421 signal pins
+       elsewhere than release 1.1 and the sign-off frozen check failed
+       on pins and pin order.
+     - high
+     - The level places every signal pin from a file written from the
+       routed layout of release 1.1 (``make release-1.1-pins``), and
+       ``make signoff`` writes it again from the rebuilt release and
+       compares.
+     - sign-off frozen (R26); ``make fast-pins-selftest``
+   * - G-2
+     - The ``tod_load_ready`` allowance that the bench derives is 14
+       cycles, not the 13 that DR-16 gives, because the bench's
+       ``tod_clk`` of 3.21 ns makes three periods 30 ps longer than
+       twelve core periods.
+     - low
+     - None needed: 13 holds for the chip's 3.2 ns, and the bench derives
+       14 from its own periods. The verification plan, Section 14.1,
+       gives both.
+     - ``make fast-reset-12``
+   * - G-3
+     - The bench held every throughput window to a fixed 576 Gb/s, so at
+       0.8 ns three cases would have passed with the intake at 90% of
+       line rate.
+     - medium
+     - The grade's bench derives the line rate from the run's period,
+       640.0 Gb/s at 0.8 ns.
+     - sign-off bench (R26)
+   * - G-4
+     - M-8 answered: the reference model was wrong and the design follows
+       the interface reference, Section 3.1. In the new case reload the
+       design read ``OCCUPANCY`` 16 where the release 1.3 model expected
+       25. The fix changes no word of the cases of releases 1.0 to 1.3,
+       although M-8 expected it to change the case buckets.
+     - medium
+     - The grade's model reloads when no eligible class has credit. No
+       design fault was found, so releases 1.0 to 1.3 have none to list.
+       Their models and cases stay as released.
+     - buckets (case reload); ``make fast-case-diff``
+   * - G-5
+     - M-9 answered: mutant 16 does show. With class 5 idle, class 4
+       keeps its credit and class 0 gets no pick. Mutant 107 shows too:
+       after ``cfg_rst_n`` abandons a statistics read, the next core-side
+       read returns that entry. Mutant 98 changes only the answer to a
+       read taken just before a core reset, which the interface
+       reference, Section 6.2, allows either way.
+     - low
+     - New cases weights and abandoned_read in the grade's bench kill 16
+       and 107. Mutant 98 stays a survivor, since no documented behaviour
+       tells it apart.
+     - buckets, resets_alone; sign-off mutants, second draw
+   * - G-6
+     - The second mutant draw on the grade's sources first left mutant 1
+       alive, bit 15 of the rate lost in the restructured refill carry,
+       because no case had a rate of 128 bytes a cycle below the burst.
+       Mutant 25, the count of picks not yet charged wrapping past 3,
+       cannot show, since a pick is charged three cycles later.
+     - low
+     - New case high_rates kills mutant 1. Mutant 25 stays a survivor.
+     - sign-off mutants, second draw
+   * - G-7
+     - The grade's timing models ask 8.4 to 14.4 ps more hold at SS, and
+       up to 5.5 ps more at FF, than the routed netlist needs on
+       ``mir_tuser[30]`` to ``[32]``, past the hand-off check's 3 ps.
+       The cause in the model writer was not found.
+     - low
+     - Waived for this level alone, with its reason in the comparison
+       script. The differences are pessimistic: the chip is asked for
+       more hold than the block needs. Listed in the release notes.
+     - ``make handoff-1.4`` (arcs read back)
+   * - G-8
+     - On the 1.0 outline the control column is 52 um wide and its link
+       and statistics macros stand 43 um apart at the north edge. With one
+       spare cluster in each column and band, as in release 1.2, the
+       corner above the link macro lay 23.9 um from the nearest spare, and
+       a cluster beside that macro left the corner above the statistics
+       macro 29.4 um away.
+     - medium
+     - The grade's settings give the control column two clusters in each
+       band: one beside each macro where both cross the band, else one in
+       the middle of each half. The grade has 30 clusters, and the
+       largest distance is 18.40 um at placement. The rule of release 1.2
+       is unchanged, and its placed layout rebuilds byte for byte.
+     - spare-cell report and its self-test (CI and ``make signoff``)

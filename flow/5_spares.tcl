@@ -100,66 +100,82 @@ foreach height $spare_heights {
     foreach column $columns {
         lassign [free_span $column $first_row [expr {$first_row + 2 * $row_height}]] start end side
 
-        set cells {}
-        foreach {master_name kind count} $spare_cells {
-            for {set index 0} {$index < $count} {incr index} { lappend cells [list $master_name $kind $index] }
-        }
-        lappend cells [list $spare_tie tie 0]
-
-        set width 0.0
-        foreach cell $cells { set width [expr {$width + [[$db findMaster [lindex $cell 0]] getWidth] / double($dbu)}] }
-        # Beside a single macro the cluster stands against its keep-out, so
-        # that the strip between the end macros and the core edge stays
-        # within reach.
-        switch $side {
-            west    { set x_begin [expr {$start + $site_width}] }
-            east    { set x_begin [expr {$end - $width / 2.0 - 0.4 - $site_width}] }
-            default { set x_begin [expr {($start + $end) / 2.0 - $width / 4.0}] }
-        }
-        set x_begin [expr {round($x_begin / $site_width) * $site_width}]
-        if {$x_begin < $start} { error "cluster $cluster does not fit in column $column ($start to $end um)" }
-
-        # Repair would split the tie net and give every input a tie cell of
-        # its own outside the cluster, so the net and the cells are kept.
-        set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
-        set row_index 0
-        set x $x_begin
-        foreach cell $cells {
-            lassign $cell master_name kind index
-            set master [$db findMaster $master_name]
-            if {$master eq "NULL"} { error "spare cell $master_name is not in the libraries" }
-            set cell_width [expr {[$master getWidth] / double($dbu)}]
-            if {$row_index == 0 && $x + $cell_width > $x_begin + $width / 2.0 + 0.4} {
-                set row_index 1
-                set x $x_begin
+        # A level may give the control column two clusters in each band,
+        # since one cluster in the middle of a wide column leaves its
+        # corners out of reach: one beside each macro where both macros
+        # cross the band, else one in the middle of each half.
+        set spans [list [list $start $end $side]]
+        if {$column eq "control" && $side eq "none" && [info exists spare_control_sides]} {
+            if {$start > [column_left $column] + 1e-6} {
+                set spans [lmap control_side $spare_control_sides { list $start $end $control_side }]
+            } else {
+                set middle [expr {($start + $end) / 2.0}]
+                set spans [list [list $start $middle none] [list $middle $end none]]
             }
-            set y [lindex $rows $row_index]
-            while {[overlaps $x $y [expr {$x + $cell_width}] [expr {$y + $row_height}] $blocked]} {
-                set x [expr {$x + $site_width}]
+        }
+        foreach span $spans {
+            lassign $span start end side
+            set cells {}
+            foreach {master_name kind count} $spare_cells {
+                for {set index 0} {$index < $count} {incr index} { lappend cells [list $master_name $kind $index] }
             }
-            if {$x + $cell_width > $end} { error "cluster $cluster runs past column $column" }
+            lappend cells [list $spare_tie tie 0]
 
-            set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_${index}]
-            $inst setOrient [[row_at $y] getOrient]
-            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $inst setPlacementStatus FIRM
-            lappend blocked [list $x $y [expr {$x + $cell_width}] [expr {$y + $row_height}]]
-            set x [expr {$x + $cell_width}]
+            set width 0.0
+            foreach cell $cells { set width [expr {$width + [[$db findMaster [lindex $cell 0]] getWidth] / double($dbu)}] }
+            # Beside a single macro the cluster stands against its keep-out, so
+            # that the strip between the end macros and the core edge stays
+            # within reach.
+            switch $side {
+                west    { set x_begin [expr {$start + $site_width}] }
+                east    { set x_begin [expr {$end - $width / 2.0 - 0.4 - $site_width}] }
+                default { set x_begin [expr {($start + $end) / 2.0 - $width / 4.0}] }
+            }
+            set x_begin [expr {round($x_begin / $site_width) * $site_width}]
+            if {$x_begin < $start} { error "cluster $cluster does not fit in column $column ($start to $end um)" }
 
-            foreach iterm [$inst getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-                if {$kind eq "tie" ? [$mterm getIoType] eq "OUTPUT" : [$mterm getIoType] eq "INPUT"} {
-                    $iterm connect $tie_net
+            # Repair would split the tie net and give every input a tie cell of
+            # its own outside the cluster, so the net and the cells are kept.
+            set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+            set row_index 0
+            set x $x_begin
+            foreach cell $cells {
+                lassign $cell master_name kind index
+                set master [$db findMaster $master_name]
+                if {$master eq "NULL"} { error "spare cell $master_name is not in the libraries" }
+                set cell_width [expr {[$master getWidth] / double($dbu)}]
+                if {$row_index == 0 && $x + $cell_width > $x_begin + $width / 2.0 + 0.4} {
+                    set row_index 1
+                    set x $x_begin
                 }
+                set y [lindex $rows $row_index]
+                while {[overlaps $x $y [expr {$x + $cell_width}] [expr {$y + $row_height}] $blocked]} {
+                    set x [expr {$x + $site_width}]
+                }
+                if {$x + $cell_width > $end} { error "cluster $cluster runs past column $column" }
+
+                set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_${index}]
+                $inst setOrient [[row_at $y] getOrient]
+                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $inst setPlacementStatus FIRM
+                lappend blocked [list $x $y [expr {$x + $cell_width}] [expr {$y + $row_height}]]
+                set x [expr {$x + $cell_width}]
+
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                    if {$kind eq "tie" ? [$mterm getIoType] eq "OUTPUT" : [$mterm getIoType] eq "INPUT"} {
+                        $iterm connect $tie_net
+                    }
+                }
+                $inst setDoNotTouch 1
+                incr placed
+                set area [expr {$area + $cell_width * $row_height}]
             }
-            $inst setDoNotTouch 1
-            incr placed
-            set area [expr {$area + $cell_width * $row_height}]
+            $tie_net setDoNotTouch 1
+            puts [format "cluster %2d  column %-7s  x %7.3f to %7.3f  y %7.3f" $cluster $column $x_begin $x $first_row]
+            incr cluster
         }
-        $tie_net setDoNotTouch 1
-        puts [format "cluster %2d  column %-7s  x %7.3f to %7.3f  y %7.3f" $cluster $column $x_begin $x $first_row]
-        incr cluster
     }
 }
 

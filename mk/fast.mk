@@ -186,13 +186,14 @@ fast-pins-selftest: fast-pins-check
 .PHONY: signoff-fast signoff-fast-release handoff-1.4 fast-lef-compare
 
 # Every check of the sign-off command and every own script on the grade's
-# layout, then the spare cells of the final layout and the pin file
-# against the rebuilt release 1.1
+# layout, then the spare cells of the final layout, the pin file against
+# the rebuilt release 1.1 and the LEF against that of release 1.1
 signoff-fast: fast
 	@failed=0; \
 	$(FAST_MAKE) signoff-layout || failed=1; \
 	$(FAST_MAKE) spare-report-selftest SPARE_DEF=$(FAST_DIR)/final/mlb.def SPARE_DIR=$(FAST_DIR)/checks/spares_final || failed=1; \
 	$(MAKE) --no-print-directory fast-pins-selftest || failed=1; \
+	$(MAKE) --no-print-directory fast-lef-compare || failed=1; \
 	exit $$failed
 
 signoff-fast-release: fast

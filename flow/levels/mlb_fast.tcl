@@ -45,6 +45,16 @@ set m7_pitch       10.8
 # As in the compact derivative: clusters in every column at each height
 set spare_rows     3
 set spare_heights  {0.17 0.50 0.83}
+
+# The control column is 52 um wide on this outline, and its link and
+# statistics macros stand 43 um apart at the north edge, so a band that
+# crosses them gets a cluster on each side of the column.
+set spare_control_sides {west east}
+
+# The control column is 52 um wide on this outline, so where the link and
+# statistics macros both cross a band, its cluster stands beside the link
+# macro to keep the corner above that macro within 20 um of a spare.
+set spare_control_side west
 set spare_tie      TIELOx1_ASAP7_75t_R
 set spare_cells {
     NAND2x1_ASAP7_75t_R  nand2  2
