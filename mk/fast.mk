@@ -187,13 +187,16 @@ fast-pins-selftest: fast-pins-check
 
 # Every check of the sign-off command and every own script on the grade's
 # layout, then the spare cells of the final layout, the pin file against
-# the rebuilt release 1.1 and the LEF against that of release 1.1
+# the rebuilt release 1.1, the LEF against that of release 1.1 and the
+# proof of the loop patch
 signoff-fast: fast
 	@failed=0; \
 	$(FAST_MAKE) signoff-layout || failed=1; \
 	$(FAST_MAKE) spare-report-selftest SPARE_DEF=$(FAST_DIR)/final/mlb.def SPARE_DIR=$(FAST_DIR)/checks/spares_final || failed=1; \
 	$(MAKE) --no-print-directory fast-pins-selftest || failed=1; \
 	$(MAKE) --no-print-directory fast-lef-compare || failed=1; \
+	$(MAKE) --no-print-directory fast-loops-proof || failed=1; \
+	$(MAKE) --no-print-directory fast-loops-proof-selftest || failed=1; \
 	exit $$failed
 
 signoff-fast-release: fast
@@ -213,3 +216,37 @@ fast-lef-compare:
 	    diff $(ECO_DIR)/handoff/mlb.lef $(FAST_DIR)/handoff/mlb.lef | tee $(FAST_DIR)/handoff/lef_1.1.diff | head -40; \
 	    echo "the grade's LEF differs from that of release 1.1: see $(FAST_DIR)/handoff/lef_1.1.diff"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# The loop patch against the grade's RTL without it
+# ----------------------------------------------------------------------------
+
+.PHONY: fast-loops-gold fast-loops-proof fast-loops-proof-selftest
+
+# Each module that the loop patch changes is proved equal to its copy
+# without the patch, by sequential equivalence with matched registers, and
+# the new one-hot register by k-induction.
+FAST_GOLD_DIR   := $(BUILD_DIR)/fast_gold
+FAST_LOOP_PROOF := $(FAST_DIR)/loop_proof
+LOOP_PROOF       = $(PYTHON) scripts/loop_proof.py --gold $(FAST_GOLD_DIR)/fast/src/rtl
+
+fast-loops-gold: fast-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(FAST_GOLD_DIR) FAST_LOOPS_PATCH=none fast-sources
+	@! grep -q admit_first_onehot $(FAST_GOLD_DIR)/fast/src/rtl/mlb.sv || { echo "the loop patch is in the copy without it"; exit 1; }
+
+fast-loops-proof: fast-loops-gold scripts/loop_proof.py
+	rm -rf $(FAST_LOOP_PROOF)
+	$(LOOP_PROOF) --gate $(FAST_SRC)/rtl --out $(FAST_LOOP_PROOF)
+
+# A patched copy whose bucket counts a gained level of exactly 2^25 as
+# wrapped must fail the scheduler's proof.
+fast-loops-proof-selftest: fast-loops-gold scripts/loop_proof.py
+	rm -rf $(FAST_LOOP_PROOF)_damaged && mkdir -p $(FAST_LOOP_PROOF)_damaged/rtl
+	cp $(FAST_SRC)/rtl/*.sv $(FAST_LOOP_PROOF)_damaged/rtl/
+	sed -i "s/assign gain_wraps = gained >= 27'sd33554432;/assign gain_wraps = gained > 27'sd33554432;/" $(FAST_LOOP_PROOF)_damaged/rtl/mlb_sched.sv
+	@if cmp -s $(FAST_SRC)/rtl/mlb_sched.sv $(FAST_LOOP_PROOF)_damaged/rtl/mlb_sched.sv; then echo "the damage was not applied"; exit 1; fi
+	@if $(LOOP_PROOF) --gate $(FAST_LOOP_PROOF)_damaged/rtl --out $(FAST_LOOP_PROOF)_damaged/work > $(FAST_LOOP_PROOF)_damaged/proof.log; then \
+	    cat $(FAST_LOOP_PROOF)_damaged/proof.log; echo "the loop proof passed a damaged patch"; exit 1; \
+	fi
+	@grep -E '^FAIL mlb_sched: not proven' $(FAST_LOOP_PROOF)_damaged/proof.log || { cat $(FAST_LOOP_PROOF)_damaged/proof.log; exit 1; }
+	@echo "the loop proof failed on the damaged patch, as it must"
