@@ -723,10 +723,12 @@ none, and the test or run that shows it.
      - New case high_rates kills mutant 1. Mutant 25 stays a survivor.
      - sign-off mutants, second draw
    * - G-7
-     - The grade's timing models ask 8.4 to 14.4 ps more hold at SS, and
+     - The grade's timing models ask up to 14.4 ps more hold at SS, and
        up to 5.5 ps more at FF, than the routed netlist needs on
-       ``mir_tuser[30]`` to ``[32]``, past the hand-off check's 3 ps.
-       The cause in the model writer was not found.
+       ``mir_tuser[30]`` to ``[32]``, past the hand-off check's 3 ps (on
+       the released layout of run R27, 12.3 and 13.1 ps at SS and 4.5
+       and 5.0 ps at FF on ``[31]`` and ``[32]``). The cause in the model
+       writer was not found.
      - low
      - Waived for this level alone, with its reason in the comparison
        script. The differences are pessimistic: the chip is asked for

@@ -533,3 +533,117 @@ outline and pins.
 point of the core to a free spare cell is 18.00 um. Cluster 4 has no AO22
 and no AOI21 left, and cluster 5 one NAND2 fewer. A later revision can use
 the same method (MLB block specification, Section 14.3).
+
+13 Speed grade, release 1.4
+===========================
+
+Release 1.4 is a 1.25 GHz grade of the block with the function of
+release 1.3. Its outline, pins, pin order, supply straps and LEF are those
+of release 1.1, so the chip's floorplan takes either grade in the same
+place, and Sections 2.1, 4, 6, 7 and 8 hold for it with the rates of
+Section 13.4. The figures below come from run R27 on the grade's layout.
+
+13.1 Clocks and budgets
+-----------------------
+
+The grade's clocks are listed below. ``cfg_clk`` must again be
+``core_clk`` divided by 2 with its rising edges aligned at the block's
+pins. The ``shift`` mode is as released.
+
+========= ================== ================== ===================================
+Clock     Period             Setup uncertainty  Relation
+========= ================== ================== ===================================
+core_clk  0.8 ns (1.25 GHz)  24 ps              main
+cfg_clk   1.6 ns (625 MHz)   48 ps              core_clk divided by 2, edges aligned
+tod_clk   3.2 ns (312.5 MHz) 96 ps              asynchronous
+========= ================== ================== ===================================
+
+The outside budgets stay as released, counted as in Section 2.2, so the
+inside budgets shrink with the period, as listed below.
+
+================================================ ============ ============ ==========
+Interface                                        Clock        Outside      Inside
+================================================ ============ ============ ==========
+Mirror intake (``mir_``), in and out             core_clk     355 ps       421 ps
+Loopback stream outputs and ``lb_slot_req``      core_clk     400 ps       376 ps
+``lb_slot_grant``, ``lb_fp_demand``              core_clk     445 ps       331 ps
+Control, AXI4-Lite (``axil_``), in and out       cfg_clk      980 ps       572 ps
+Time-of-day load (``tod_load_``), in and out     tod_clk      1,120 ps     1,984 ps
+Scan (``scan_in``, ``scan_out``), shift mode     chain clock  2,500 ps     2,350 ps
+================================================ ============ ============ ==========
+
+13.2 Insertion delay
+--------------------
+
+The insertion delay of each clock, from the skew schedule report of the
+grade's final layout, is listed below, as in Section 3.1. The ``cfg_clk``
+tree is 4.1 ps (SS), 4.0 ps (TT) and 4.8 ps (FF) ahead of the
+``core_clk`` tree at the mean, within the 30 ps budget.
+
+========= ======== ========= =========== =========
+Clock     Corner   Mean      Latest      Skew
+========= ======== ========= =========== =========
+core_clk  SS       235.8 ps  275.1 ps    35.2 ps
+core_clk  TT       174.2 ps  202.6 ps    26.4 ps
+core_clk  FF       140.3 ps  162.2 ps    21.6 ps
+cfg_clk   SS       231.7 ps  263.8 ps    34.6 ps
+cfg_clk   TT       170.2 ps  191.8 ps    23.1 ps
+cfg_clk   FF       135.5 ps  152.1 ps    17.3 ps
+tod_clk   SS       109.9 ps  122.3 ps    5.6 ps
+tod_clk   TT       80.4 ps   89.4 ps     4.1 ps
+tod_clk   FF       64.9 ps   72.1 ps     3.5 ps
+========= ======== ========= =========== =========
+
+The ``core_clk`` insertion delay is 17.2 ps longer at SS than in release
+1.1 (218.6 ps), and the spine must be balanced to the grade's figures.
+
+13.3 Port figures
+-----------------
+
+The worst port figures of the grade's routed netlist, as its timing models
+give them, are listed below, in ps from the clock's edge at the block's
+clock pin: the setup and hold that an input needs, and the clock-to-output
+of an output, latest at SS and earliest at FF.
+
+=================================== ================ ================
+Ports                               SS               FF
+=================================== ================ ================
+``mir_`` inputs                     setup 125.3      hold 103.5
+``mir_tready``                      late 451.4       early 208.2
+``lb_`` outputs, ``lb_slot_req``    late 491.7       early 189.5
+``lb_slot_grant``, ``lb_fp_demand`` setup -19.7      hold 86.1
+``axil_`` inputs                    setup 20.8       hold 110.2
+``axil_`` outputs                   late 459.0       early 181.6
+``tod_load_`` inputs                setup 228.8      hold 39.2
+``tod_load_ready``                  late 280.9       early 126.0
+=================================== ================ ================
+
+The models' minimum periods are 786.1 ps for ``core_clk`` and 1,296.9 ps
+for ``cfg_clk`` at SS, and 508.7 ps and 678.4 ps at FF.
+
+13.4 Software
+-------------
+
+``PARAMS[31:16]`` reads the core period in ps, 800, and 0 on releases 1.0
+to 1.3. ``PARAMS[15:8]`` reads 1, as on release 1.3, and length errors
+count as on release 1.3. ``CLASS_RATE`` and ``RESERVED_RATE`` are counted
+in ``core_clk`` cycles, so one setting gives 11.1% more bandwidth on the
+grade, and software that serves both grades must scale the rates by the
+core period. The time of day advances by 0.8 ns a cycle. At line rate
+each statistics entry read costs one output cycle, at most 9.8 Gb/s of
+the 640 at one read in 65 cycles, and the packet and byte counts wrap
+after 0.429 s at the fastest, 11% sooner than on releases 1.0 to 1.3.
+
+13.5 Views
+----------
+
+``make handoff-1.4`` writes the views of Section 10 from the grade's
+layout into ``build/fast/handoff`` and reads them back. The LEF equals
+that of release 1.1 byte for byte. The 2,823 port arcs of the func models
+agree with the routed netlist's timing within 3 ps at SS and FF but for
+three waived arcs: the setup of ``axil_rready`` at SS (+3.34 ps), as in
+release 1.0, and the hold of ``mir_tuser[31]`` and ``[32]``, where the
+models ask 12.3 and 13.1 ps (SS) and 4.5 and 5.0 ps (FF) more than the
+netlist needs. The cause of the latter was not found, and the models are
+pessimistic there. The cell keeps the name ``mlb``, and a chip takes one
+of the grades, never both.

@@ -1585,10 +1585,16 @@ Next head           (800 - 24 - 218 x 1.1 x 1.05  529 ps         310 ps      non
 Statistics forward  630 ps                        712 ps         684 ps      54 ps
 =================== ============================= ============== =========== ============
 
-The loops stay one cycle each. The token-bucket and statistics-forward
-loops are restructured in the grade's RTL patch where the trial shows
-the need (Section 15.4), before threshold-voltage and sizing changes are
-counted on. The ``rate`` registers of the ``cfg_clk`` half that feed the
+The loops stay one cycle each. Synthesis at 0.8 ns maps them with fewer
+levels than at 0.8889 ns, and the trial (run R24) found every loop
+positive after placement: the token bucket by 15.3 ps and the statistics
+forward by 53.0 ps. Both are still restructured in the grade's loop
+patch, within one cycle, for margin on the routed layout (run R25). The
+bucket forms level + rate - charge and its cap test level + rate - burst
+- 1 each as a carry-save row with one parallel-prefix carry, admission
+registers the admitted class one-hot for the charge and the pick, the
+statistics add is one parallel prefix, and the intake works out its cell
+count for both length candidates. Every cycle count stays as released. The ``rate`` registers of the ``cfg_clk`` half that feed the
 bucket stay timed as single-cycle ``core_clk`` paths, as released.
 
 15.4 Floorplan and trial
@@ -1598,12 +1604,18 @@ The grade uses the 1.0 floorplan of Section 7: the 336.96 um by 56.16 um
 die, the 331.668 um by 51.840 um core (17,193.7 um2), the eight slice
 columns with their data macros against the north edge, the control
 column with the link and statistics macros, and the pins of release 1.1
-in their places and order. It carries spare cells as in Section 13.7,
-three clusters in each of the nine columns. The chip fixes the outline,
+in their places and order, placed from the routed layout of release 1.1.
+It carries spare cells as in Section 13.7, in three bands. The control
+column is 52 um wide on this outline and its link and statistics macros
+stand 43 um apart, so it holds two clusters in each band, one beside each
+macro where both cross the band and one in the middle of each half
+elsewhere: 30 clusters of 13 cells. The chip fixes the outline,
 so the starting utilization is what the trial netlist with its spare
-cells fills of the core, in place of the 52% of Section 7. The level's
-settings hold that figure, and the floorplan check holds the grade to it
-within half a point.
+cells fills of the core, in place of the 52% of Section 7: 52.45% for the
+trial netlist (run R24) and 52.66% once the loops were restructured (run
+R25). The level's settings hold 52.66%, and the floorplan check holds the
+grade to it within half a point, so the 52.00% start of release 1.0 fails
+it.
 
 The trial synthesizes the grade at 0.8 ns with scan flops, clock gates,
 5% OCV and the uncertainties above, and places it on that floorplan. It
@@ -1650,3 +1662,30 @@ Equivalence                                  netlists equal to the RTL         s
 Power at the workload is reported against release 1.1, with the cause of
 the rise: dynamic power grows with the clock by about 11%, and leakage
 with the lower threshold voltages.
+
+15.6 Results
+------------
+
+Run R27 signed off the grade's layout (SIGNOFF PASS, 29 checks) with the
+frozen check unchanged in ports, pins, pin order and outline against
+release 1.1, and every own script passed on it. The figures are listed
+below against release 1.1, from runs R12 and R13, and the loops of
+release 1.0 from run R9.
+
+==================================== ================== ==================
+Figure                               Release 1.1        Grade (R27)
+==================================== ================== ==================
+Setup slack, SS func and shift       +16.2, +1,964.7 ps +19.6, +1,971.2 ps
+Hold slack, SS and FF                +18.4, +3.4 ps     +23.2, +5.1 ps
+Class pick, token bucket             +93.8, +13.8 ps    +64.8, +49.0 ps
+Next head, statistics forward        +219.2, +27.8 ps   +157.5, +27.8 ps
+``core_clk`` insertion, SS           218.6 ps mean      235.8 ps mean,
+                                                        275.1 ps latest
+Skew of unscheduled sinks, SS        33.4 ps            35.2 ps
+Hold buffers                         5.4%               5.25%
+SLVT share of cells                  5.2%               3.1%
+Power at the workload                80.48 mW           89.44 mW
+Static IR drop                       1.26%              1.26%
+Throughput, intake and loopback      576, 576 Gb/s      640, 640 Gb/s
+Spare cells, largest distance        none               18.40 um
+==================================== ================== ==================

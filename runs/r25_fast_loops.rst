@@ -27,14 +27,16 @@ pins in their regions by the netlist. Two changes followed.
   of cells (+0.66%).
 
 Each changed module was proved equal to the unrestructured one by
-sequential equivalence with matched registers (Yosys ``equiv_make``,
+sequential equivalence with matched registers (``make fast-loops-proof``,
+``scripts/loop_proof.py``, with Yosys ``equiv_make``,
 ``equiv_simple``, ``equiv_induct``): 552 of 552 cells of
 ``mlb_stats``, 1,244 of ``mlb_sched``, 5,375 of ``mlb_intake`` and 1,044
 of ``mlb_admit``. The new one-hot register was proved by k-induction to
 equal the decode of ``admit_valid``, ``admit_first`` and ``admit_class``
 after the first edge. Mutated copies of each module failed those proofs.
 The proofs model clock gates as enables, cut the statistics macro at its
-ports and leave scan mode out. The release 1.3 bench passed all 12 runs on
+ports and leave scan mode out, and the one-hot proof leaves out the
+admission's own checks of the buffer manager's frees. The release 1.3 bench passed all 12 runs on
 the release 1.3 RTL with the loop patch applied, and the grade's bench
 as it then stood, passed on the grade's sources. The sign-off rtl and equiv checks prove the
 routed netlist against the restructured RTL.

@@ -50,6 +50,10 @@ R22   b156257 ECO sign-off     +16.2       +1,964.7    0     +3.4      0        
 R22   b156257 compact sign-off +19.1       +1,921.3    0     +5.0      0        0     5,321.9          `R22 <r20_metal_eco.rst>`_
 R22   b156257 metal sign-off   +19.0       +1,921.9    0     +5.0      0        0     5,319.7          `R22 <r20_metal_eco.rst>`_
 R23   b156257 metal release    +19.0       +1,921.9    0     +5.0      0        0     5,319.7          `R23 <r20_metal_eco.rst>`_
+R24   8870683 grade trial      -26.5       n/a         -162  +19.0     6        n/a   5,375.8          `R24 <r24_fast_trial.rst>`_
+R25   6c45f9d grade route      +24.4       +2,009.7    0     +6.5      4        0     5,411.3          `R25 <r25_fast_loops.rst>`_
+R26   81aeebf grade sign-off   +36.5       n/a         0     +5.2      4        0     5,411.3          `R26 <r26_fast_signoff.rst>`_
+R27   99c3b9e grade sign-off   +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R27 <r26_fast_signoff.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -75,3 +79,12 @@ sign-off. R22 is the ``make signoff`` of a clean clone that signs off all
 four levels in turn, and R23 the release run on the 1.3 layout. The metal
 ECO's synthesis area is that of the 1.3 netlist; its layout has the cells
 of release 1.2.
+
+R24 is the trial of the 1.25 GHz grade at 0.8 ns: placed timing with
+ideal clocks, hold at SS and overflow after global-route repair. R25 is
+the grade's first routed layout after the loop patch and the pins of
+release 1.1, with the project's own timing on its extraction. R26 is the
+first sign-off run of the grade, on the R25 layout, whose own scripts were
+stopped when the spare-cell fix rebuilt the layout under them. R27 is the
+recorded sign-off of the grade after the spare-cell fix. Their synthesis
+area is that of the grade's netlist.

@@ -67,3 +67,20 @@ mlb_eco,setup_slack_ns,0.016197
 mlb_eco,synth_cells,30673
 mlb_eco,timed_endpoints,51546
 mlb_eco,wire_length_um,293694
+mlb_fast,bench_first_beat_latency_cycles,8
+mlb_fast,bench_grant_to_beat_cycles,2
+mlb_fast,bench_intake_gbps,640
+mlb_fast,bench_loopback_gbps,640
+mlb_fast,cell_area_um2,7158.55
+mlb_fast,core_area_um2,17193.7
+mlb_fast,die_area_um2,18923.7
+mlb_fast,excepted_endpoints,296
+mlb_fast,exceptions,16
+mlb_fast,hold_slack_ns,0.005148
+mlb_fast,max_delays_ns,10.6
+mlb_fast,period_ns,0.8
+mlb_fast,power_mw,89.4371
+mlb_fast,setup_slack_ns,0.019589
+mlb_fast,synth_cells,31207
+mlb_fast,timed_endpoints,51578
+mlb_fast,wire_length_um,296691

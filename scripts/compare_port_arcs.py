@@ -25,13 +25,14 @@ WAIVERS = {
     ("axil_rready", "setup"): (0.0, 4.0, "model pessimistic by one AO32x1 arc that the two timers time apart"),
 }
 
-# Waivers of one level alone. On the 1.25 GHz grade's layout of run R25 the
-# models ask more hold than the routed netlist needs on three bits of the
-# original length, whose worst hold endpoints are the intake's spare_user
-# and head_user registers behind two clock gates: 8.4 to 14.4 ps at SS, and
-# 5.5 ps on mir_tuser[31] at FF (1.1 and 1.3 ps on the other two). The
-# cause in the model writer was not found. Every difference is pessimistic:
-# the chip is asked for more hold than the block needs.
+# Waivers of one level alone. On the 1.25 GHz grade's layouts the models
+# ask more hold than the routed netlist needs on three bits of the original
+# length, whose worst hold endpoints are the intake's spare_user and
+# head_user registers behind two clock gates: up to 14.4 ps at SS and
+# 5.5 ps at FF in run R25, and 12.3 and 13.1 ps at SS, 4.5 and 5.0 ps at
+# FF on mir_tuser[31] and [32] in run R27. The cause in the model writer
+# was not found. Every difference is pessimistic: the chip is asked for
+# more hold than the block needs.
 LEVEL_WAIVERS = {
     "mlb_fast": {
         (f"mir_tuser[{bit}]", "hold"): (0.0, 16.0, "model pessimistic on the intake's gated user registers, cause not found")
