@@ -1112,27 +1112,34 @@ The checks of the grade's bench and cases and what each showed on a bad
 input are listed below. Each bench target builds the grade's bench in
 Verilator.
 
-================================ ============================================ =============================================
-Check                            Bad input                                    Reported
-================================ ============================================ =============================================
-``make fast-bench-1.3``          the 1.3 RTL with the grade's bench and       workload fails first at the stamp of its first
-                                 cases (the target passes only if each run    copy, 177 ns at cycle 277, and time_load at
-                                 fails first at the stamp check, design       1,000,000,000,208 ns at cycle 6,927
-                                 review DR-14)
-``make fast-reset-12``           the grade's RTL with                         resets_alone fails first in the crossing
-                                 ``+released_tod_refusal`` (the target        sweeps, ``tod_load_ready high while the core
-                                 passes only if resets_alone fails first at   is in reset or clearing``, and passes with
-                                 the ``tod_load_ready`` check and passes      14 cycles
-                                 with the derived allowance, DR-16)
-``make fast-cases-check``        one digit of a ``PARAMS`` read changed in a  the patch differs from the cases of the
-                                 copy of the case patch                       patched model, FAIL
-``make fast-case-diff-selftest`` a copy of the cases with the first ``ID``    word 4 of axi from no change of the grade, and
-                                 read of axi expecting 0x4D4C4232, and one    record 2 not a word of 32 hex digits, each
-                                 with a record of reload cut to 31 digits     FAIL
-================================ ============================================ =============================================
+==================================== ============================================ =============================================
+Check                                Bad input                                    Reported
+==================================== ============================================ =============================================
+``make fast-bench-1.3``              the 1.3 RTL with the grade's bench and       workload fails first at the stamp of its first
+                                     cases (the target passes only if each run    copy, 177 ns at cycle 277, and time_load at
+                                     fails first at the stamp check, design       1,000,000,000,208 ns at cycle 6,927
+                                     review DR-14)
+``make fast-reset-12``               the grade's RTL with                         resets_alone fails first in the crossing
+                                     ``+released_tod_refusal`` (the target        sweeps, ``tod_load_ready high while the core
+                                     passes only if resets_alone fails first at   is in reset or clearing``, and passes with
+                                     the ``tod_load_ready`` check and passes      14 cycles
+                                     with the derived allowance, DR-16)
+``make fast-cases-check``            one digit of a ``PARAMS`` read changed in a  the patch differs from the cases of the
+                                     copy of the case patch                       patched model, FAIL
+``make fast-case-diff-selftest``     a copy of the cases with the first ``ID``    word 4 of axi from no change of the grade, and
+                                     read of axi expecting 0x4D4C4232, and one    record 2 not a word of 32 hex digits, each
+                                     with a record of reload cut to 31 digits     FAIL
+``make fast-loops-proof-selftest``   a patched copy whose bucket counts a         8 cells of the scheduler unproven, FAIL
+                                     gained level of exactly 2^25 as wrapped
+==================================== ============================================ =============================================
 
-The released benches, cases and checks are unchanged, and ``make
-eco-cases-check metal-cases-check`` still passes.
+``make fast-loops-proof`` proves each module that the loop patch changes
+(``mlb_stats``, ``mlb_sched``, ``mlb_intake``, ``mlb_admit``) equal to
+its copy without the patch by sequential equivalence with matched
+registers, 552, 1,244, 5,375 and 1,044 cells, and the admission's new
+one-hot class register equal to the decode of its other outputs after
+the first edge by k-induction. The released benches, cases and checks are
+unchanged, and ``make eco-cases-check metal-cases-check`` still passes.
 
 14.5 Results, mutants and coverage
 ----------------------------------
@@ -1208,15 +1215,18 @@ above and the two below, in the grade's restructured bucket logic.
        20,000 bytes and 40 single-beat copies back to back left it alive
        too.
 
-The sign-off runs of the grade's function on the final sources gave the
-figures below. Mutant 98 survives in the second draw's control logic and
+The sign-off runs of the grade's function on the final sources, with the
+line rate derived from the period, gave the figures below: the recorded
+sign-off run R27 for the default draw, and run R30 (``signoff run
+signoff/mlb_fast.toml --only design,bench,mutants,coverage --seed 2``)
+for the second. Mutant 98 survives in the second draw's control logic and
 mutant 25 among all mutants.
 
 ======================================= ======= ========== ========== ==================== ====================
-Run folder                              Draw    Mutants    Control    Lines                Branches
+Run                                     Draw    Mutants    Control    Lines                Branches
 ======================================= ======= ========== ========== ==================== ====================
-``build/signoff/fast-function``         default 30 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
-``build/signoff/fast-function-seed2``   seed 2  29 of 30   19 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+R27, ``make signoff-fast``              default 30 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+R30, ``--seed 2``                       seed 2  29 of 30   19 of 20   99.65% (856 of 859)  99.42% (342 of 344)
 ======================================= ======= ========== ========== ==================== ====================
 
 The lines not covered are the bucket rule for four or more picks of one
