@@ -1144,8 +1144,9 @@ unchanged, and ``make eco-cases-check metal-cases-check`` still passes.
 14.5 Results, mutants and coverage
 ----------------------------------
 
-All twelve runs pass on the grade's sources in Verilator and in the
-sign-off command's bench check, which took 9.95 s of simulation in the
+All twelve runs pass on the grade's sources in Verilator, in the
+four-state simulator from X (``make fast-bench-four-state``, in CI) and in
+the sign-off command's bench check, which took 9.95 s of simulation in the
 default draw's run. The intake and loopback run at 640.0 Gb/s, the first
 beat leaves within 10 cycles (8 in the workload run) and every beat
 within 2 cycles of its grant.
@@ -1248,8 +1249,6 @@ does not allow.
   bucket at a rate of 0xFFFF before they turn it on, so no case depends
   on it.
 - Mutants 98 and 25 stay survivors for the reasons in Section 14.5.
-- The grade's bench was run in Verilator only, not in the four-state
-  simulator.
 - The model keeps ``tod_clk`` at 3.2 ns for the length of a time-of-day
   reset in core cycles. The bench's 3.21 ns adds at most one cycle to an
   8-cycle pulse, within the spread of the model's timing profiles.

@@ -120,3 +120,25 @@ fast-reset-12: $(FAST_SRC)/applied tb/files.f
 	grep -E '^(allowances|FAIL|BENCH)' $$log; \
 	[ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || { echo "the reset sweep failed with the derived allowance"; exit 1; }
 	@echo "the reset sweep fails at the tod_load_ready check with the released 12 cycles and passes with the derived allowance, as it must"
+
+# ----------------------------------------------------------------------------
+# The grade's bench in the four-state simulator
+# ----------------------------------------------------------------------------
+
+.PHONY: fast-bench-four-state
+
+# Every run of the grade's design description, four-state from X, on the
+# grade's sources and cases
+FAST_FOUR_STATE := $(FAST_DIR)/bench_four_state
+FAST_BENCH_RUNS  = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('$(FAST_SRC)/design.json'))['bench']['plusargs']))")
+
+fast-bench-four-state: $(FAST_SRC)/applied
+	@mkdir -p $(FAST_FOUR_STATE)
+	sed -e 's#^rtl/#$(FAST_SRC)/rtl/#' -e 's#^tb/mlb_tb#$(FAST_SRC)/tb/mlb_tb#' tb/files.f > $(FAST_FOUR_STATE)/files.f
+	@! grep -q '^rtl/\|^tb/mlb_tb' $(FAST_FOUR_STATE)/files.f || { echo "the file list does not hold the grade's sources"; exit 1; }
+	@failed=0; for run in $(FAST_BENCH_RUNS); do \
+	    $(call simulate,$(FAST_FOUR_STATE)/files.f,mlb_tb,1,$(FAST_FOUR_STATE)/cache,+test=$$run +cases=$(FAST_SRC)/tests/cases/ +period_ns=$(FAST_PERIOD)) \
+	        > $(FAST_FOUR_STATE)/$$run.log 2>&1; \
+	    last=$$(grep -v '^- ' $(FAST_FOUR_STATE)/$$run.log | tail -1); echo "$$run: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
