@@ -6,7 +6,99 @@
 MLB release notes
 =================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of the MLB block is commit 99c3b9e. It is a second
+grade of the block, the level ``mlb_fast``, for a chip whose pipelines run
+at 1.25 GHz. It carries the function of release 1.3 at a ``core_clk`` of
+0.8 ns and a ``cfg_clk`` of 1.6 ns, in the outline of releases 1.0 and
+1.1 with their pins in the same places and order, so a chip's floorplan
+takes either grade in the same place (MLB block specification, Section
+15). For the chip this means:
+
+- Clocks: ``core_clk`` 0.8 ns with 24 ps of setup uncertainty,
+  ``cfg_clk`` 1.6 ns divided from it with aligned edges, ``tod_clk``
+  3.2 ns asynchronous and the ``shift`` mode as released.
+- Port budgets: the released outside budgets (355, 400, 445, 980 and
+  1,120 ps) stand, so the inside budgets on ``core_clk`` shrink to 331 to
+  421 ps. Every port is registered at its pin.
+- Rates: ``CLASS_RATE`` and ``RESERVED_RATE`` count ``core_clk`` cycles,
+  so one setting gives 11.1% more bandwidth than on releases 1.0 to 1.3.
+  Software tells the grade by ``PARAMS[31:16]``, the core period in ps
+  (800, and 0 on releases 1.0 to 1.3). ``PARAMS[15:8]`` reads 1, as on
+  release 1.3, whose length-error rule the grade keeps. A full read of
+  ``PARAMS`` gives 0x03200140.
+- Time of day: the time advances 0.8 ns a cycle (13,421,773 / 2^24 ns).
+- Views: the LEF equals that of release 1.1 byte for byte. The timing
+  models, netlist, SPEF and GDS are the grade's own, and the ``core_clk``
+  insertion delay is 235.8 ps mean at SS (MLB integration notes,
+  Section 13).
+- Throughput: one single-beat copy a cycle each way, 640 Gb/s, with the
+  first beat within 10 cycles and a beat within 4 cycles of a grant.
+
+The grade's RTL, model, testbench, cases and design description are
+patches in ``eco/1.4`` that the build applies after those of releases 1.1
+and 1.3 (``make fast-sources``). The released sources and patches are
+unchanged, and ``make signoff`` still rebuilds releases 1.0 to 1.3 to
+their recorded layouts. The grade's RTL patch changes the time step and
+``PARAMS``, and its loop patch restructures the token bucket, the bucket
+charge, the statistics add and the intake's cell count within one cycle
+each. The reference model of the grade reloads class credits as the
+interface reference, Section 3.1, states (design review M-8). That was a
+fault of the model alone: the design of every release follows the text,
+so no design fault is listed for releases 1.0 to 1.3.
+
+Its figures come from runs R24 to R30 (``runs/r24_fast_trial.rst``,
+``runs/r25_fast_loops.rst``, ``runs/r26_fast_signoff.rst``). R27 is
+``make signoff-fast`` with the figures recorded, R28 the ``make signoff``
+of a clean checkout of 99c3b9e, R29 the release run of the sign-off
+command on the grade's configuration and R30 the second mutant draw. The
+commits after 99c3b9e change no source, constraint, layout script or
+sign-off configuration: they add the proof of the loop patch (``make
+fast-loops-proof``, passed on the same sources), run CI steps side by
+side, and hold the documents and records. The release holds the items
+listed below. The views are built from the commit and are not
+committed.
+
+=============================== ==============================================================
+Item                            Source
+=============================== ==============================================================
+RTL                             ``rtl/`` with the patches of ``eco/``, ``eco/1.3`` and
+                                ``eco/1.4`` (``make fast-sources``)
+Constraints                     ``constraints/mlb_fast_func.sdc`` and
+                                ``constraints/mlb_shift.sdc``
+GDS                             ``make fast``: ``build/fast/final/mlb.gds``
+LEF, timing models (func and    ``make handoff-1.4``: ``build/fast/handoff``
+shift at SS and FF), netlist,
+SPEF, SDC
+Pins                            ``flow/pins/release_1.1.tcl``, from the routed layout of
+                                release 1.1
+Integration notes               MLB integration notes, Section 13
+=============================== ==============================================================
+
+The grade's figures against release 1.1 are listed below.
+
+==================================== ======================== ========================
+Figure                               Release 1.1 (R12, R13)   Release 1.4 (R27)
+==================================== ======================== ========================
+Setup slack, SS func                 +16.2 ps                 +19.6 ps
+Hold slack, FF                       +3.4 ps                  +5.1 ps
+core_clk insertion and skew, SS      218.6, 33.4 ps           235.8, 35.2 ps
+Hold buffers, share of cell area     5.4%                     5.25%
+Vt mix, RVT, LVT, SLVT               86.9, 7.9, 5.2%          89.8, 7.1, 3.1%
+Standard-cell area                   7,100.6 um2              7,158.5 um2
+Power, workload at TT                80.48 mW                 89.44 mW
+Static IR drop                       1.26%                    1.26%
+Throughput each way                  576 Gb/s                 640 Gb/s
+==================================== ======================== ========================
+
+Power rises by 11.1% with the clock, because the register files, 69.0 mW
+of the grade's 89.4 mW, and the logic switch 11% more often for the same
+work a cycle. The grade uses fewer SLVT and LVT cells than release 1.1;
+the cause was not analysed.
+
+2 Release 1.3
 =============
 
 Release 1.3 of the MLB block is commit b156257. It is the compact
@@ -78,7 +170,7 @@ Power, workload at TT                80.8859 mW               80.8861 mW
 Largest distance to a free spare     17.97 um                 18.00 um
 ==================================== ======================== ========================
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of the MLB block is commit d50d158. It is a second hard
@@ -140,7 +232,7 @@ Power, workload at TT                80.5 mW                  80.9 mW
 Wire length                          293.7 mm                 260.1 mm
 ==================================== ======================== ========================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of the MLB block is commit b4a5642. It differs from release
@@ -164,7 +256,7 @@ signoff`` with the figures recorded (run R13), which rebuilds release 1.0
 byte for byte, signs it off, builds the ECO and signs it off, and ``make
 signoff-eco-release`` on the ECO's layout (run R14). The views of release
 1.1 are built by ``make handoff`` from the ECO's layout, and the items of
-the table in Section 4 stand as for 1.0, with the patched sources in
+the table in Section 5 stand as for 1.0, with the patched sources in
 place of the released ones and ``make handoff-1.0`` for the views of
 release 1.0.
 
@@ -178,7 +270,7 @@ release 1.0. The project's scripts passed on the ECO's layout, each with
 its self-test. R14 passed the release bars with nothing open and 29
 checks, the record of the figures included.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of the MLB block is commit c224d74, and stays buildable by
@@ -204,7 +296,7 @@ Hold-buffer report              ``make hold-buffer-report``: FF
 Integration notes               MLB integration notes
 =============================== ==============================================================
 
-5 Sign-off of release 1.0
+6 Sign-off of release 1.0
 =========================
 
 R10 gave SIGNOFF PASS with 27 checks of the sign-off command on the routed
@@ -218,7 +310,7 @@ limits beside the clone, so the lock check was not applicable there;
 of the die's 204 windows. The figures against the targets are listed in
 the project's README.
 
-6 Estimates
+7 Estimates
 ===========
 
 The register files have typical-only timing and power views, which serve
@@ -229,7 +321,7 @@ the macro power of 6.2 mW each, the block's power and the IR drop of
 macro power stands above the required 3 mW and 1.5 mW, so no power was
 added for the IR analysis.
 
-7 Known weaknesses
+8 Known weaknesses
 ==================
 
 The items below pass their targets but differ from the plan or limit what
@@ -317,3 +409,53 @@ release 1.3.
   one edge at one ``cfg_clk`` phase. Their sweeps never reach that phase.
   The 1.3 bench allows the fifth edge (design review M-7).
 
+
+The items below pass their targets but limit what was checked for
+release 1.4.
+
+- The flow was not changed to prefer LVT: RVT stays the base threshold
+  voltage, as in releases 1.0 to 1.3, and synthesis and repair choose
+  LVT (7.1%) and SLVT (3.1%) by timing. The plan asked the mix to move
+  toward LVT; it moved toward RVT.
+- The hold of ``mir_tuser[31]`` and ``[32]`` in the grade's timing models
+  is 12.3 and 13.1 ps more at SS, and 4.5 and 5.0 ps more at FF, than the
+  routed netlist needs (run R27), past the read-back's 3 ps tolerance. It is waived
+  for this level alone, with the cause not found. The models are
+  pessimistic there (design review G-7).
+- The hold slack at FF is +5.1 ps in sign-off, thin as in release 1.0.
+- The loop patch is proved equal to the grade's RTL without it module by
+  module (``make fast-loops-proof``: Yosys equivalence with matched
+  registers, and k-induction for the new one-hot register). The proof
+  models clock gates as enables, cuts the statistics macro at its ports,
+  leaves scan mode out, and leaves out the admission's own checks of the
+  buffer manager's frees in the one-hot proof. A whole-design check of
+  the grade's placed netlist against the RTL without the loop patch ended
+  after 19 minutes with no answer. The sign-off rtl and equiv checks
+  prove the routed netlist equal to the restructured RTL.
+- The testbench allows ``tod_load_ready`` high until the fourteenth
+  ``core_clk`` cycle after a core reset at the bench's 3.21 ns
+  ``tod_clk``, one more than a 3.2 ns ``tod_clk`` needs (design review
+  G-2).
+- Mutants 98 and 25 of the second draw survive: 98 changes an answer that
+  the interface reference allows either way, and 25 a count that cannot
+  pass 3 (design review G-5 and G-6).
+- The static IR drop of the grade equals release 1.0's 1.26% although its
+  power is 11% higher; the drop was not broken down by instance.
+- The spare-cell distance is measured in a straight line, not routed,
+  and the control column's two clusters a band are a rule of this level
+  alone.
+- A spare flop used in a later metal change has no reset and stays off
+  the scan chains unless its scan pins are routed into a chain.
+- The rule that removes the single buffers of a late ``cfg_clk`` trunk
+  fits the tree builder's result; on the grade ``cfg_clk`` is 4.1 ps
+  ahead of ``core_clk`` at SS, so the rule did not run.
+- The trial (R24) ran with the first spare-cell placement, before the
+  control column got its second clusters, and its IR figure is the
+  router's estimate with default activity.
+- The design review of the grade's plan entered the project after the
+  flow had been parameterized by level for releases 1.2 and 1.3.
+- The weaknesses of releases 1.0 and 1.1 above hold for the grade too:
+  typical-only register-file views, RVT flops and SLVT clock gates
+  against the plan's LVT, the tree builder's tree, the macro schedule at
+  TT and FF met against the scaled offset, shift models not compared, and
+  the thin hold margin at FF.

@@ -19,7 +19,10 @@ stage. The own scripts of R26 were stopped, since that rebuild had
 started under them, and R26's figures were not kept.
 
 R27 is ``make signoff-fast SIGNOFF_RECORD=--record`` on the rebuilt
-layout, commit 99c3b9e. The sign-off command gave SIGNOFF PASS with 29
+layout, commit 99c3b9e. The layout ran the flow's scripted stages on the
+routed database, which reroute the nets that detailed routing left with
+violations and trim the register files' clock buffers on extracted wires;
+detailed routing left no violation, and no further ECO was needed. The sign-off command gave SIGNOFF PASS with 29
 checks (antenna, rebuilt, levels, faults and record not applicable), and
 every own script and self-test passed: the scan flush of the 16 chains
 on the routed netlist, the four-state reset run, the clock, hold, Vt and
@@ -79,8 +82,24 @@ of ``mir_tuser[31]`` and ``[32]`` is waived for this level alone: the
 models ask 12.3 and 13.1 ps more at SS, and 4.5 and 5.0 ps more at FF,
 than the netlist needs (design review G-7). The cause was not found.
 
-R28 and R29 are listed in the run table: R28 the ``make signoff`` of a
-clean clone that signs off all five levels in turn, R29 the release run
-of the sign-off command on the grade's configuration.
+R29 is ``make signoff-fast-release`` in the project's folder on the
+layout of R27 (sources of commit 99c3b9e, folder at commit 694375f, whose
+later commits change no file that the run reads but the records). It
+gave SIGNOFF PASS with 30 checks, the record within 2% of the figures of
+R27 on 19 of 19 items, and nothing open.
+
+    SIGNOFF PASS mlb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+R28 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+99c3b9e with an empty HOME, beside R29 and a CI run for part of its time.
+It exited 0 after 193.0 minutes, with SIGNOFF PASS for ``mlb`` (27
+checks), ``mlb_eco`` (28), ``mlb_compact`` (27), ``mlb_compact_eco`` (28)
+and ``mlb_fast`` (28; lock not applicable in a clone). Every own script
+passed on all five layouts, and all 42 self-tests failed on their damaged
+inputs as they must. Releases 1.0 to 1.2 rebuilt to their recorded hashes
+(1.0 f629a549.../c500619d..., 1.1 c8b6ae67.../3411711e..., 1.2
+439eb7f8.../8058aa75...), and the grade to the layout of R27 (DEF
+984c4654..., netlist d0291175...). Its recorded rows equal those of R27
+in ``runs/signoff.csv``, and the other levels' rows did not change.
 
 .. image:: images/mlb_fast_routed.png

@@ -54,6 +54,9 @@ R24   8870683 grade trial      -26.5       n/a         -162  +19.0     6        
 R25   6c45f9d grade route      +24.4       +2,009.7    0     +6.5      4        0     5,411.3          `R25 <r25_fast_loops.rst>`_
 R26   81aeebf grade sign-off   +36.5       n/a         0     +5.2      4        0     5,411.3          `R26 <r26_fast_signoff.rst>`_
 R27   99c3b9e grade sign-off   +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R27 <r26_fast_signoff.rst>`_
+R28   99c3b9e make signoff     +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R28 <r26_fast_signoff.rst>`_
+R29   99c3b9e grade release    +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R29 <r26_fast_signoff.rst>`_
+R30   99c3b9e grade mutants    n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R30 <../doc/verification.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -86,5 +89,10 @@ the grade's first routed layout after the loop patch and the pins of
 release 1.1, with the project's own timing on its extraction. R26 is the
 first sign-off run of the grade, on the R25 layout, whose own scripts were
 stopped when the spare-cell fix rebuilt the layout under them. R27 is the
-recorded sign-off of the grade after the spare-cell fix. Their synthesis
-area is that of the grade's netlist.
+recorded sign-off of the grade after the spare-cell fix. R28 is the
+``make signoff`` of a clean clone that signs off all five levels in turn,
+whose grade row is its ``mlb_fast`` run. R29 is the
+release run of the sign-off command on the grade's configuration, in the
+project's folder on the layout of R27, and R30 the second mutant draw
+(seed 2) with design, bench and coverage on the grade's sources. Their
+synthesis area is that of the grade's netlist.
