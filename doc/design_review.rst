@@ -748,3 +748,79 @@ none, and the test or run that shows it.
        largest distance is 18.40 um at placement. The rule of release 1.2
        is unchanged, and its placed layout rebuilds byte for byte.
      - spare-cell report and its self-test (CI and ``make signoff``)
+
+5 Release 1.5 register-file clock gating
+========================================
+
+The findings below came from a review of the plan of the register-file
+clock gating (Section 16 of the MLB block specification) in ordinary
+operation, at resets and mode changes, and against its timing and power
+budgets. Each has its fix and the test or run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-19
+     - A first draft clocked a data slice only when the beat held bytes
+       for it. The output stage sends a stored cell as it stands, and the
+       bytes past a copy's length must read zero. With a snap length of
+       40 the copy is 56 bytes, so slice 7 of its cell is not written,
+       and if that cell last held a 64-byte copy, bytes 56 to 63 on the
+       loopback stream carry payload of that earlier copy, possibly of
+       another session.
+     - high
+     - Every data slice is written on every beat, zeros included, and
+       its gate takes the beat's write enable.
+     - case ``slice_ends``, which must fail on a copy of the sources with
+       data writes gated per slice (``make lp-slice-ends``)
+   * - DR-20
+     - The released gate cell, an ICGx1, beside a macro pin drives about
+       27 fF, which gives about 314 ps of slew and 151 ps of delay at SS
+       in LVT, against the 80 ps clock-path slew limit.
+     - high
+     - The register-file gates are ICGx5 in LVT, with their model among
+       the bench's cell models.
+     - clock slew report and schedule report of the gated layout
+   * - DR-21
+     - If the tree builder balanced the gates with the flops, each macro
+       pin would land one gate delay (about 50 ps) late, outside the
+       15 ps tolerance of the 0 ps groups and about 90 ps from the data
+       reads' -40 ps. The first draft also budgeted the enables against
+       -80 ps, an early schedule, where the release uses -40 ps.
+     - medium
+     - Each gate is hung as the release flow hangs each pin, at the pin's
+       target less the gate's delay, and the flow's pin check looks
+       through the gate. Section 16.3 gives the released offsets.
+     - schedule report, every group within 15 ps of its plan
+   * - DR-22
+     - Release 1.4's 89.44 mW is the average over the whole workload
+       run, which also holds resets, statistics clears, configuration, a
+       drain and register reads. The gated design draws far less in those
+       cycles, so a goal of 89.4 mW would be met by the run's head and
+       tail alone, while inside the line-rate window the gates' own power
+       would make the design slightly worse.
+     - medium
+     - Every power figure is taken in a stated window on both netlists,
+       the line-rate figure in the bench's steady window, and held to
+       release 1.4's in that window plus the gates' own power. These are
+       targets of the change, held by the project's power report.
+     - ``signoff run --only power`` at line rate, idle and quarter load
+       on releases 1.4 and 1.5, each with its window
+   * - DR-23
+     - A first draft treated the data read enable as late and gave its
+       gate a superset (a class or the skid has a beat). Each data
+       macro's read enable is a register set one cycle ahead. At quarter
+       load the superset is high about three cycles in four, so the eight
+       data read clocks would draw about 20 mW instead of about 6.7 mW.
+     - medium
+     - Each data read gate takes its macro's registered read enable
+       exactly. Only the link read, in the next-head loop, takes a
+       superset.
+     - enable proof (equal enables); quarter-load power, macro part,
+       against the estimate

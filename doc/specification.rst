@@ -1689,3 +1689,201 @@ Static IR drop                       1.26%              1.26%
 Throughput, intake and loopback      576, 576 Gb/s      640, 640 Gb/s
 Spare cells, largest distance        none               18.40 um
 ==================================== ================== ==================
+
+16 Release 1.5 register-file clock gating
+=========================================
+
+Release 1.5 is a low-power revision of the 1.25 GHz grade for chips whose
+mirror traffic runs well below line rate most of the time. It keeps the
+function, clocks, port budgets, ``PARAMS`` value (0x03200140), outline,
+pins and pin order of release 1.4, and gates the clock of each
+register-file port in the cycles when that port neither reads nor writes.
+It is laid out anew on the grade's floorplan and signed off as the level
+``mlb_lp`` against the limits ``signoff/mlb_lp.limits.toml``, which equal
+those of the grade. Its RTL, bench file list and design description are
+patches that the build applies after those of releases 1.1, 1.3 and 1.4,
+so every released source and patch stays as it is. Nothing that software
+sees changes.
+
+16.1 Where the power goes
+-------------------------
+
+In release 1.4 every ``rclk`` and ``wclk`` of the ten register files is
+driven from the ``core_clk`` tree in every cycle. The register-file
+Liberty charges 1.345 pJ for each transition of a clock pin, whether or
+not the port is enabled, so each port costs 1.345 pJ x 2 x 1.25 GHz =
+3.36 mW, and the 20 ports 67.3 mW, the same at line rate and with the
+block idle. Every other input pin of a register file is charged 0.013 pJ
+a transition. The ten register files took 69.0 of the grade's 89.44 mW
+over its whole workload run (run R27).
+
+The table below gives what each port does at the three workloads of
+Section 16.4. At line rate one beat enters and one leaves in every cycle.
+
+=============================== ============== ==================== ============ ===================
+Port                            Pins           Line rate            Idle         Quarter load
+=============================== ============== ==================== ============ ===================
+Data write, 8 slices            ``wclk`` x8    every cycle          never        1 cycle in 4
+Data read, 8 slices             ``rclk`` x8    every cycle          never        1 cycle in 4
+Link write                      ``wclk``       every cycle          never        1 cycle in 4
+Link read                       ``rclk``       every cycle          never        while a class has
+                                                                                 a copy or cell
+Statistics read and write       ``rclk``,      once for each copy   never        once for each copy
+                                ``wclk``       and register read
+=============================== ============== ==================== ============ ===================
+
+Every data slice is written on every beat, the bytes past the copy's
+length as zeros. The output stage sends a stored cell as it stands, and
+the bytes past a copy's length must read zero on the loopback stream; a
+slice left unwritten would send bytes of an earlier copy, possibly of
+another session (design review DR-19). The eight data write ports
+therefore share one enable, the beat's write.
+
+16.2 Gates and enables
+----------------------
+
+Each of the 20 ports has a clock gate of its own inside its register-file
+wrapper, placed beside its clock pin. No gate serves two macros, since a
+gate shared along the strip would stand behind a subtree of its own, far
+ahead of the pins. The test enable of every gate is ``scan_en``, as for
+every other clock gate, so every port is clocked in scan shift.
+
+A gate's enable must be high in every cycle in which its port's own enable
+(``ren_in`` or ``wen_in``) is high, else a read or a write is lost without
+any sign. The enables are listed below.
+
+============================= ========================================= ==================
+Port                          Gate enable                               Relation to port
+============================= ========================================= ==================
+Data write, each slice        beat write (``admit_valid``), a register  equal
+Data read, each slice         the slice's registered read enable,       equal
+                              set one cycle ahead
+Link write                    beat write (``admit_valid``)              equal
+Link read                     ``sched_beat_ok`` and ``output_space_ok`` superset
+                              and (``sched_start_ok`` or the current
+                              class has a cell)
+Statistics read               count update or pending register read,    equal
+                              both registers
+Statistics write              clearing or the write stage's valid,      equal
+                              both registers
+============================= ========================================= ==================
+
+The link read enable is settled late in the cycle: it selects between a
+new copy and the next cell of the current one by the last-cell flag of the
+link read data, in the next-head loop of Section 5. Its gate takes the
+same terms with that select removed, so the gate is enabled when either
+branch could read, which covers the port's enable in every cycle. Every
+term is decoded from registers, so the enable settles early and no
+one-cycle loop carries the gate's setup. The superset costs the link read
+clock in the cycles after a copy's last cell when the next class has no
+start yet, a small share at every workload.
+
+Read data of a gated macro keeps its last value, as it does when ``ren_in``
+is low, and the design relies on nothing else. The write masks stay tied
+to the write enable, as released. They toggle twice for each isolated
+write, about 0.5 mW a data macro at quarter load by the Liberty's 0.013 pJ
+a pin transition, and not at all at line rate or at idle. Tying them high
+would save that at quarter load, and is left out of this release to keep
+the macros' pin channels as released.
+
+The property that each port's enable implies its gate's enable is proved
+on the patched RTL for all 20 ports, and the proof is seen to fail on
+copies with one term of an enable removed.
+
+16.3 Gate cell and enable budget
+--------------------------------
+
+The released clock gate wrapper uses an ICGx1, which beside a macro pin
+of 25 fF gives about 314 ps of slew at SS (design review DR-20). The
+register-file gates are ``ICGx5_ASAP7_75t_L``, whose output drives the
+pin and its short wire within the clock-path slew limit, so each gate
+takes the place of the pin buffer of release 1.4. Its figures at SS from
+the Liberty, at 40 ps of input slew and 27 fF of load, are listed below.
+
+============================== =================
+Figure                         ICGx5, LVT, SS
+============================== =================
+``CLK`` to ``GCLK``, rise      57 ps
+``CLK`` to ``GCLK``, fall      55 ps
+Output slew, rise and fall     70 ps, 52 ps
+``ENA`` setup to ``CLK``       54 ps
+``ENA`` hold to ``CLK``        27 ps
+``CLK`` pin capacitance        2.1 fF
+============================== =================
+
+Each gate is hung on the tree at its pin's target less the gate's delay,
+so the schedule of release 1.4 stands at the gated pins (design review
+DR-21): the data reads at -40 ps against the mean flop arrival, the link
+read, statistics write and data writes at 0 ps, and the link write and
+statistics read with the unscheduled flops. The gate's enable is timed
+against the gate's own clock pin, about 57 ps ahead of the macro pin. The
+budget for clock-to-output and wire from the enable's register, at 0.8 ns
+with 24 ps of setup uncertainty, is listed below.
+
+=========================== ================ ================ ==============
+Gate                        Pin offset       Gate clock pin   Enable budget
+=========================== ================ ================ ==============
+Data read                   -40 ps           -97 ps           625 ps
+Data write, link write,     0 ps             -57 ps           665 ps
+link read, statistics
+=========================== ================ ================ ==============
+
+Every enable is a register output, or two or three gates from registers
+for the link read and statistics ports, so every budget holds several
+hundred picoseconds of margin before layout.
+
+16.4 Power workloads
+--------------------
+
+Power is measured by the sign-off power check on the final netlist with
+its extracted parasitics, at three workloads, each in a stated window of
+the run. Each is measured with ``signoff run --only power`` on a
+configuration that differs from the level's own only in its workload and
+window, on release 1.4 and on release 1.5 with the same files.
+
+================ ============================================= ==============================
+Workload         Run                                           Window
+================ ============================================= ==============================
+Line rate        the workload case                             the bench's steady window of
+                                                               4,000 cycles, 382.0 to 3,582.0 ns
+Idle             case ``idle``: configured as the workload,    after configuration, to the
+                 resets released, then no copy and no          end of the case
+                 register access
+Quarter load     case ``quarter_load``: the workload's copies  after configuration, to the
+                 at one intake beat in four                    end of the case
+================ ============================================= ==============================
+
+The bench's steady window starts at cycle 477, the first cycle after the
+warm-up, and cycle N begins at the rising edge at 0.4 + 0.8 N ns. The idle
+and quarter-load cases are generated by the reference model and read by
+the bench through its case option, so the bench stays as released. Their
+windows start at the first cycle after the last configuration access,
+which the run records give for each case. Quarter load counts intake
+beats over its window, and its window must hold one beat in four within
+one percent. The whole-run figure of the level's own configuration is
+recorded as before.
+
+16.5 Targets
+------------
+
+The power targets are targets of the change, held by the project's power
+report, not by the limits. The line-rate allowance is the gates' own
+clock power: 20 gates whose clock pins toggle in every cycle, each
+charged its Liberty's internal energy for a clock transition and its
+clock pin's capacitance, at the power check's corner. Every other target
+is that of release 1.4 (Section 15.5).
+
+============================================ ================================= ===============================
+Target                                       Limit                             Checked by
+============================================ ================================= ===============================
+Power at line rate, steady window            release 1.4's in the same window  power report
+                                             plus the gates' own clock power
+Power at idle                                <= 25% of release 1.4's at idle   power report
+Power at quarter load                        <= 50% of release 1.4's           power report
+Gate enables                                 every port's enable implies its   enable proof
+                                             gate's enable
+Stale bytes (DR-19)                          bytes past a copy's length read   case slice_ends
+                                             zero in every slice
+Gate enable slack at SS                      >= 0                              sign-off slack
+Every target of release 1.4                  Section 15.5                      as there
+============================================ ================================= ===============================
