@@ -623,3 +623,4 @@ include mk/metal.mk
 include mk/metal_bench.mk
 include mk/fast.mk
 include mk/fast_bench.mk
+include mk/lp.mk

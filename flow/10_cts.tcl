@@ -46,20 +46,35 @@ puts "clock gates to LVT: $swapped"
 
 # The tree builder would put the ten register files on a macro tree of their
 # own, clocked well apart from the flops. Their clock pins leave the net for
-# the build and are hung on the flop tree after it, to the schedule.
-set macro_pins {}
+# the build and are hung on the flop tree after it, to the schedule. Where a
+# clock gate drives the pin alone, the gate's clock input leaves instead,
+# and the gate is hung beside the pin in place of the pin buffer.
+proc pin_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] eq "core_clk"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} { return "" }
+    if {[llength [$net getITerms]] != 2} { error "[$net getName] drives more than one register file clock pin" }
+    return [$driver getInst]
+}
+
+set macro_pins  {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name {rclk wclk} {
         set iterm [$inst findITerm $name]
-        if {[[$iterm getNet] getName] ne "core_clk"} {
-            error "[$inst getName]/$name is on [[$iterm getNet] getName], not core_clk"
+        set gate  [pin_gate $iterm]
+        set hang  [expr {$gate eq "" ? $iterm : [$gate findITerm CLK]}]
+        if {[$hang getNet] eq "NULL" || [[$hang getNet] getName] ne "core_clk"} {
+            error "[$inst getName]/$name is not on core_clk, directly or through one clock gate"
         }
-        $iterm disconnect
-        lappend macro_pins $iterm
+        $hang disconnect
+        lappend macro_pins  $iterm
+        lappend macro_gates $gate
     }
 }
-puts "register file clock pins taken off: [llength $macro_pins]"
+puts "register file clock pins taken off: [llength $macro_pins], through gates: [llength [lsearch -all -not $macro_gates {}]]"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -233,25 +248,38 @@ set slew_guard [expr {[clock_transition_limit] - 8.0}]
 # tree net then carries a long branch or a heavy pin. Each try times the
 # best net of the ranking and corrects the delay that the ranking assumes
 # through the buffers from what it measured. The net that lands nearest the
-# target is kept.
+# target is kept. A gated pin gets the tap alone: its gate stands beside the
+# pin in place of the pin buffer, and is left untouched by repair.
 set index 0
-foreach iterm $macro_pins {
+foreach iterm $macro_pins gate $macro_gates {
     set name [pin_name $iterm]
     lassign [iterm_xy $iterm] x y
     set target [expr {$mean_arrival + $planned($name)}]
     set first  [lindex [ranked_tree_nets $target 40.0 $x $y] 0]
     lassign $first net arrival net_x net_y
-    $iterm connect $net
     set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
-    insert_buffer -buffer_cell $pin_buffer -load_pins [list $name] \
-        -location [list [expr {$x + 1.5 * $side}] $y] \
-        -buffer_name macro_clock_pin_$index -net_name macro_clock_pin_$index
-    set beside    [[[$iterm getNet] getFirstOutput] getInst]
-    set pin_input [get_full_name [get_pins "[$beside getName]/A"]]
+    if {$gate eq ""} {
+        $iterm connect $net
+        insert_buffer -buffer_cell $pin_buffer -load_pins [list $name] \
+            -location [list [expr {$x + 1.5 * $side}] $y] \
+            -buffer_name macro_clock_pin_$index -net_name macro_clock_pin_$index
+        set beside [[[$iterm getNet] getFirstOutput] getInst]
+        set input  A
+    } else {
+        $gate setLocation [expr {round(($x + 1.5 * $side) * $dbu)}] [expr {round($y * $dbu)}]
+        [$gate findITerm CLK] connect $net
+        set beside $gate
+        set input  CLK
+    }
+    set pin_input [get_full_name [get_pins "[$beside getName]/$input"]]
     insert_buffer -buffer_cell $tap_buffer -load_pins [list $pin_input] \
         -location [list $net_x [expr {$net_y + 0.27}]] \
         -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_$index
-    set buffer [[[[$beside findITerm A] getNet] getFirstOutput] getInst]
+    set buffer [[[[$beside findITerm $input] getNet] getFirstOutput] getInst]
+    if {$gate ne ""} {
+        $gate setDoNotTouch 1
+        [$iterm getNet] setDoNotTouch 1
+    }
 
     set best   $first
     set best_error 1e9

@@ -135,7 +135,7 @@ proc clock_transition_limit {} {
 }
 
 # Worst slew at a buffer's output and at every pin that it drives, and one
-# stage further where it drives the buffer beside a register file pin
+# stage further where it drives the buffer or gate beside a register file pin
 proc trim_slew {inst} {
     set worst 0.0
     set queue [list $inst]
@@ -147,7 +147,9 @@ proc trim_slew {inst} {
             foreach iterm [[$output getNet] getITerms] {
                 set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
-                if {[$iterm isInputSignal] && [string match macro_clock_pin_* [[$iterm getInst] getName]]} {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && ([string match macro_clock_pin_* [$load getName]] ||
+                                              [string match ICG* [[$load getMaster] getName]])} {
                     lappend queue [$iterm getInst]
                 }
             }
@@ -156,12 +158,13 @@ proc trim_slew {inst} {
     return $worst
 }
 
-# The buffer that feeds the buffer beside a register file clock pin
+# The buffer that feeds the buffer or gate beside a register file clock pin
 proc tap_buffer {pin} {
     set block  [ord::get_db_block]
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     set beside [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    set input  [get_pins -of_objects [get_nets -of_objects [get_pins "[$beside getName]/A"]] -filter "direction == output"]
+    set clock  [expr {[string match ICG* [[$beside getMaster] getName]] ? "CLK" : "A"}]
+    set input  [get_pins -of_objects [get_nets -of_objects [get_pins "[$beside getName]/$clock"]] -filter "direction == output"]
     $block findInst [get_full_name [get_cells -of_objects $input]]
 }
 
