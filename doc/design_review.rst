@@ -784,8 +784,8 @@ budgets. Each has its fix and the test or run that answers it.
        27 fF, which gives about 314 ps of slew and 151 ps of delay at SS
        in LVT, against the 80 ps clock-path slew limit.
      - high
-     - The register-file gates are ICGx5 in LVT, with their model among
-       the bench's cell models.
+     - The register-file gates are ICGx8DC in LVT (after L-1), with
+       their model among the bench's cell models.
      - clock slew report and schedule report of the gated layout
    * - DR-21
      - If the tree builder balanced the gates with the flops, each macro
@@ -824,3 +824,29 @@ budgets. Each has its fix and the test or run that answers it.
        superset.
      - enable proof (equal enables); quarter-load power, macro part,
        against the estimate
+
+The findings below came from the layout runs of release 1.5. Each has its
+fix and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L-1
+     - The plan's ICGx5 gave 69 to 76 ps of slew at the macro pins at SS,
+       above the clock-tree stage's guard of 72 ps for a tap, so the stage
+       could keep no tap on the late leaf nets for some pins. The write
+       clock of data slice 5 landed 34.5 ps early at the tree and 19.9 ps
+       early after the trim on extracted wires, outside the 15 ps
+       tolerance of its group.
+     - medium
+     - The gate is an ICGx8DC in LVT: 43.7 ps of slew and 37.5 ps of delay
+       into 27 fF at SS, for a setup of 91.6 ps instead of 54 ps, which the
+       enable budgets of Section 16.3 hold.
+     - run R31 (ICGx5) against run R32 (ICGx8DC): every pin within 6.6 ps
+       of its target at the tree

@@ -1795,20 +1795,22 @@ copies with one term of an enable removed.
 
 The released clock gate wrapper uses an ICGx1, which beside a macro pin
 of 25 fF gives about 314 ps of slew at SS (design review DR-20). The
-register-file gates are ``ICGx5_ASAP7_75t_L``, whose output drives the
-pin and its short wire within the clock-path slew limit, so each gate
-takes the place of the pin buffer of release 1.4. Its figures at SS from
-the Liberty, at 40 ps of input slew and 27 fF of load, are listed below.
+register-file gates are ``ICGx8DC_ASAP7_75t_L``, whose output drives the
+pin and its short wire well within the clock-path slew limit, so each
+gate takes the place of the pin buffer of release 1.4. An ICGx5 was tried
+first and gave 69 to 76 ps at the pins, too near the limit for the
+schedule's taps (design review L-1). The gate's figures at SS from the
+Liberty, at 40 ps of input slew and 27 fF of load, are listed below.
 
 ============================== =================
-Figure                         ICGx5, LVT, SS
+Figure                         ICGx8DC, LVT, SS
 ============================== =================
-``CLK`` to ``GCLK``, rise      57 ps
-``CLK`` to ``GCLK``, fall      55 ps
-Output slew, rise and fall     70 ps, 52 ps
-``ENA`` setup to ``CLK``       54 ps
-``ENA`` hold to ``CLK``        27 ps
-``CLK`` pin capacitance        2.1 fF
+``CLK`` to ``GCLK``, rise      37.5 ps
+``CLK`` to ``GCLK``, fall      36.6 ps
+Output slew, rise and fall     43.7 ps, 31.8 ps
+``ENA`` setup to ``CLK``       91.6 ps
+``ENA`` hold to ``CLK``        31.4 ps
+``CLK`` pin capacitance        5.7 fF
 ============================== =================
 
 Each gate is hung on the tree at its pin's target less the gate's delay,
@@ -1816,15 +1818,15 @@ so the schedule of release 1.4 stands at the gated pins (design review
 DR-21): the data reads at -40 ps against the mean flop arrival, the link
 read, statistics write and data writes at 0 ps, and the link write and
 statistics read with the unscheduled flops. The gate's enable is timed
-against the gate's own clock pin, about 57 ps ahead of the macro pin. The
+against the gate's own clock pin, about 38 ps ahead of the macro pin. The
 budget for clock-to-output and wire from the enable's register, at 0.8 ns
 with 24 ps of setup uncertainty, is listed below.
 
 =========================== ================ ================ ==============
 Gate                        Pin offset       Gate clock pin   Enable budget
 =========================== ================ ================ ==============
-Data read                   -40 ps           -97 ps           625 ps
-Data write, link write,     0 ps             -57 ps           665 ps
+Data read                   -40 ps           -78 ps           606 ps
+Data write, link write,     0 ps             -38 ps           646 ps
 link read, statistics
 =========================== ================ ================ ==============
 
