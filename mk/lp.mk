@@ -70,3 +70,73 @@ lp-groute: lp-sources
 
 lp: lp-sources
 	$(LP_MAKE) route gds routed-image
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-ci-flow lp-spares lp-equivalence lp-signoff-early
+
+# The flow through placement with its checks in both modes and the
+# floorplan check, the spare cells, equivalence of the placed netlist with
+# the patched RTL and the sign-off command's early run
+lp-ci-flow: lp-sources
+	$(LP_MAKE) ci-flow
+
+lp-spares: lp-sources
+	$(LP_MAKE) spare-report-selftest
+
+lp-equivalence: lp-sources
+	$(LP_MAKE) equivalence-check
+
+lp-signoff-early: lp-sources
+	$(LP_MAKE) signoff-early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-pictures
+
+# The gates in green, the gated nets into the pins in yellow and the taps
+# from the tree in blue, along the north strip from data slice 3 to 4
+$(LP_DIR)/final/mlb_gates.png: $(LP_DIR)/final/mlb.def flow/gates_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_AREA="104 44 234 56.16" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -exit flow/gates_image.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	@grep -q '^register-file gates marked: 20$$' $(@:.png=.log) || { tail -5 $(@:.png=.log); echo "not every register-file gate was marked"; exit 1; }
+
+lp-pictures: $(LP_DIR)/final/mlb_gates.png
+	$(MAKE) --no-print-directory FINAL_DIR=$(LP_DIR)/final labelled-image
+
+# ----------------------------------------------------------------------------
+# Enable slack of the register-file gates
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-gate-slack lp-gate-slack-selftest
+
+LP_GATE_DIR := $(LP_DIR)/reports/gates
+
+# Setup and hold of every gate's enable on the final layout at SS and FF
+$(LP_GATE_DIR)/gates_%.rpt: $(LP_DIR)/final/mlb.odb $(LP_DIR)/final/mlb.spef flow/gate_slack.tcl flow/libraries.tcl $(FAST_SDC)
+	@mkdir -p $(@D)
+	GATE_CORNER=$(if $(filter ss,$*),slow,fast) GATE_DB=$(LP_DIR)/final/mlb.odb GATE_SPEF=$(LP_DIR)/final/mlb.spef \
+	    GATE_REPORT=$@ LEVEL=mlb_lp BUILD_DIR=$(LP_DIR) SDC_FUNC=$(FAST_SDC) \
+	    $(call run_layout,flow/gate_slack.tcl) > $(@D)/gates_$*.log 2>&1 || { tail -20 $(@D)/gates_$*.log; exit 1; }
+
+lp-gate-slack: $(LP_GATE_DIR)/gates_ss.rpt $(LP_GATE_DIR)/gates_ff.rpt
+	$(PYTHON) scripts/check_gate_slack.py $^ | tee $(LP_GATE_DIR)/check.txt
+
+# A report with one gate's setup slack made negative, and one with a gate
+# left out, must fail.
+lp-gate-slack-selftest: $(LP_GATE_DIR)/gates_ss.rpt
+	sed -e '0,/ setup [0-9.]* / s// setup -0.1 /' $< > $(LP_GATE_DIR)/damaged_slack.rpt
+	sed -e '0,/^gate /{/^gate /d}' $< > $(LP_GATE_DIR)/damaged_count.rpt
+	@for damaged in slack count; do \
+	    if cmp -s $< $(LP_GATE_DIR)/damaged_$$damaged.rpt; then echo "the $$damaged damage was not applied"; exit 1; fi; \
+	    if $(PYTHON) scripts/check_gate_slack.py $(LP_GATE_DIR)/damaged_$$damaged.rpt > $(LP_GATE_DIR)/damaged_$$damaged.txt; then \
+	        cat $(LP_GATE_DIR)/damaged_$$damaged.txt; echo "the gate slack check passed a damaged report ($$damaged)"; exit 1; \
+	    fi; \
+	done
+	@grep -q 'enable setup slack -0.1 ps' $(LP_GATE_DIR)/damaged_slack.txt || { cat $(LP_GATE_DIR)/damaged_slack.txt; exit 1; }
+	@grep -q '19 gates on 19 pins, not 20' $(LP_GATE_DIR)/damaged_count.txt || { cat $(LP_GATE_DIR)/damaged_count.txt; exit 1; }
+	@echo "the gate slack check failed on a negative slack and on a missing gate, as it must"

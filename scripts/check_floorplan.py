@@ -18,11 +18,13 @@ import sys
 # replaces the six-to-one outline at 52% of the requirements by four-to-one
 # at 62% (specification, Section 13). The 1.25 GHz grade keeps the outline
 # of release 1.0, and its start is what its trial netlist with spare cells
-# fills of that core (specification, Section 15.4).
+# fills of that core (specification, Section 15.4). Release 1.5 keeps the
+# grade's floorplan (specification, Section 16).
 LEVELS = {
     "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0},
     "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0},
     "mlb_fast":    {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0},
+    "mlb_lp":      {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0},
 }
 UTILIZATION = None
 ASPECT = None
