@@ -1252,3 +1252,247 @@ does not allow.
 - The model keeps ``tod_clk`` at 3.2 ns for the length of a time-of-day
   reset in core cycles. The bench's 3.21 ns adds at most one cycle to an
   8-cycle pulse, within the spread of the model's timing profiles.
+
+15 Release 1.5 register-file clock gating
+=========================================
+
+Release 1.5 gates the clock of each register-file port and changes nothing
+that the bench sees at the ports (MLB block specification, Section 16).
+The testbench, the reference model and every case of release 1.4 are used
+unchanged. The bench's file list gains the gate wrapper
+``mlb_macro_gate.sv`` and the model of its cell, ``ICGx8DC_ASAP7_75t_L``,
+whose latch opens while the clock is low. The model's case generator
+gains three cases, added last so that the copy ids of every other case
+stay as they are, and the workload's configuration, copy and closing reads
+are split out to be shared with them. The cases are written by
+``scripts/eco_cases.py --release 1.5``.
+
+The sign-off command allows a bench of twelve runs at most, so the new
+cases are replayed in the twelfth run, after the case of resets_together.
+Its plusargs are ``+case=reset_all,idle,quarter_load,slice_ends``, and the
+other eleven runs are those of release 1.4. The power runs replay
+``+case=idle`` and ``+case=quarter_load`` alone, and every cycle number
+below is that of a run of the case alone at ``+period_ns=0.8``, in which
+cycle N begins at the rising edge at 0.4 + 0.8 N ns.
+
+15.1 New cases
+--------------
+
+The three cases are listed below. Both power cases take the workload
+case's configuration as it stands: a pulse of all three resets for 29
+cycles, a read of ``OCCUPANCY``, sessions 0 to 11 enabled with a snap
+length of 48 and a port record at grant latency 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Case
+     - Records
+     - Checked
+   * - idle
+     - The workload's configuration, then one idle record of 5,040
+       cycles with no copy and no register access. After that window,
+       120 of the workload's copies back to back.
+     - ``OCCUPANCY`` 0 after the window, every copy on the loopback
+       stream, the counters and the statistics of sessions 0 to 11
+   * - quarter_load
+     - The workload's configuration, then the workload's first 1,260
+       copies with 0, 6, 1, 5, 2, 4 and 3 idle cycles before them in
+       turn
+     - every copy, the counters and the statistics of sessions 0 to 11
+   * - slice_ends
+     - 120 copies of 64 bytes held by parked buckets, then 24 copies
+       whose last byte lies in each of the eight data slices, held in the
+       same way until all are written (design review DR-19)
+     - every byte of every beat, so the bytes past each copy's length
+       must read zero, ``OCCUPANCY`` 120 and 44 while held and 0 after
+       each drain, and the statistics of sessions 56 to 63
+
+Each copy of quarter_load is a single 64-byte beat of one cell, since the
+snap length of 48 cuts every original length of 48 to 64 bytes to a copy
+of 64 bytes. Such a copy never lowers ``mir_tready``, so a copy record
+takes its idle cycles and one cycle for its beat. Every seven copies take
+21 idle cycles and 7 beats, so the 1,260 copies fill 5,040 cycles with
+exactly one beat in four. The window is counted twice. ``case_diff.py
+--release 1.5`` counts it from the stimulus records, and fails unless
+idle has at least 4,000 cycles with no beat and quarter_load has exactly
+one beat in four over at least 4,000 cycles. The bench's trace of the
+run took the first beat in cycle 277 and the last in cycle 5,316.
+
+A slice keeps its bytes until a beat writes it, so a short copy can show
+stale bytes only in a cell that last held longer data. The buffer's
+allocation order is not specified, so slice_ends fills every cell instead
+of choosing one. It rests on the copy buffer of the MLB block
+specification, Section 5.5: each class keeps one empty tail cell, a write
+takes the class's tail and allocates a free cell as the new tail, a cell
+is freed only when its data read is issued, and admission holds at most
+120 written cells. The case runs as follows, with every class threshold
+at 127 and sessions 56 to 63 at a snap length of 4,095.
+
+1. Every bucket is parked. One 64-byte copy of each class leaves, and its
+   charge leaves the bucket below zero with a rate of 0, so no later copy
+   is picked and no cell is read or freed.
+2. 120 copies of 64 bytes are written. With nothing freed they take the
+   8 tails and 112 of the free cells, and allocate the other 8 as tails,
+   so all 128 cells are in use and 120 of them hold a full copy.
+3. The buckets are turned off and the buffer drains, so the 120 full
+   cells are free. A second parking writes one 64-byte copy of each class
+   into the 8 tails left from step 2, which then leave. Every cell has now
+   last held a copy of 64 bytes.
+4. With every class parked again, class k writes three copies that end in
+   slice k: on its first byte, on its last byte and on its fifth byte two
+   cells further. The lengths are 65, 72 and 133 for slice 0, 73, 80 and
+   141 for slice 1, and 8k + 1, 8k + 8 and 128 + 8k + 5 for slices 2 to
+   7. Nothing is freed until all 24 are written, in 44 cells, so each of
+   them lands in a cell that last held a full copy.
+5. The buckets are turned off, the 24 copies leave and every byte of
+   their beats is checked.
+
+15.2 Power windows
+------------------
+
+The windows of the power cases are listed below, for a run of each case
+alone. The configuration ends with the port record in cycle 276, after
+the write of ``SESSION_CFG`` of session 11 has been answered. The window
+holds no register access and, for idle, no beat on either stream.
+
+============= ===================== ====================== =================== ==================
+Case          Configuration ends    Window                 Window, ns          Last cycle of run
+============= ===================== ====================== =================== ==================
+idle          cycle 276             cycles 277 to 5,316    222.0 to 4,254.0    6,142
+quarter_load  cycle 276             cycles 277 to 5,316    222.0 to 4,254.0    6,008
+slice_ends    not a power case                                                 1,704
+============= ===================== ====================== =================== ==================
+
+The run ends in the cycle given, which begins at 4,914.0 ns for idle and
+at 4,806.8 ns for quarter_load. Both cases go on after the window, so the
+window ends 826 and 692 cycles before the end of the run. The traffic
+after the idle window is needed because a run in which no grant is
+followed by a beat fails, and it also shows that every gated port wakes
+after 5,040 closed cycles. In the twelfth sign-off run the cases follow
+reset_all, so their cycle numbers there are later.
+
+15.3 Checks and targets
+-----------------------
+
+The checks of the new cases and what each showed on a bad input are
+listed below. ``make lp-slice-ends`` and ``make lp-bench-four-state``
+build or run the bench of release 1.5 with its own file list.
+
+================================== ============================================ =============================================
+Check                              Bad input                                    Reported
+================================== ============================================ =============================================
+``make lp-slice-ends``             a copy of the patched RTL whose data macros  slice_ends fails first at the byte check,
+                                   are clocked and written only when the beat   ``copy 01e00088 (class 0 session 56 length
+                                   holds bytes for their slice (the target      65 ...) beat 1: 51 wrong bytes, first byte
+                                   passes only if slice_ends fails there at a   72 is 30, expected 00``, and passes on the
+                                   byte past the copy's length and passes on    patched RTL. With ``LP_SLICE_CASE=idle``
+                                   the real sources)                            the target fails, ``idle passed with the
+                                                                                data writes gated per slice``
+``make lp-cases-check``            one digit of a copy record of quarter_load   the patch differs from the cases of the
+                                   changed in a copy of the case patch          patched model, FAIL
+``make lp-case-diff-selftest``     a copy of the cases with the first ``ID``    word 4 of axi from no change of release 1.5,
+                                   read of axi expecting 0x4D4C4232, one with   record 2 not a word of 32 hex digits, and
+                                   a record of reload cut to 31 digits, and     quarter_load not the file that the model
+                                   one with 7 idle cycles before the second     writes with 1,260 beats in 5,041 cycles,
+                                   copy of quarter_load                         not one in 4, each FAIL
+``make lp-bench-four-state``       the damaged copy of ``make lp-slice-ends``,  slice_ends fails at 11,823.6 ns with the
+                                   run by hand with the twelfth run's plusargs  same stale byte
+================================== ============================================ =============================================
+
+``make lp-case-diff`` compares the cases of release 1.5 with those of
+release 1.4 by the rules of Section 14.3. No word of the 54 case files of
+release 1.4 changes, and the six files of the three new cases are listed
+as added, each equal to what the model of release 1.5 writes. Its output
+for release 1.4 against 1.3 is unchanged, and ``make eco-cases-check
+metal-cases-check fast-cases-check`` still passes.
+
+The damaged copy also fails seven of the eleven runs of release 1.4
+(mixed, admission, length_errors, grants, statistics, buckets and
+registers), because cells are reused there. Those runs do not choose the
+cells that their short copies take, so only slice_ends is sure to reach
+a stale slice.
+
+15.4 Results, mutants and coverage
+----------------------------------
+
+All twelve runs pass on the patched sources in Verilator, in the
+four-state simulator from X (``make lp-bench-four-state``) and in the
+sign-off command's bench check, which took 14.8 s of simulation in the
+default draw's run on a loaded machine. The twelfth run takes 0.66 s. The
+intake and loopback run at 640.0 Gb/s, the first beat leaves within 8
+cycles in the workload run and every beat within 2 cycles of its grant.
+
+The function runs below were made with ``signoff run signoff/mlb_lp.toml
+--only design,bench,mutants,coverage -j 8``, in the run folders given.
+
+============================================ ======= ========== ========== ==================== ====================
+Run folder                                   Draw    Mutants    Control    Lines                Branches
+============================================ ======= ========== ========== ==================== ====================
+``build/signoff/lp-function``                default 30 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+``build/signoff/lp-function-seed2``          seed 2  29 of 30   19 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+============================================ ======= ========== ========== ==================== ====================
+
+The default draw proved mutant 20 (``mlb_stats.sv:35``, ``clearing``
+stuck at 0) and mutant 105 (``mlb_csr.sv:224``) equivalent, and the
+second proved mutant 103 (``mlb_csr.sv:581``) equivalent, and each was
+replaced. Both draws took a mutant on the clock pin of a data macro's
+gate (a write gate's clock stuck at 0, and a read gate's clock inverted),
+and the run length_errors caught each. Mutant 23 of the second draw, the
+hit of session 61 stuck at 0 in the intake's sequence load, was caught in
+the twelfth run, whose slice_ends uses that session.
+
+The two survivors of the second draw are those of the grade's own second
+draw (Section 14.5), listed below. Neither can be answered by a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason it survives
+   * - 26, ``mlb_sched.sv:162``, bit 2 of ``uncharged + 3'd1`` stuck at
+       0 for class 7
+     - A class is picked at most once a cycle and each pick is charged
+       three cycles later, so the count of picks not yet charged never
+       passes 3 (mutant 25 of the grade).
+   * - 98, ``mlb_csr.sv:662``, ``core_rst`` stuck at 0 for
+       ``core_response``
+     - The ``cfg_clk`` half drops its request within two ``cfg_clk``
+       cycles of the running state falling, which clears the flag anyway.
+       The interface reference, Section 6.2, allows both answers to a read
+       taken before a core reset.
+
+The lines not covered are those of release 1.4 (Section 14.5). The gate
+wrapper holds no procedure, and the gates' enables are nets of modules
+that were covered before.
+
+15.5 Weaknesses and misses
+--------------------------
+
+- The bench sees the gates only through the data. A gate enable that is
+  high in more cycles than needed costs power and no check of the bench.
+  A missing enable term shows only where the lost read or write changes a
+  byte, a link or a count that a case reads. The enable proof of the MLB
+  block specification, Section 16.2, carries that property.
+- The gate cell model has no delay, so the bench does not see a glitch
+  or an enable that settles late. Those are left to the sign-off timing
+  of the gate enables.
+- The power windows hold in a run of the case alone. The MLB block
+  specification, Section 16.4, lets the idle and quarter-load windows run
+  to the end of the case, but both cases go on with traffic and reads
+  after cycle 5,316, so the power runs must end their windows there.
+- The count of one beat in four rests on the intake never lowering
+  ``mir_tready`` for a one-cell copy. The trace of one run confirmed it,
+  and the bench does not check it in every run.
+- slice_ends depends on the copy buffer rules of Section 5.5. A buffer
+  that freed a cell before its data read, or that could allocate a cell
+  outside the 120 data cells and 8 tails, could place a short copy in a
+  cell that never held a full one.
+  The three copies that end in slice 7 leave no slice past their end and
+  show nothing under the damage of ``make lp-slice-ends``.
+- The twelfth run no longer carries the name resets_together, since the
+  bench's case list replaces the run name.
+- Mutants 26 and 98 of the second draw survive for the reasons in Section
+  15.4.

@@ -2,7 +2,10 @@ Release 1.5: design description of the gated grade
 
 The design description of release 1.4 with the sources, bench and cases
 taken from the copy patched for release 1.5, and the gate wrapper among
-the sources. Applied with patch -p1 after the release 1.4 patches.
+the sources. The sign-off bench takes at most twelve runs, so the last
+run replays reset_all, the case of the grade's resets_together run, and
+then the new cases idle, quarter_load and slice_ends. Applied with patch
+-p1 after the release 1.4 patches.
 
 --- a/design.json
 +++ b/design.json
@@ -42,7 +45,7 @@ the sources. Applied with patch -p1 after the release 1.4 patches.
    ],
    "inc": [],
    "clocks": [
-@@ -54,32 +55,35 @@
+@@ -54,32 +55,32 @@
    "bench": {
      "top": "mlb_tb",
      "files": [
@@ -82,10 +85,7 @@ the sources. Applied with patch -p1 after the release 1.4 patches.
 +      "+test=registers +cases=build/lp/src/tests/cases/",
 +      "+test=time_load +cases=build/lp/src/tests/cases/",
 +      "+test=resets_alone +cases=build/lp/src/tests/cases/",
-+      "+test=resets_together +cases=build/lp/src/tests/cases/",
-+      "+case=idle +cases=build/lp/src/tests/cases/",
-+      "+case=quarter_load +cases=build/lp/src/tests/cases/",
-+      "+case=slice_ends +cases=build/lp/src/tests/cases/"
++      "+case=reset_all,idle,quarter_load,slice_ends +cases=build/lp/src/tests/cases/"
      ]
    },
    "spec": "doc/specification.rst",
