@@ -103,13 +103,17 @@ estimate_parasitics -placement
 # at the slow corner lie within 10 ps.
 set balance_buffer BUFx4_ASAP7_75t_L
 set core_mean [lindex [flop_latency core_clk slow] 1]
-foreach step {1 2 3 4 5 6 7 8} {
-    set gap [expr {$core_mean - [lindex [flop_latency cfg_clk slow] 1]}]
-    puts [format "cfg_clk %.1f ps before core_clk" $gap]
-    if {$gap < 10.0} break
-    insert_buffer -buffer_cell $balance_buffer -net cfg_clk -buffer_name cfg_clk_delay -net_name cfg_clk_delay
-    estimate_parasitics -placement
+proc delay_cfg_clk {} {
+    global balance_buffer core_mean
+    foreach step {1 2 3 4 5 6 7 8} {
+        set gap [expr {$core_mean - [lindex [flop_latency cfg_clk slow] 1]}]
+        puts [format "cfg_clk %.1f ps before core_clk" $gap]
+        if {$gap < 10.0} break
+        insert_buffer -buffer_cell $balance_buffer -net cfg_clk -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+        estimate_parasitics -placement
+    }
 }
+delay_cfg_clk
 
 # On the compact outline the tree builder left cfg_clk 40 ps late instead,
 # with a chain of single buffers below its root. The buffers of that chain
@@ -148,6 +152,14 @@ foreach step {1 2 3} {
     odb::dbNet_destroy $out_net
     estimate_parasitics -placement
 }
+
+# A removed chain buffer can take more delay out than the tree was late: in
+# run R32 the second removal turned 11.4 ps late into 29.1 ps early, and
+# the scan chains and input ports then took 21% more hold buffers. Root
+# buffers then delay the tree again, as above, where it is 10 ps early or
+# more. Where no removal overshot, this finds the gap under 10 ps and adds
+# nothing.
+delay_cfg_clk
 
 # ----------------------------------------------------------------------------
 # Register file clock pins to the schedule
