@@ -561,9 +561,10 @@ SIGNOFF_DIR    ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_RECORD ?=
 
 # Release 1.0, the ECO of release 1.1, the compact derivative, its
-# metal-only ECO and the 1.25 GHz grade, each signed off whole, one after
-# the other: three sign-off runs side by side with a fourth job ran this
-# machine out of memory. All run, and any failure fails the target.
+# metal-only ECO, the 1.25 GHz grade and its low-power revision (release
+# 1.5), each signed off whole, one after the other: three sign-off runs
+# side by side with a fourth job ran this machine out of memory. All run,
+# and any failure fails the target.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-layout || failed=1; \
@@ -571,6 +572,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-compact || failed=1; \
 	$(MAKE) --no-print-directory signoff-metal || failed=1; \
 	$(MAKE) --no-print-directory signoff-fast || failed=1; \
+	$(MAKE) --no-print-directory signoff-lp || failed=1; \
 	exit $$failed
 
 # Every check of the sign-off command on the GDS, then the scan flush of the
@@ -624,3 +626,6 @@ include mk/metal_bench.mk
 include mk/fast.mk
 include mk/fast_bench.mk
 include mk/lp.mk
+include mk/lp_bench.mk
+include mk/lp_proof.mk
+include mk/power.mk
