@@ -140,3 +140,51 @@ lp-gate-slack-selftest: $(LP_GATE_DIR)/gates_ss.rpt
 	@grep -q 'enable setup slack -0.1 ps' $(LP_GATE_DIR)/damaged_slack.txt || { cat $(LP_GATE_DIR)/damaged_slack.txt; exit 1; }
 	@grep -q '19 gates on 19 pins, not 20' $(LP_GATE_DIR)/damaged_count.txt || { cat $(LP_GATE_DIR)/damaged_count.txt; exit 1; }
 	@echo "the gate slack check failed on a negative slack and on a missing gate, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off, release run and hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-lp signoff-lp-release handoff-1.5 lp-lef-compare
+
+# Every check of the sign-off command and every own script on the level's
+# layout, then the spare cells of the final layout, the pin file against
+# the rebuilt release 1.1, the LEF against that of release 1.1, the enable
+# proof, the DR-19 case, the gates' enable slack and the power runs of
+# both releases with their report, each with its self-test, and the
+# pictures. Every step runs, and any failure fails the target.
+signoff-lp: lp
+	@failed=0; \
+	$(LP_MAKE) signoff-layout || failed=1; \
+	$(LP_MAKE) spare-report-selftest SPARE_DEF=$(LP_DIR)/final/mlb.def SPARE_DIR=$(LP_DIR)/checks/spares_final || failed=1; \
+	$(MAKE) --no-print-directory fast-pins-selftest || failed=1; \
+	$(MAKE) --no-print-directory lp-lef-compare || failed=1; \
+	$(MAKE) --no-print-directory lp-gate-proof || failed=1; \
+	$(MAKE) --no-print-directory lp-gate-proof-selftest || failed=1; \
+	$(MAKE) --no-print-directory lp-slice-ends || failed=1; \
+	$(MAKE) --no-print-directory lp-gate-slack || failed=1; \
+	$(MAKE) --no-print-directory lp-gate-slack-selftest || failed=1; \
+	$(MAKE) --no-print-directory power-1.4 || failed=1; \
+	$(MAKE) --no-print-directory power-1.5 || failed=1; \
+	$(MAKE) --no-print-directory power-report || failed=1; \
+	$(MAKE) --no-print-directory power-report-selftest || failed=1; \
+	$(MAKE) --no-print-directory lp-pictures || failed=1; \
+	exit $$failed
+
+signoff-lp-release: lp
+	$(LP_MAKE) signoff-release SIGNOFF_RELEASE_DIR=$(BUILD_DIR)/signoff/lp-release
+
+# The level's views, read back, and its LEF against that of release 1.1
+handoff-1.5: lp
+	$(LP_MAKE) -j2 handoff-views
+	$(MAKE) --no-print-directory lp-lef-compare
+
+lp-lef-compare:
+	@test -f $(ECO_DIR)/handoff/mlb.lef || { echo "no LEF of release 1.1; run make handoff first"; exit 1; }
+	@test -f $(LP_DIR)/handoff/mlb.lef || { echo "no LEF of release 1.5; run make handoff-1.5 first"; exit 1; }
+	@if cmp -s $(ECO_DIR)/handoff/mlb.lef $(LP_DIR)/handoff/mlb.lef; then \
+	    echo "release 1.5's LEF equals that of release 1.1 byte for byte"; \
+	else \
+	    diff $(ECO_DIR)/handoff/mlb.lef $(LP_DIR)/handoff/mlb.lef | tee $(LP_DIR)/handoff/lef_1.1.diff | head -40; \
+	    echo "release 1.5's LEF differs from that of release 1.1: see $(LP_DIR)/handoff/lef_1.1.diff"; \
+	fi
