@@ -70,8 +70,9 @@ all: timing image
 define content
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "SESSIONS=$(SESSIONS)"; echo "LEVEL=$(LEVEL)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2); echo "SESSIONS=$(SESSIONS)"; echo "LEVEL=$(LEVEL)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # $(call layout_stage,NAME,SCRIPT,LOG[,VARIABLES]) runs one layout script and
