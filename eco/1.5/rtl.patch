@@ -1,12 +1,21 @@
-Release 1.5: register-file clock gates
+Release 1.5: clock gates of the register files and bucket levels
 
 One clock gate for each register-file port, in the register-file
 wrappers beside the macro, an ICGx8DC in LVT that drives the macro pin
 within the clock-path slew limit. Each gate takes its port's own enable,
 except the link read, whose gate takes a superset decoded from registers
 ahead of the link read data. The gates' test enable is scan_en, so the
-buffer manager now takes it. Applied with patch -p1 to a copy of the
-released sources after the patches of releases 1.1, 1.3 and 1.4.
+buffer manager now takes it.
+
+Each token bucket's level register has a clock gate of its own, which
+the scheduler opens in reset and whenever the level's update can change
+it. It stays shut while the level equals the burst and the bucket is
+either off or gains a nonzero rate with no charge, so the 208 level
+flops are not clocked at idle. The gates' test enable is scan_en, so the
+scheduler takes it as well.
+
+Applied with patch -p1 to a copy of the released sources after the
+patches of releases 1.1, 1.3 and 1.4.
 
 diff -ruN a/rtl/mlb.sv b/rtl/mlb.sv
 --- a/rtl/mlb.sv
@@ -19,6 +28,14 @@ diff -ruN a/rtl/mlb.sv b/rtl/mlb.sv
      .admit_valid         (admit_valid),
      .admit_data          (admit_data),
      .admit_first         (admit_first),
+@@ -257,6 +258,7 @@
+   mlb_sched u_sched (
+     .core_clk            (core_clk),
+     .core_rst            (core_rst),
++    .scan_en             (scan_en),
+     .csr_class_weight    (csr_class_weight),
+     .csr_class_rate      (csr_class_rate),
+     .csr_class_burst     (csr_class_burst),
 diff -ruN a/rtl/mlb_bufmgr.sv b/rtl/mlb_bufmgr.sv
 --- a/rtl/mlb_bufmgr.sv
 +++ b/rtl/mlb_bufmgr.sv
@@ -205,6 +222,50 @@ diff -ruN a/rtl/mlb_ram_64x64.sv b/rtl/mlb_ram_64x64.sv
      .wen_in    (write_enable),
      .waddr_in  (write_address),
      .wdata_in  (write_data),
+diff -ruN a/rtl/mlb_sched.sv b/rtl/mlb_sched.sv
+--- a/rtl/mlb_sched.sv
++++ b/rtl/mlb_sched.sv
+@@ -5,6 +5,7 @@
+ module mlb_sched (
+   input  logic         core_clk,
+   input  logic         core_rst,
++  input  logic         scan_en,
+ 
+   input  logic [63:0]  csr_class_weight,
+   input  logic [127:0] csr_class_rate,
+@@ -130,7 +131,31 @@
+     assign gain_wraps = gained >= 27'sd33554432;
+     assign over       = (cap_margin >= 28'sd0) & ~gain_wraps;
+ 
+-    always_ff @(posedge core_clk) begin
++    // Level loaded in reset and whenever its update can change it. At the
++    // burst the cap test over reduces to a nonzero rate, since the gain
++    // cannot wrap there, so the load takes the rate and settles early.
++    logic level_at_burst;
++    logic rate_nonzero;
++    logic level_kept;
++    logic level_load;
++    logic level_clk;
++
++    assign level_at_burst = level == burst_fixed;
++    assign rate_nonzero   = rate_fixed != '0;
++    assign level_kept     = level_at_burst & (~csr_bucket_enable[c] | (rate_nonzero & (charge == '0)));
++    assign level_load     = core_rst | ~level_kept;
++
++    // The gate is instantiated because synthesis keeps a multiplexer for
++    // an enable that carries core_rst, whose path from core_rst_n has a
++    // timing exception, and that multiplexer would lengthen this loop.
++    mlb_clock_gate u_level_gate (
++      .clk         (core_clk),
++      .enable      (level_load),
++      .test_enable (scan_en),
++      .gated_clk   (level_clk)
++    );
++
++    always_ff @(posedge level_clk) begin
+       if (core_rst) begin
+         level <= '0;
+       end else if (!csr_bucket_enable[c]) begin
 diff -ruN a/rtl/mlb_stats.sv b/rtl/mlb_stats.sv
 --- a/rtl/mlb_stats.sv
 +++ b/rtl/mlb_stats.sv
