@@ -150,9 +150,9 @@ lp-gate-slack-selftest: $(LP_GATE_DIR)/gates_ss.rpt
 # Every check of the sign-off command and every own script on the level's
 # layout, then the spare cells of the final layout, the pin file against
 # the rebuilt release 1.1, the LEF against that of release 1.1, the enable
-# proof, the DR-19 case, the gates' enable slack and the power runs of
-# both releases with their report, each with its self-test, and the
-# pictures. Every step runs, and any failure fails the target.
+# proof, the bucket level proof, the DR-19 case, the gates' enable slack
+# and the power runs of both releases with their report, each with its
+# self-test, and the pictures. Every step runs, and any failure fails the target.
 signoff-lp: lp
 	@failed=0; \
 	$(LP_MAKE) signoff-layout || failed=1; \
@@ -161,6 +161,8 @@ signoff-lp: lp
 	$(MAKE) --no-print-directory lp-lef-compare || failed=1; \
 	$(MAKE) --no-print-directory lp-gate-proof || failed=1; \
 	$(MAKE) --no-print-directory lp-gate-proof-selftest || failed=1; \
+	$(MAKE) --no-print-directory lp-bucket-proof || failed=1; \
+	$(MAKE) --no-print-directory lp-bucket-proof-selftest || failed=1; \
 	$(MAKE) --no-print-directory lp-slice-ends || failed=1; \
 	$(MAKE) --no-print-directory lp-gate-slack || failed=1; \
 	$(MAKE) --no-print-directory lp-gate-slack-selftest || failed=1; \

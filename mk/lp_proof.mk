@@ -1,10 +1,11 @@
 # ============================================================================
-# lp_proof.mk    Register-file port enables against their clock gates
+# lp_proof.mk    Proofs of the release 1.5 clock gates
 # ============================================================================
 
 # Included after lp.mk. Every register-file port's enable is proved to
 # imply the enable of the gate that drives its clock pin, for every state
-# where possible and by k-induction from reset otherwise.
+# where possible and by k-induction from reset otherwise. The scheduler
+# with its gated bucket levels is proved equal to the one without them.
 
 .PHONY: lp-gate-proof lp-gate-proof-selftest
 
@@ -50,3 +51,37 @@ lp-gate-proof-selftest: $(LP_SRC)/applied scripts/gate_enable_proof.py
 	$(call damaged_gate_proof,link_read,mlb_bufmgr.sv,$(LINK_READ_DAMAGE),$(LINK_READ_DAMAGED),u_bufmgr\.u_link_ram\.u_macro +read)
 	$(call damaged_gate_proof,stats_write,mlb_stats.sv,$(STATS_WRITE_DAMAGE),$(STATS_WRITE_DAMAGED),u_stats\.u_stats_ram\.u_macro +write)
 	$(call damaged_gate_proof,stats_read_clock,mlb_ram_64x64.sv,$(STATS_CLOCK_DAMAGE),$(STATS_CLOCK_DAMAGED),u_stats\.u_stats_ram\.u_macro +read)
+
+# ----------------------------------------------------------------------------
+# Bucket level gates
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-bucket-proof lp-bucket-proof-selftest
+
+# The gated scheduler is proved equal to the grade's by sequential
+# equivalence with matched registers. Release 1.5 changes the scheduler
+# only by the level gates, so the grade's copy is the one without them.
+LP_BUCKET_PROOF := $(LP_DIR)/bucket_proof
+BUCKET_PROOF     = $(PYTHON) scripts/bucket_gate_proof.py --gold $(FAST_SRC)/rtl/mlb_sched.sv
+
+lp-bucket-proof: $(LP_SRC)/applied $(FAST_SRC)/applied scripts/bucket_gate_proof.py scripts/loop_proof.py
+	rm -rf $(LP_BUCKET_PROOF) && mkdir -p $(LP_BUCKET_PROOF)
+	$(BUCKET_PROOF) --gate $(LP_SRC)/rtl/mlb_sched.sv --out $(LP_BUCKET_PROOF)/work | tee $(LP_BUCKET_PROOF)/proof.log
+
+# A copy whose hold leaves out the charge must fail on the levels, since a
+# full bucket would then keep its level through a charge.
+BUCKET_DAMAGE  := s/(rate_nonzero \& (charge == '0))/rate_nonzero/
+BUCKET_DAMAGED := assign level_kept     = level_at_burst & (~csr_bucket_enable[c] | rate_nonzero);
+
+lp-bucket-proof-selftest: $(LP_SRC)/applied $(FAST_SRC)/applied scripts/bucket_gate_proof.py scripts/loop_proof.py
+	rm -rf $(LP_BUCKET_PROOF)_damaged && mkdir -p $(LP_BUCKET_PROOF)_damaged
+	sed -e "$(BUCKET_DAMAGE)" $(LP_SRC)/rtl/mlb_sched.sv > $(LP_BUCKET_PROOF)_damaged/mlb_sched.sv
+	@grep -qF "$(BUCKET_DAMAGED)" $(LP_BUCKET_PROOF)_damaged/mlb_sched.sv || { echo "the damage was not applied"; exit 1; }
+	@if $(BUCKET_PROOF) --gate $(LP_BUCKET_PROOF)_damaged/mlb_sched.sv --out $(LP_BUCKET_PROOF)_damaged/work \
+	        > $(LP_BUCKET_PROOF)_damaged/proof.log; then \
+	    cat $(LP_BUCKET_PROOF)_damaged/proof.log; echo "the bucket proof passed a hold without its charge term"; exit 1; \
+	fi
+	@grep -E '^FAIL mlb_sched: not proven' $(LP_BUCKET_PROOF)_damaged/proof.log && \
+	    grep -E '^unproven: .*g_bucket\[0\]\.level\b' $(LP_BUCKET_PROOF)_damaged/proof.log > /dev/null || \
+	    { cat $(LP_BUCKET_PROOF)_damaged/proof.log; echo "the damage did not fail on the levels"; exit 1; }
+	@echo "the bucket proof failed on the hold without its charge term, as it must"
