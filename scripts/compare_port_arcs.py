@@ -25,17 +25,19 @@ WAIVERS = {
     ("axil_rready", "setup"): (0.0, 4.0, "model pessimistic by one AO32x1 arc that the two timers time apart"),
 }
 
-# Waivers of one level alone. On the 1.25 GHz grade's layouts the models
-# ask more hold than the routed netlist needs on three bits of the original
-# length, whose worst hold endpoints are the intake's spare_user and
-# head_user registers behind two clock gates: up to 14.4 ps at SS and
-# 5.5 ps at FF in run R25, and 12.3 and 13.1 ps at SS, 4.5 and 5.0 ps at
-# FF on mir_tuser[31] and [32] in run R27. The cause in the model writer
-# was not found. Every difference is pessimistic: the chip is asked for
-# more hold than the block needs.
+# Waivers of one level alone. On the 1.25 GHz grade's layout the models ask
+# 12.3 and 13.1 ps more hold at SS, and 4.5 and 5.0 ps more at FF, than the
+# routed netlist needs on mir_tuser[31] and [32] (run R27), and mir_tuser[30]
+# came near in run R25. The router's timer, which writes the models, times
+# the falling A2 to Y arc of the AO32x1 on the path to u_intake.head_user[31]
+# at 22.2 ps at SS, where the netlist's timer gives 36.1 ps and the cell's
+# Liberty gives 38.8 to 46.1 ps over its conditional arcs before the early
+# derate. The models are pessimistic by that much: the chip is asked for
+# more hold than the block needs. The layout of release 1.5 has no such arc
+# on these ports, and its models read back within 0.4 ps there.
 LEVEL_WAIVERS = {
     "mlb_fast": {
-        (f"mir_tuser[{bit}]", "hold"): (0.0, 16.0, "model pessimistic on the intake's gated user registers, cause not found")
+        (f"mir_tuser[{bit}]", "hold"): (0.0, 16.0, "model pessimistic: the router's timer times an AO32x1 arc on the path 14 ps fast")
         for bit in (30, 31, 32)
     },
 }
