@@ -1874,19 +1874,36 @@ recorded as before.
 ------------
 
 The power targets are targets of the change, held by the project's power
-report, not by the limits. The line-rate allowance is the gates' own
-clock power: 20 gates whose clock pins toggle in every cycle, each
-charged its Liberty's internal energy for a clock transition and its
-clock pin's capacitance, at the power check's corner. Every other target
-is that of release 1.4 (Section 15.5).
+report, not by the limits. Each is derived from release 1.4's figure in
+the same window (run R33, final layout of run R27, TT). The line-rate
+allowance is the gates' own clock power: 20 gates open in every cycle,
+each charged at TT its Liberty's internal power at 40 ps of input slew
+and 25 fF of load (5.132 uW), its 6.17 fF clock pin (3.776 uW) and the
+tap wire that reaches it, 4.63 fF on average over the 20 tap wires of
+run R27 (2.833 uW), with 0.008 uW of leakage. That gives 11.75 uW a gate
+and 0.235 mW for 20. The gate's output drives the pin that the pin
+buffer of release 1.4 drove, so that pin's switching is not part of the
+allowance.
+
+The table below gives the three power limits.
+
+============ ================================ ==========
+Workload     Rule                             Limit
+============ ================================ ==========
+Line rate    91.841 mW of 1.4 plus 0.235 mW   92.076 mW
+Idle         25% of 1.4's 73.192 mW           18.298 mW
+Quarter load 50% of 1.4's 79.444 mW           39.722 mW
+============ ================================ ==========
+
+Every other target is that of release 1.4 (Section 15.5), listed below
+with the checks of the change.
 
 ============================================ ================================= ===============================
 Target                                       Limit                             Checked by
 ============================================ ================================= ===============================
-Power at line rate, steady window            release 1.4's in the same window  power report
-                                             plus the gates' own clock power
-Power at idle                                <= 25% of release 1.4's at idle   power report
-Power at quarter load                        <= 50% of release 1.4's           power report
+Power at line rate, steady window            <= 92.076 mW                      power report
+Power at idle                                <= 18.298 mW                      power report
+Power at quarter load                        <= 39.722 mW                      power report
 Gate enables                                 every port's enable implies its   enable proof
                                              gate's enable
 Stale bytes (DR-19)                          bytes past a copy's length read   case slice_ends
