@@ -1698,6 +1698,8 @@ mirror traffic runs well below line rate most of the time. It keeps the
 function, clocks, port budgets, ``PARAMS`` value (0x03200140), outline,
 pins and pin order of release 1.4, and gates the clock of each
 register-file port in the cycles when that port neither reads nor writes.
+It also gates the level register of each token bucket while its update
+would write the level back unchanged.
 It is laid out anew on the grade's floorplan and signed off as the level
 ``mlb_lp`` against the limits ``signoff/mlb_lp.limits.toml``, which equal
 those of the grade. Its RTL, bench file list and design description are
@@ -1718,7 +1720,7 @@ a transition. The ten register files took 69.0 of the grade's 89.44 mW
 over its whole workload run (run R27).
 
 The table below gives what each port does at the three workloads of
-Section 16.4. At line rate one beat enters and one leaves in every cycle.
+Section 16.5. At line rate one beat enters and one leaves in every cycle.
 
 =============================== ============== ==================== ============ ===================
 Port                            Pins           Line rate            Idle         Quarter load
@@ -1834,7 +1836,49 @@ Every enable is a register output, or two or three gates from registers
 for the link read and statistics ports, so every budget holds several
 hundred picoseconds of margin before layout.
 
-16.4 Power workloads
+16.4 Bucket level gates
+-----------------------
+
+With the register files gated, the largest group of flops still clocked
+at idle is the scheduler's token-bucket level ``u_sched.g_bucket[c].level``,
+eight buckets of 26 bits. They took 0.315 mW of the block's 5.64 mW at
+idle in the per-instance report of run R33. At idle a bucket is either off,
+and loads its burst, or full with no charge, and loads the burst less a
+charge of zero. Either way the level is written with its own value in
+every cycle.
+
+Each level has a clock gate of its own, an ``ICGx1_ASAP7_75t_R`` in the
+block's clock gate wrapper, with ``scan_en`` as its test enable. The gate
+opens in reset and whenever the update can change the level. It stays
+shut while the level equals ``burst_fixed`` and the bucket is either off,
+or has a nonzero rate and no charge in that cycle. The update would then
+load the burst, or the burst less a charge of zero, which is the level
+itself, so the function is that of release 1.4.
+
+The update's cap test ``over`` is true at the burst exactly when the rate
+is nonzero, since the level plus the rate cannot wrap there. The enable
+takes the rate in its place, so it is decoded from registers alone (the
+level, the class's burst and rate, the charge's class and length, and the
+core reset) and does not wait for the cap test, which settles within a few
+gates of the level's own data at the end of the bucket loop. The eight
+gates are instantiated in the RTL, as are the admission's counter gates.
+Synthesis infers a gate only for an enable that no timing exception
+touches, and this one carries ``core_rst``, whose path from ``core_rst_n``
+is under the reset's maximum-delay constraint. Held under an enable in an
+``always_ff`` block instead, the level got no gate and a multiplexer in
+the bucket loop in its first synthesis. At placement at SS with ideal
+clocks, the gates' enables have 185.9 ps of setup slack or more, and the
+bucket loop has 52.2 ps, against 21.5 ps on the same flow without the
+level gates.
+
+A full bucket whose rate is zero still clocks its level. An enable
+without the rate term would shut the gate there as well and still keep
+the function, and mutants that do so are proved equivalent (MLB
+verification plan, Section 15.4). The gated
+scheduler is proved equal to that of release 1.4 by sequential
+equivalence with matched registers.
+
+16.5 Power workloads
 --------------------
 
 Power is measured by the sign-off power check on the final netlist with
@@ -1870,7 +1914,7 @@ the case's records and fails on any other count. The power runs read each
 case alone, with ``+case=idle`` or ``+case=quarter_load``. The whole-run figure of the level's own configuration is
 recorded as before.
 
-16.5 Targets
+16.6 Targets
 ------------
 
 The power targets are targets of the change, held by the project's power
@@ -1883,21 +1927,12 @@ tap wire that reaches it, 4.63 fF on average over the 20 tap wires of
 run R27 (2.833 uW), with 0.008 uW of leakage. That gives 11.75 uW a gate
 and 0.235 mW for 20. The gate's output drives the pin that the pin
 buffer of release 1.4 drove, so that pin's switching is not part of the
+allowance. The eight bucket level gates of Section 16.4 are not in the
 allowance.
 
 The table below gives the three power limits.
 
-============ ================================ ==========
-Workload     Rule                             Limit
-============ ================================ ==========
-Line rate    91.841 mW of 1.4 plus 0.235 mW   92.076 mW
-Idle         25% of 1.4's 73.192 mW           18.298 mW
-Quarter load 50% of 1.4's 79.444 mW           39.722 mW
-============ ================================ ==========
-
-Every other target is that of release 1.4 (Section 15.5), listed below
-with the checks of the change.
-
+============ ================================ ===
 ============================================ ================================= ===============================
 Target                                       Limit                             Checked by
 ============================================ ================================= ===============================
@@ -1908,6 +1943,8 @@ Gate enables                                 every port's enable implies its   e
                                              gate's enable
 Stale bytes (DR-19)                          bytes past a copy's length read   case slice_ends
                                              zero in every slice
+Bucket level gates                           the gated scheduler equals that   bucket level proof
+                                             of release 1.4
 Gate enable slack at SS                      >= 0                              sign-off slack
 Every target of release 1.4                  Section 15.5                      as there
 ============================================ ================================= ===============================

@@ -1256,8 +1256,9 @@ does not allow.
 15 Release 1.5 register-file clock gating
 =========================================
 
-Release 1.5 gates the clock of each register-file port and changes nothing
-that the bench sees at the ports (MLB block specification, Section 16).
+Release 1.5 gates the clock of each register-file port and of each token
+bucket's level, and changes nothing that the bench sees at the ports (MLB
+block specification, Section 16).
 The testbench, the reference model and every case of release 1.4 are used
 unchanged. The bench's file list gains the gate wrapper
 ``mlb_macro_gate.sv`` and the model of its cell, ``ICGx8DC_ASAP7_75t_L``,
@@ -1399,7 +1400,17 @@ Check                              Bad input                                    
                                    copy of quarter_load                         not one in 4, each FAIL
 ``make lp-bench-four-state``       the damaged copy of ``make lp-slice-ends``,  slice_ends fails at 11,823.6 ns with the
                                    run by hand with the twelfth run's plusargs  same stale byte
+``make lp-bucket-proof-selftest``  a copy of the gated scheduler whose level    the levels of all eight buckets unproven,
+                                   hold leaves out the charge term, so a full   144 of 2,844 cells, FAIL in 28 s
+                                   bucket would keep its level through a charge
 ================================== ============================================ =============================================
+
+``make lp-bucket-proof`` proves the scheduler with its level gates equal
+to that of release 1.4 by sequential equivalence with matched registers,
+each gate taken as an enable of the registers it clocks. Every register
+of the gated copy pairs by name with one of the other, and a shut gate
+differs from the update only in what one cycle writes, so one step of
+induction closes the proof. All 2,844 equivalence cells were proven in 11 s.
 
 ``make lp-case-diff`` compares the cases of release 1.5 with those of
 release 1.4 by the rules of Section 14.3. No word of the 54 case files of
@@ -1417,34 +1428,43 @@ a stale slice.
 15.4 Results, mutants and coverage
 ----------------------------------
 
-All twelve runs pass on the patched sources in Verilator, in the
-four-state simulator from X (``make lp-bench-four-state``) and in the
-sign-off command's bench check, which took 14.8 s of simulation in the
-default draw's run on a loaded machine. The twelfth run takes 0.66 s. The
-intake and loopback run at 640.0 Gb/s, the first beat leaves within 8
-cycles in the workload run and every beat within 2 cycles of its grant.
+All twelve runs pass on the patched sources with the bucket level gates in
+Verilator, in the four-state simulator from X (``make
+lp-bench-four-state``, 7 s for all twelve) and in the sign-off command's
+bench check. Before the level gates the bench check took 14.8 s of
+simulation in the default draw's run on a loaded machine, and the twelfth
+run 0.66 s. The intake and loopback run at 640.0 Gb/s, the first beat
+leaves within 8 cycles in the workload run and every beat within 2 cycles
+of its grant.
 
 The function runs below were made with ``signoff run signoff/mlb_lp.toml
---only design,bench,mutants,coverage -j 8``, in the run folders given.
+--only design,bench,mutants,coverage -j 8``, the second with ``--seed 2``,
+on the sources with the bucket level gates, in the run folders given.
 
 ============================================ ======= ========== ========== ==================== ====================
 Run folder                                   Draw    Mutants    Control    Lines                Branches
 ============================================ ======= ========== ========== ==================== ====================
-``build/signoff/lp-function``                default 30 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
-``build/signoff/lp-function-seed2``          seed 2  29 of 30   19 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+``build/signoff/lp-function``                default 28 of 30   20 of 20   99.65% (856 of 859)  99.42% (342 of 344)
+``build/signoff/lp-function-seed2``          seed 2  29 of 30   18 of 20   99.65% (856 of 859)  99.42% (342 of 344)
 ============================================ ======= ========== ========== ==================== ====================
 
-The default draw proved mutant 20 (``mlb_stats.sv:35``, ``clearing``
-stuck at 0) and mutant 105 (``mlb_csr.sv:224``) equivalent, and the
-second proved mutant 103 (``mlb_csr.sv:581``) equivalent, and each was
-replaced. Both draws took a mutant on the clock pin of a data macro's
-gate (a write gate's clock stuck at 0, and a read gate's clock inverted),
-and the run length_errors caught each. Mutant 23 of the second draw, the
-hit of session 61 stuck at 0 in the intake's sequence load, was caught in
-the twelfth run, whose slice_ends uses that session.
+The default draw proved mutant 20 (``mlb_stats.sv:35``, ``clearing`` stuck
+at 0) and mutant 105 (``mlb_csr.sv:224``) equivalent, and the second
+proved mutant 104 (``mlb_csr.sv:581``) equivalent, and each was replaced.
+Mutant 110 of the second draw, the hold's bucket term stuck at 1 for class
+7, was caught in the admission run. Both draws took a mutant on the clock
+pin of a data macro's gate (a write gate's clock stuck at 0, and a read
+gate's clock inverted), and the run length_errors caught each. Mutant 23
+of the second draw, the hit of session 61 stuck at 0 in the intake's
+sequence load, was caught in the twelfth run, whose slice_ends uses that
+session.
 
-The two survivors of the second draw are those of the grade's own second
-draw (Section 14.5), listed below. Neither can be answered by a case.
+The survivors are listed below. Mutants 26 and 98 of the second draw are
+those of the grade's own second draw (Section 14.5). Mutants 28 and 102
+hold the level gate shut in more cycles than the enable does, and
+``scripts/bucket_gate_proof.py`` proves the scheduler with that change
+in all eight buckets equal to that of release 1.4. No case can answer
+these four. Mutant 16 is a miss (Section 15.5).
 
 .. list-table::
    :header-rows: 1
@@ -1452,7 +1472,7 @@ draw (Section 14.5), listed below. Neither can be answered by a case.
 
    * - Mutant
      - Reason it survives
-   * - 26, ``mlb_sched.sv:162``, bit 2 of ``uncharged + 3'd1`` stuck at
+   * - 26, ``mlb_sched.sv:187``, bit 2 of ``uncharged + 3'd1`` stuck at
        0 for class 7
      - A class is picked at most once a cycle and each pick is charged
        three cycles later, so the count of picks not yet charged never
@@ -1463,6 +1483,15 @@ draw (Section 14.5), listed below. Neither can be answered by a case.
        cycles of the running state falling, which clears the flag anyway.
        The interface reference, Section 6.2, allows both answers to a read
        taken before a core reset.
+   * - 28 (default draw), ``mlb_sched.sv:144``, bit 20 of the constant
+       inverted in ``rate_fixed != '0`` for class 1, and 102 (second
+       draw), ``rate_nonzero`` stuck at 1 for class 3
+     - Equivalent. ``rate_fixed`` never has bit 20 set, so both make the
+       rate term always true. A full bucket with a rate of zero and no
+       charge loads its own level, so shutting its gate changes nothing.
+   * - 16 (default draw), ``mlb_sched.sv:78``, the group propagate of
+       bits 6 and 7 stuck at 0 in the cap test's sum for class 7
+     - Not equivalent, and answered by no case (Section 15.5).
 
 The lines not covered are those of release 1.4 (Section 14.5). The gate
 wrapper holds no procedure, and the gates' enables are nets of modules
@@ -1480,7 +1509,7 @@ that were covered before.
   or an enable that settles late. Those are left to the sign-off timing
   of the gate enables.
 - The power windows hold in a run of the case alone. The MLB block
-  specification, Section 16.4, lets the idle and quarter-load windows run
+  specification, Section 16.5, lets the idle and quarter-load windows run
   to the end of the case, but both cases go on with traffic and reads
   after cycle 5,316, so the power runs must end their windows there.
 - The count of one beat in four rests on the intake never lowering
@@ -1494,5 +1523,19 @@ that were covered before.
   show nothing under the damage of ``make lp-slice-ends``.
 - The twelfth run no longer carries the name resets_together, since the
   bench's case list replaces the run name.
-- Mutants 26 and 98 of the second draw survive for the reasons in Section
-  15.4.
+- Mutants 26 and 98 of the second draw and 28 and 102 of the level gate
+  survive for the reasons in Section 15.4.
+- Mutant 16 of the default draw survives. It makes the cap test miss the
+  carry from bits 0 to 5 through bits 6 and 7, so the level of bucket 7
+  can run up to 32/256 byte past its burst. With the level gates the level
+  is held at its burst, so this shows only where a gain that does not land
+  on the burst crosses it. A gain of 3/256 byte a cycle lets the next copy
+  leave up to about 10 cycles early, and only when it is charged within
+  some 10 cycles of the crossing. The cases must give the same copies
+  under the model's four timing profiles, and the model charges a copy at
+  its pick, three cycles ahead of the RTL, so no case resolves that shift.
+  A trial case that cut the rate to zero just after the crossing caught
+  the mutant, but its copies depend on the timing profile and the
+  generator refuses it. Without the level gates the scheduler case catches
+  the mutant, because the level of a full bucket that gains then swings up
+  to 32/256 byte above the burst.
