@@ -57,6 +57,11 @@ R27   99c3b9e grade sign-off   +19.6       +1,971.2    0     +5.1      4        
 R28   99c3b9e make signoff     +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R28 <r26_fast_signoff.rst>`_
 R29   99c3b9e grade release    +19.6       +1,971.2    0     +5.1      4        0     5,411.3          `R29 <r26_fast_signoff.rst>`_
 R30   99c3b9e grade mutants    n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R30 <../doc/verification.rst>`_
+R31   9ea350d 1.5 route, ICGx5 n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R31 <r31_lp_layouts.rst>`_
+R32   52f81a7 1.5 route        +7.8        n/a         0     +1.7      n/a      0     5,432.9          `R32 <r31_lp_layouts.rst>`_
+R33   490b262 power baselines  n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R33 <r33_power_baseline.rst>`_
+R34   b68bbb4 1.5 route        +10.2       +1,991.3    0     +4.1      n/a      0     5,432.9          `R34 <r31_lp_layouts.rst>`_
+R35   8dc5085 1.5 route        +12.5       +1,987.9    0     +5.4      4        0     5,490.5          `R35 <r31_lp_layouts.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -96,3 +101,13 @@ release run of the sign-off command on the grade's configuration, in the
 project's folder on the layout of R27, and R30 the second mutant draw
 (seed 2) with design, bench and coverage on the grade's sources. Their
 synthesis area is that of the grade's netlist.
+
+R31 to R35 are the layouts of release 1.5, the level ``mlb_lp``. R31 and
+R32 compare the plan's ICGx5 with the ICGx8DC as the register-file gate;
+their build folders were lost with their machine, and only the figures
+in their record were kept. R33 is the power baselines of release 1.4 on
+the layout of R27, with the power scripts of commit 490b262, which gave
+the same figures in two sessions. R34 adds the ``cfg_clk`` balance fix
+and the wider reroute, and R35 the bucket level gates. Their synthesis
+area is that of the 1.5 netlist, and their timing the project's own on
+the extraction of each final layout.

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. r31_lp_layouts.rst    Layout runs of release 1.5
+.. ===========================================================================
+
+==================================
+R31 to R35 Layouts of release 1.5
+==================================
+
+1 Gate cell, runs R31 and R32
+=============================
+
+R31 was the first layout of the level ``mlb_lp`` with the plan's gate,
+an ICGx5, in place of each register-file pin buffer (commit 9ea350d).
+The gates gave 69 to 76 ps of slew at the macro pins at SS, above the
+clock-tree stage's guard of 72 ps for a tap, so the stage could keep no
+tap on the late leaf nets for some pins. The write clock of data slice 5
+landed 34.5 ps early at the tree and 19.9 ps early after the trim on
+extracted wires, outside the 15 ps tolerance of its group (design review
+L-1). The gate became an ICGx8DC in LVT (commit 52f81a7, specification
+Section 16.3), and R32 put every register-file pin within 6.6 ps of its
+target at the tree.
+
+R32 routed clean with setup +7.76 ps at SS and hold +24.98 ps at SS and
++1.67 ps at FF in the project's timing. The line-rate power in the
+bench's steady window was 92.513 mW against 91.841 mW for release 1.4, a
+rise of 0.672 mW where the gates' own clock power allows 0.235 mW. The
+build folders of R31 and R32 were lost with their machine, so only the
+figures above, taken from the logs at the time, are kept.
+
+2 cfg_clk balance and a pin short, run R34
+==========================================
+
+The rise at line rate was read unit by unit. The combinational part rose
+by 0.61 mW, and hold buffers had grown from 5.25% to 6.31% of the cell
+area at global route, 958 more than in release 1.4. The clock report of
+R32's tree showed ``cfg_clk`` 28.0 ps ahead of ``core_clk`` at SS. The
+clock-tree stage's log gave the cause::
+
+    cfg_clk 45.9 ps after core_clk
+    cfg_clk chain buffer clkbuf_1_0_0_cfg_clk (BUFx4_ASAP7_75t_L) removed
+    cfg_clk 11.4 ps after core_clk
+    cfg_clk chain buffer clkbuf_2_0_0_cfg_clk (BUFx8_ASAP7_75t_L) removed
+    cfg_clk -29.1 ps after core_clk
+
+The second removal overshot, and the stage had no step to delay the tree
+again. The scan chains, which run through flops of both clocks in shift,
+and the input ports took the extra hold buffers. The stage now adds root
+buffers after the removals while ``cfg_clk`` is 10 ps early or more
+(commit 4937943). Releases 1.0 to 1.4 rebuilt with the changed stage to
+their recorded hashes, since no removal overshot in their trees.
+
+The rebuilt layout then left one short at detailed routing: a write data
+pin of data slice 4 on M4 beside a VSS strap, which the reroute of the
+faulty net alone could not clear. The reroute stage now reroutes the nets
+of every pin within 1, 2 and then 4 um of a fault that is left (commit
+b68bbb4), and the first margin cleared it with 15 nets.
+
+R34 met timing with hold buffers at 5.87%, but still missed the line-rate
+target. The remaining rise was traced to the intake's head registers,
+whose gated branch arrived 12.8 ps later at FF than in release 1.4, so
+that the 512 paths from ``mir_tdata`` into them took 634 hold buffers
+instead of 225 (0.41 mW against 0.11 mW). The branch has the same depth
+and cells in both layouts; its placement differs.
+
+3 Bucket level gates, run R35
+=============================
+
+R35 is the layout with the bucket level gates of specification Section
+16.4 (commit 8dc5085), which the sign-off runs of R36 rebuild. Its
+placement came out with the intake's branches closer together, and hold
+buffers fell to 4.61%. The figures of the four layouts are listed below.
+Timing is the project's own on the extraction of each final layout, and
+power is the sign-off command's power check at TT in each workload's
+window (specification Section 16.5).
+
+================================== ========== ========== ==========
+Figure                             R32        R34        R35
+================================== ========== ========== ==========
+Setup, SS func                     +7.76 ps   +10.22 ps  +12.54 ps
+Hold, SS and FF                    +24.98,    +18.32,    +24.75,
+                                   +1.67 ps   +4.14 ps   +5.42 ps
+``cfg_clk`` against ``core_clk``,  -28.0 ps   -5.0 ps    -17.2 ps
+SS, global route
+Hold buffers, global route         6.31%      5.87%,     4.61%,
+                                              5,195      4,055
+Power, line rate                   92.513 mW  92.234 mW  91.028 mW
+Power, idle                        5.63 mW    5.641 mW   5.175 mW
+Power, quarter load                28.932 mW  28.871 mW  28.211 mW
+================================== ========== ========== ==========
+
+The line-rate limit is 92.076 mW, so R32 and R34 missed it and R35 meets
+it with 1.048 mW to spare. Of R35's fall against R34, 0.35 mW is the
+sequential part, where the bucket levels are no longer clocked while their
+buckets sit full, and 0.38 mW the combinational part, most of it hold
+buffers. The margin at line rate therefore rests partly on a placement
+whose hold buffers came out low, and a new placement can take back up to
+about 0.4 mW of it, as R34 shows.
