@@ -727,12 +727,19 @@ none, and the test or run that shows it.
        up to 5.5 ps more at FF, than the routed netlist needs on
        ``mir_tuser[30]`` to ``[32]``, past the hand-off check's 3 ps (on
        the released layout of run R27, 12.3 and 13.1 ps at SS and 4.5
-       and 5.0 ps at FF on ``[31]`` and ``[32]``). The cause in the model
-       writer was not found.
+       and 5.0 ps at FF on ``[31]`` and ``[32]``). The cause, found on
+       the views of both releases in release 1.5's work: the router's
+       timer, which writes the models, times the falling A2 to Y arc of
+       the AO32x1 on the path from ``mir_tuser[31]`` to
+       ``u_intake.head_user[31]`` at 22.2 ps at SS, where the netlist's
+       timer gives 36.1 ps and the cell's Liberty 38.8 to 46.1 ps over
+       its conditional arcs before the early derate.
      - low
-     - Waived for this level alone, with its reason in the comparison
+     - Waived for this level alone, with its cause in the comparison
        script. The differences are pessimistic: the chip is asked for
        more hold than the block needs. Listed in the release notes.
+       Release 1.5's models read back within 3 ps on these ports with no
+       waiver.
      - ``make handoff-1.4`` (arcs read back)
    * - G-8
      - On the 1.0 outline the control column is 52 um wide and its link
@@ -850,3 +857,45 @@ fix and the run that shows it.
        enable budgets of Section 16.3 hold.
      - run R31 (ICGx5) against run R32 (ICGx8DC): every pin within 6.6 ps
        of its target at the tree
+   * - L-2
+     - The clock-tree stage removed a second ``cfg_clk`` chain buffer when
+       the tree was 11.4 ps late, and left it 29.1 ps early with no step
+       to delay it again. The scan chains, which mix flops of both clocks
+       in shift, and the input ports took 958 more hold buffers than
+       release 1.4 (6.31% of the cell area), and the line-rate power rose
+       0.67 mW.
+     - medium
+     - After the removals the stage adds root buffers while ``cfg_clk`` is
+       10 ps early or more. Releases 1.0 to 1.4 rebuild to their recorded
+       hashes, since no removal overshot in their trees.
+     - run R34: ``cfg_clk`` 5.0 ps early, hold buffers 5.87%
+   * - L-3
+     - A write data pin of data slice 4 on M4 beside a VSS strap kept a
+       short after the reroute stage had rerouted its net alone.
+     - medium
+     - Where a fault is left, the stage reroutes the nets of every pin
+       within 1, 2 and then 4 um of it with the faulty net.
+     - run R34: cleared at 1 um with 15 nets
+   * - L-4
+     - With both fixes, R34 still missed the line-rate target by 0.158 mW.
+       The intake's head-register branch arrived 12.8 ps later at FF than
+       in release 1.4, with the same cells and depth, and the 512 paths
+       from ``mir_tdata`` into those registers took 634 hold buffers
+       instead of 225.
+     - medium
+     - No fix of the flow was found that keeps releases 1.0 to 1.4 as
+       built. The layout of R35, with the bucket level gates, came out
+       with 4.61% hold buffers and meets the target by 1.048 mW. The
+       margin rests partly on that placement.
+     - power report of runs R34 and R35
+   * - L-5
+     - Synthesis gave the bucket levels no gate when they were held under
+       an enable, because the enable carries ``core_rst``, whose path from
+       ``core_rst_n`` lies under the reset's ``set_max_delay``, and it
+       keeps a multiplexer for an enable on such a path. The hold then sat
+       in the bucket loop.
+     - medium
+     - Each bucket's level gate is instantiated, as the admission's counter
+       gates are, with the rate in place of the cap test so that the
+       enable settles early (Section 16.4).
+     - bucket level proof; placed enable slack +185.9 ps or more

@@ -6,7 +6,95 @@
 MLB release notes
 =================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 of the MLB block is the low-power revision of the 1.25 GHz
+grade, the level ``mlb_lp``. It keeps the function, clocks, port budgets,
+``PARAMS`` value (0x03200140), outline, pins, pin order and LEF of
+release 1.4, and gates the clock of each register-file port in the cycles
+when the port neither reads nor writes, and the clock of each token
+bucket's level while the bucket sits full or off (MLB block
+specification, Section 16). Nothing that software sees changes. For the
+chip this means:
+
+- Power: the block draws 5.2 mW when idle and 28.2 mW at one intake beat
+  in four, against 73.2 and 79.4 mW for release 1.4, and 91.0 mW at line
+  rate, against 91.8 mW. The chip's power budget for an MLB can follow
+  its mirror load instead of its line rate. The figures below are at TT.
+- Clocks and budgets: as release 1.4 (MLB integration notes, Section 13.1).
+- Views: the LEF equals that of release 1.1 byte for byte. The timing
+  models, netlist, SPEF and GDS are release 1.5's own, and the
+  ``core_clk`` insertion delay differs from release 1.4's (MLB
+  integration notes, Section 14).
+- Test: each gate's test enable is ``scan_en``, so every register-file
+  port and bucket level is clocked in scan shift, and the 16 chains are
+  those of release 1.4.
+
+The power of the two releases in the same windows, from the sign-off
+command's power check, is listed below in mW. Line rate is the bench's
+steady 4,000-cycle window, and idle and quarter load are the 5,040 cycles
+after the configuration of their cases (specification, Section 16.5).
+
+============ ============ ============ ============ ===================
+Workload     Release 1.4  Release 1.5  1.5 of 1.4   Limit
+============ ============ ============ ============ ===================
+Line rate    91.841       91.028       99.1%        92.076
+Idle         73.192       5.175        7.1%         18.298 (25%)
+Quarter load 79.444       28.211       35.5%        39.722 (50%)
+Whole run    89.437       79.376       88.8%        shown
+============ ============ ============ ============ ===================
+
+At idle 1.3 mW of what remains is the register files' leakage, 2.3 mW the
+clock tree and 1.5 mW the flops that no gate serves. At quarter load the
+register files take 18.3 mW, since each port's clock runs one cycle in
+four. A chip that budgets its MLBs by workload can take about 5.2 mW for
+an idle pipeline and scale linearly between the quarter-load and
+line-rate figures, which the runs bound at the two ends.
+
+The groups of flops that still have no gate at idle are listed below,
+with their power at idle from the per-instance report of run R35.
+
+================================= ====== ========= ===============================================
+Group                             Flops  Idle, mW  Reason
+================================= ====== ========= ===============================================
+``u_bufmgr.free_map``             128    0.194     written in every cycle through a mask, with no
+                                                   enable in the RTL; a gate on admit or free is
+                                                   left to a later release
+``u_sched.credit``                64     0.097     enable carries ``core_rst``, so synthesis keeps
+                                                   the multiplexer (design review L-5)
+``u_csr.core_response_data``      64     0.097     held under an enable that synthesis did not
+                                                   gate; the cause was not analysed
+``u_bufmgr.head``, ``tail``       112    0.170     per-class writes under ``core_rst``, as above
+``u_bufmgr.copies``, ``cells``    112    0.170     counts rewritten in every cycle
+``u_tod`` time and fraction       88     0.178     the time of day advances in every cycle
+``u_sched`` uncharged, reserve    40     0.061     rewritten in every cycle
+Other flops                       257    0.396     smaller groups
+================================= ====== ========= ===============================================
+
+The 865 flops of ``core_clk`` without a gate take 1.362 mW at idle, and
+the ``core_clk`` buffers ahead of every gate 1.80 mW.
+
+Its figures come from runs R31 to R37 (``runs/r31_lp_layouts.rst``,
+``runs/r33_power_baseline.rst``, ``runs/r35_power_report.rst``). The
+release holds the items listed below. The views are built from the
+commit and are not committed.
+
+=============================== ==============================================================
+Item                            Source
+=============================== ==============================================================
+RTL                             ``rtl/`` with the patches of ``eco/``, ``eco/1.3``,
+                                ``eco/1.4`` and ``eco/1.5`` (``make lp-sources``)
+Constraints                     ``constraints/mlb_fast_func.sdc`` and
+                                ``constraints/mlb_shift.sdc``
+GDS                             ``make lp``: ``build/lp/final/mlb.gds``
+LEF, timing models (func and    ``make handoff-1.5``: ``build/lp/handoff``
+shift at SS and FF), netlist,
+SPEF, SDC
+Integration notes               MLB integration notes, Section 14
+=============================== ==============================================================
+
+2 Release 1.4
 =============
 
 Release 1.4 of the MLB block is commit 99c3b9e. It is a second
@@ -98,7 +186,7 @@ of the grade's 89.4 mW, and the logic switch 11% more often for the same
 work a cycle. The grade uses fewer SLVT and LVT cells than release 1.1;
 the cause was not analysed.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of the MLB block is commit b156257. It is the compact
@@ -170,7 +258,7 @@ Power, workload at TT                80.8859 mW               80.8861 mW
 Largest distance to a free spare     17.97 um                 18.00 um
 ==================================== ======================== ========================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of the MLB block is commit d50d158. It is a second hard
@@ -232,7 +320,7 @@ Power, workload at TT                80.5 mW                  80.9 mW
 Wire length                          293.7 mm                 260.1 mm
 ==================================== ======================== ========================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of the MLB block is commit b4a5642. It differs from release
@@ -270,7 +358,7 @@ release 1.0. The project's scripts passed on the ECO's layout, each with
 its self-test. R14 passed the release bars with nothing open and 29
 checks, the record of the figures included.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of the MLB block is commit c224d74, and stays buildable by
@@ -296,7 +384,7 @@ Hold-buffer report              ``make hold-buffer-report``: FF
 Integration notes               MLB integration notes
 =============================== ==============================================================
 
-6 Sign-off of release 1.0
+7 Sign-off of release 1.0
 =========================
 
 R10 gave SIGNOFF PASS with 27 checks of the sign-off command on the routed
@@ -310,7 +398,7 @@ limits beside the clone, so the lock check was not applicable there;
 of the die's 204 windows. The figures against the targets are listed in
 the project's README.
 
-7 Estimates
+8 Estimates
 ===========
 
 The register files have typical-only timing and power views, which serve
@@ -321,7 +409,7 @@ the macro power of 6.2 mW each, the block's power and the IR drop of
 macro power stands above the required 3 mW and 1.5 mW, so no power was
 added for the IR analysis.
 
-8 Known weaknesses
+9 Known weaknesses
 ==================
 
 The items below pass their targets but differ from the plan or limit what
@@ -419,8 +507,11 @@ release 1.4.
   toward LVT; it moved toward RVT.
 - The hold of ``mir_tuser[31]`` and ``[32]`` in the grade's timing models
   is 12.3 and 13.1 ps more at SS, and 4.5 and 5.0 ps more at FF, than the
-  routed netlist needs (run R27), past the read-back's 3 ps tolerance. It is waived
-  for this level alone, with the cause not found. The models are
+  routed netlist needs (run R27), past the read-back's 3 ps tolerance. It
+  is waived for this level alone. The cause was found in the work on
+  release 1.5: the router's timer, which writes the models, times the
+  falling A2 to Y arc of an AO32x1 on the path to ``head_user[31]`` at
+  22.2 ps at SS, against 36.1 ps in the netlist's timer. The models are
   pessimistic there (design review G-7).
 - The hold slack at FF is +5.1 ps in sign-off, thin as in release 1.0.
 - The loop patch is proved equal to the grade's RTL without it module by
@@ -459,3 +550,39 @@ release 1.4.
   against the plan's LVT, the tree builder's tree, the macro schedule at
   TT and FF met against the scaled offset, shift models not compared, and
   the thin hold margin at FF.
+
+The items below pass their targets but limit what was checked for
+release 1.5.
+
+- The line-rate power meets its limit by 1.048 mW on the layout of R35,
+  whose hold buffers came out at 4.61% of the cell area. R34, with the
+  same flow and without the bucket level gates, took 1,140 more hold
+  buffers, because the intake's head-register branch arrived 12.8 ps
+  later at FF, and missed the limit by 0.158 mW (design review L-4). A
+  new placement can move the figure by that much.
+- The power check counts the register files' clock and single-bit pins,
+  and not the 0.013 pJ a transition of their address, data and mask
+  buses. That leaves out 3.78 mW at line rate and 5.50 mW at quarter
+  load on both releases alike (run R33). Power was measured at TT only,
+  on the register files' typical-only views, so every power figure is an
+  estimate.
+- The line-rate allowance counts the 20 register-file gates and not the
+  eight bucket level gates.
+- The enable proof models the register files as black boxes and proves
+  that each port's enable implies its gate's enable. The bucket level
+  proof matches registers by name and models the gates as enables. Scan
+  mode is out of both.
+- Mutant 16 of the first draw survives on the gated sources: it lets a
+  bucket's level run past its burst by up to 32/256 byte, and the gate
+  hides it until a gain that does not land on the burst crosses it. No
+  case could be generated that resolves the shift of a copy's departure
+  of up to about 10 cycles, because the case generator holds every case
+  to all four timing profiles of the model. Mutants 28 and 102 are
+  equivalent: they keep a gate shut in cycles where the level reloads its
+  own value.
+- The write masks stay tied to the write enables, as released, which
+  costs about 0.5 mW a data macro at quarter load by the Liberty's pin
+  energy (specification, Section 16.2).
+- The free map, head and tail pointers, class credits and counts of the
+  buffer manager and scheduler have no gate, 0.63 mW at idle together
+  (Section 1).
