@@ -175,6 +175,10 @@ set trim_ladder {
     BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 }
 
+# Error after the ladder beyond which a late tap takes SLVT. Releases 1.0 to
+# 1.4 end the ladder within 8.5 ps, so they keep their LVT taps.
+set trim_vt_allowance 10.0
+
 # Steps the tap buffer of each scheduled pin that misses its plan by more
 # than the allowance up or down the ladder, up to four times, and keeps the
 # size that lands nearest with every slew behind it within the guard. Each
@@ -202,7 +206,7 @@ proc trim_schedule {parasitics allowance guard} {
         if {abs($best_error) <= $allowance && $best_slew <= $guard} continue
         set step  [expr {$best_error < 0 ? -1 : 1}]
         if {$best_slew > $guard} { set step 1 }
-        set index [lsearch $::trim_ladder $start]
+        set index [lsearch $::trim_ladder [regsub {_SL$} $start {_L}]]
         $inst setDoNotTouch 0
         foreach attempt {1 2 3 4} {
             incr index $step
@@ -221,6 +225,28 @@ proc trim_schedule {parasitics allowance guard} {
             if {$slew <= $guard && (abs($error) <= $allowance || ($error < 0) != ($step < 0))} break
         }
         $inst swapMaster [$db findMaster $best]
+
+        # A pin still late by more than the Vt allowance at the end of the
+        # ladder takes the SLVT twin of its tap buffer, of the same footprint.
+        # In run R35 the data read clock of slice 7 stayed 17.4 ps late with
+        # the largest LVT tap, beyond its group's 15 ps.
+        if {$best_error > $::trim_vt_allowance} {
+            set twin [regsub {_L$} $best {_SL}]
+            if {$twin ne $best && [$db findMaster $twin] ne "NULL"} {
+                $inst swapMaster [$db findMaster $twin]
+                if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
+                lassign [pin_latency [get_pins $name] core_clk slow] early late
+                set error [expr {($early + $late) / 2.0 - $mean - $offset}]
+                set slew  [trim_slew $inst]
+                if {$slew <= $guard && abs($error) < abs($best_error)} {
+                    set best $twin
+                    set best_error $error
+                    set best_slew  $slew
+                } else {
+                    $inst swapMaster [$db findMaster $best]
+                }
+            }
+        }
         $inst setDoNotTouch 1
         puts [format "trim %-40s %-22s to %-22s error %6.1f slew %5.1f" $name $start $best $best_error $best_slew]
         if {$best ne $start} { lappend resized $inst }
