@@ -375,8 +375,11 @@ bench-four-state: tb/files.f $(RTL) tb/mlb_tb.sv tb/mlb_tb_port_scheduler.sv
 SCAN_NETLIST ?= $(PLACE_DIR)/mlb.v
 SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
 CELL_MODELS  := $(SCAN_SIM_DIR)/cells.v
+# A level whose RTL instantiates other cells names their models in
+# EXTRA_CELL_MODELS.
+EXTRA_CELL_MODELS ?=
 SCAN_MODELS  := $(CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/ICGx1_ASAP7_75t_SL.sv tb/macros/fakeregfile_128x64.sv \
-                tb/macros/fakeregfile_64x64.sv $(PLATFORM_DIR)/verilog/stdcell/empty.v
+                tb/macros/fakeregfile_64x64.sv $(PLATFORM_DIR)/verilog/stdcell/empty.v $(EXTRA_CELL_MODELS)
 TRACE_CHAINS  = $(PYTHON) scripts/scan_chains.py $(addprefix --cell-model ,$(SCAN_MODELS))
 
 # Damage of the self-test: one flop near the middle of chain 7 is left out
@@ -448,7 +451,7 @@ scan-flush-damaged:
 # ----------------------------------------------------------------------------
 
 RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
-RESET_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
+RESET_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv $(EXTRA_CELL_MODELS)
 RESET_RTL     ?= $(RTL)
 
 # $(call four_state_reset,DIR,RTL_FILES) runs the reset testbench on the RTL

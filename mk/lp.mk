@@ -20,7 +20,8 @@ LP_PATCHES     := $(filter $(wildcard eco/1.5/*.patch),$(LP_PATCH_ORDER))
 LP_RTL         := $(addprefix $(LP_SRC)/rtl/,$(notdir $(RTL)) mlb_macro_gate.sv)
 
 LP_SETTINGS := LEVEL=mlb_lp BUILD_DIR=$(LP_DIR) ECO_DIR=$(ECO_DIR) SDC_FUNC=$(FAST_SDC) PERIOD_NS=$(FAST_PERIOD) \
-               RTL="$(LP_RTL)" RESET_RTL="$(LP_RTL)" SIGNOFF_CONFIG=$(LP_CONFIG)
+               RTL="$(LP_RTL)" RESET_RTL="$(LP_RTL)" SIGNOFF_CONFIG=$(LP_CONFIG) \
+               EXTRA_CELL_MODELS=$(LP_SRC)/tb/cells/ICGx8DC_ASAP7_75t_L.sv
 LP_MAKE      = $(MAKE) --no-print-directory $(LP_SETTINGS)
 
 .PHONY: lp-sources lp-function
