@@ -733,13 +733,15 @@ none, and the test or run that shows it.
        the AO32x1 on the path from ``mir_tuser[31]`` to
        ``u_intake.head_user[31]`` at 22.2 ps at SS, where the netlist's
        timer gives 36.1 ps and the cell's Liberty 38.8 to 46.1 ps over
-       its conditional arcs before the early derate.
+       its conditional arcs before the early derate. Release 1.5 has the
+       same arc on that path, which both timers give 34.9 ps. Why the
+       router's timer takes the grade's instance apart was not found.
      - low
      - Waived for this level alone, with its cause in the comparison
        script. The differences are pessimistic: the chip is asked for
        more hold than the block needs. Listed in the release notes.
-       Release 1.5's models read back within 3 ps on these ports with no
-       waiver.
+       Release 1.5's models read back within 0.3 ps on these ports with
+       no waiver (run R38).
      - ``make handoff-1.4`` (arcs read back)
    * - G-8
      - On the 1.0 outline the control column is 52 um wide and its link

@@ -508,11 +508,12 @@ release 1.4.
 - The hold of ``mir_tuser[31]`` and ``[32]`` in the grade's timing models
   is 12.3 and 13.1 ps more at SS, and 4.5 and 5.0 ps more at FF, than the
   routed netlist needs (run R27), past the read-back's 3 ps tolerance. It
-  is waived for this level alone. The cause was found in the work on
-  release 1.5: the router's timer, which writes the models, times the
-  falling A2 to Y arc of an AO32x1 on the path to ``head_user[31]`` at
-  22.2 ps at SS, against 36.1 ps in the netlist's timer. The models are
-  pessimistic there (design review G-7).
+  is waived for this level alone. The work on release 1.5 traced it to one
+  arc: the router's timer, which writes the models, times the falling A2
+  to Y arc of an AO32x1 on the path to ``head_user[31]`` at 22.2 ps at SS,
+  against 36.1 ps in the netlist's timer. Why it takes that instance
+  apart was not found. The models are pessimistic there (design review
+  G-7).
 - The hold slack at FF is +5.1 ps in sign-off, thin as in release 1.0.
 - The loop patch is proved equal to the grade's RTL without it module by
   module (``make fast-loops-proof``: Yosys equivalence with matched

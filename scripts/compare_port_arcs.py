@@ -33,8 +33,10 @@ WAIVERS = {
 # at 22.2 ps at SS, where the netlist's timer gives 36.1 ps and the cell's
 # Liberty gives 38.8 to 46.1 ps over its conditional arcs before the early
 # derate. The models are pessimistic by that much: the chip is asked for
-# more hold than the block needs. The layout of release 1.5 has no such arc
-# on these ports, and its models read back within 0.4 ps there.
+# more hold than the block needs. Release 1.5 has the same arc on that path,
+# at 0.66 fF and 15.9 ps of input slew, where both timers give 34.9 ps and
+# its models read back within 0.3 ps. Why the router's timer takes the
+# grade's instance apart was not found.
 LEVEL_WAIVERS = {
     "mlb_fast": {
         (f"mir_tuser[{bit}]", "hold"): (0.0, 16.0, "model pessimistic: the router's timer times an AO32x1 arc on the path 14 ps fast")
