@@ -501,6 +501,7 @@ class Run:
                 "gate": gate, "cell": self.rows[gate][0], "own": mw(self.rows[gate][4]),
                 "sinks": len(clocked), "behind": behind, "tree": tree, "children": len(children),
                 "unit": unit, "macro_pins": macro_pins, "enable_duty": enable,
+                "clocked_names": clocked, "buffer_names": sorted(buffers),
             })
         return result
 
@@ -662,8 +663,11 @@ def write_report(runs, releases, workloads, allowance_mw, idle_ratio, quarter_ra
             gates = sorted(run.gates(), key=lambda gate: -(gate["behind"] + gate["tree"] + gate["own"]))
             lines += heading(f"4.{number} Release {release}, {WORKLOADS[workload]}", "-")
             own = sum(gate["own"] for gate in gates)
-            behind = sum(gate["behind"] + gate["tree"] for gate in gates)
-            lines += [f"The {len(gates)} gates take {own:.3f} mW themselves and clock {behind:.3f} mW.", ""]
+            # A register file behind both of its gates counts once here
+            clocked = set().union(*(gate["clocked_names"] for gate in gates), *(gate["buffer_names"] for gate in gates))
+            behind = mw(sum(run.rows[name][4] for name in clocked))
+            lines += [f"The {len(gates)} gates take {own:.3f} mW themselves and clock {behind:.3f} mW, each "
+                      "instance counted once. A register file behind a read and a write gate is listed under each.", ""]
             rows = []
             for gate in gates[:top]:
                 rows.append([gate["gate"], gate["cell"], gate["unit"], str(gate["sinks"]), f3(gate["behind"]),
