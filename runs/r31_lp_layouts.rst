@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r31_lp_layouts.rst    Layout runs of release 1.5
+.. r31_lp_layouts.rst    Layout and sign-off runs of release 1.5
 .. ===========================================================================
 
-==================================
-R31 to R35 Layouts of release 1.5
-==================================
+===============================================
+R31 to R39 Layouts and sign-off of release 1.5
+===============================================
 
 1 Gate cell, runs R31 and R32
 =============================
@@ -66,7 +66,7 @@ and cells in both layouts; its placement differs.
 =============================
 
 R35 is the layout with the bucket level gates of specification Section
-16.4 (commit 8dc5085), which the sign-off runs of R36 rebuild. Its
+16.4 (commit 8dc5085). Its
 placement came out with the intake's branches closer together, and hold
 buffers fell to 4.61%. The figures of the four layouts are listed below.
 Timing is the project's own on the extraction of each final layout, and
@@ -95,3 +95,65 @@ buckets sit full, and 0.38 mW the combinational part, most of it hold
 buffers. The margin at line rate therefore rests partly on a placement
 whose hold buffers came out low, and a new placement can take back up to
 about 0.4 mW of it, as R34 shows.
+
+4 Data read clock of slice 7, run R38
+=====================================
+
+The skew schedule report of R35 gave the data read group 17.7 ps from
+its plan at SS, on the read clock of slice 7, against 15 ps. At the tree
+no tree net near that pin let its tap land earlier than 25.0 ps late, and
+the trim on extracted wires reached the largest LVT tap at 17.4 ps::
+
+    trim u_bufmgr.u_data_ram[7].u_macro/rclk      BUFx12f_ASAP7_75t_L    to BUFx12f_ASAP7_75t_L    error   17.4 slew  43.6
+
+The trim now gives a tap that is still more than 10 ps late at the end
+of the size ladder the SLVT twin of its buffer (commit ae3e768), which
+releases 1.0 to 1.4 never reach: they end the ladder within 8.5 ps. R37
+rebuilt the grade, release 1.0 and the compact derivative in a clean
+clone of ae3e768, to their recorded hashes (DEF 984c4654..., f629a549...
+and 439eb7f8..., netlists d0291175..., c500619d... and 8058aa75...). R38 is release 1.5 rebuilt with
+it, from the global route on::
+
+    trim u_bufmgr.u_data_ram[7].u_macro/rclk      BUFx12f_ASAP7_75t_SL   to BUFx12f_ASAP7_75t_SL   error   13.4 slew  43.5
+
+The first ``make signoff-lp SIGNOFF_RECORD=--record`` on R38 gave SIGNOFF
+PASS from the sign-off command with 29 checks (antenna, rebuilt, levels,
+faults and record not applicable), every target of the target check met,
+and the power targets met. Three own steps failed: the scan flush and the
+four-state reset run had no model of the ICGx8DC, which the 1.5 bench
+holds and the released file lists did not name, and the LEF comparison
+found no LEF of release 1.1 in the project's folder. The level now names
+the gate's model in both file lists (commit 96bf2b1),
+the flush and the reset run passed with their self-tests, and the views
+of release 1.1 were built. R39 is the whole ``make signoff-lp
+SIGNOFF_RECORD=--record`` again on the same layout.
+
+    SIGNOFF PASS mlb_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    group data_rclk, worst pin against plan, slow       13.6 ps    within 15 ps  met
+    hold buffers, share of standard-cell area           4.61% (4055)    < 8%  met
+    SLVT share of cells                                 3.9% (1589 of 40453)   <= 35%  met
+    PASS: line rate 91.022 mW, limit 92.076 mW
+    PASS: idle 5.177 mW, limit 18.298 mW
+    PASS: quarter load 28.211 mW, limit 39.722 mW
+
+The sign-off figures of R38 are listed below.
+
+================================== ===================================
+Figure                             R38
+================================== ===================================
+Setup, SS, func and shift          +15.8, +1,985.8 ps
+Hold, SS, TT and FF                +25.5, +15.3, +5.1 ps
+``core_clk`` insertion, mean and   221.2, 259.4 ps
+latest at SS
+``core_clk`` skew, SS              34.1 ps (schedule report)
+``cfg_clk`` against ``core_clk``   -12.5 ps at SS
+Hold buffers                       4,055, 4.61%
+Placed cells, standard-cell area   40,453, 7,184.5 um2
+Clock gates                        590: 20 ICGx8DC, 8 bucket level,
+                                   562 from synthesis
+Static IR drop                     0.93%
+Power, line rate, idle, quarter    91.022, 5.177, 28.211 mW
+load (TT)
+Hand-off arcs                      2,823 within 3 ps at SS and FF,
+                                   none waived
+================================== ===================================

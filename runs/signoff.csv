@@ -84,3 +84,20 @@ mlb_fast,setup_slack_ns,0.019589
 mlb_fast,synth_cells,31207
 mlb_fast,timed_endpoints,51578
 mlb_fast,wire_length_um,296691
+mlb_lp,bench_first_beat_latency_cycles,8
+mlb_lp,bench_grant_to_beat_cycles,2
+mlb_lp,bench_intake_gbps,640
+mlb_lp,bench_loopback_gbps,640
+mlb_lp,cell_area_um2,7184.46
+mlb_lp,core_area_um2,17193.7
+mlb_lp,die_area_um2,18923.7
+mlb_lp,excepted_endpoints,296
+mlb_lp,exceptions,16
+mlb_lp,hold_slack_ns,0.005112
+mlb_lp,max_delays_ns,10.6
+mlb_lp,period_ns,0.8
+mlb_lp,power_mw,79.3709
+mlb_lp,setup_slack_ns,0.015779
+mlb_lp,synth_cells,31991
+mlb_lp,timed_endpoints,51632
+mlb_lp,wire_length_um,297040
