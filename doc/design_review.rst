@@ -887,9 +887,9 @@ fix and the run that shows it.
      - medium
      - No fix of the flow was found that keeps releases 1.0 to 1.4 as
        built. The layout of R35, with the bucket level gates, came out
-       with 4.61% hold buffers and meets the target by 1.048 mW. The
-       margin rests partly on that placement.
-     - power report of runs R34 and R35
+       with 4.61% hold buffers and meets the target by 1.048 mW, and that
+       of R38 by 1.054 mW. The margin rests partly on that placement.
+     - power report of runs R34, R35 and R38
    * - L-5
      - Synthesis gave the bucket levels no gate when they were held under
        an enable, because the enable carries ``core_rst``, whose path from
@@ -901,3 +901,14 @@ fix and the run that shows it.
        gates are, with the rate in place of the cap test so that the
        enable settles early (Section 16.4).
      - bucket level proof; placed enable slack +185.9 ps or more
+   * - L-6
+     - On the layout of R35 the read clock of data slice 7 stayed 17.4 ps
+       late after the trim with the largest LVT tap, and its group missed
+       the 15 ps tolerance at SS. At the tree no tree net near that pin
+       let it land earlier than 25.0 ps late.
+     - medium
+     - The trim gives a tap still more than 10 ps late at the end of its
+       size ladder the SLVT twin of its buffer. Releases 1.0 to 1.4 end
+       the ladder within 8.5 ps and keep their taps.
+     - run R38: 13.6 ps at SS; run R37: releases 1.0, 1.2 and 1.4 at
+       their recorded hashes

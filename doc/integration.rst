@@ -644,6 +644,78 @@ agree with the routed netlist's timing within 3 ps at SS and FF but for
 three waived arcs: the setup of ``axil_rready`` at SS (+3.34 ps), as in
 release 1.0, and the hold of ``mir_tuser[31]`` and ``[32]``, where the
 models ask 12.3 and 13.1 ps (SS) and 4.5 and 5.0 ps (FF) more than the
-netlist needs. The cause of the latter was not found, and the models are
-pessimistic there. The cell keeps the name ``mlb``, and a chip takes one
-of the grades, never both.
+netlist needs. The router's timer, which writes the models, times an
+AO32x1 arc on the path into ``u_intake.head_user[31]`` 14 ps faster than
+the netlist's timer does, so the models are pessimistic there (design
+review G-7). The cell keeps the name ``mlb``, and a chip takes one of the
+grades, never both.
+
+14 Low-power revision, release 1.5
+==================================
+
+Release 1.5 is release 1.4 with the clock of each register-file port and
+of each token bucket's level gated while idle. Its outline, pins, pin
+order, supply straps, clocks, port budgets and LEF are those of release
+1.4, so Sections 13.1 and 13.4 hold for it unchanged. The figures below
+come from run R38 on its layout.
+
+14.1 Power
+----------
+
+The block's power at TT in the three workloads of the MLB block
+specification, Section 16.5, is listed below in mW, with release 1.4 on
+the layout of run R27 beside it. The register files' views are typical
+only, so the figures are estimates.
+
+============ ============ ============ ======= ========== ========== ======= =======
+Workload     Release 1.4  Release 1.5  Clock   Sequential Combin.    Macro   Leakage
+============ ============ ============ ======= ========== ========== ======= =======
+Line rate    91.841       91.022       5.233   9.877      6.888      69.024  1.329
+Idle         73.192       5.177        2.330   1.463      0.094      1.289   1.331
+Quarter load 79.444       28.211       3.173   3.976      2.721      18.341  1.329
+============ ============ ============ ======= ========== ========== ======= =======
+
+The clock, sequential, combinational and macro columns add up to release
+1.5's figure, and the leakage column is the part of it that is leakage.
+
+A chip can budget an MLB by its mirror load: about 5.2 mW with no
+traffic, 28.2 mW at one intake beat in four and 91.0 mW at line rate.
+The register files' address, data and mask buses are charged no internal
+power by the power check, about 3.8 mW at line rate and 5.5 mW at
+quarter load on either release, so a budget should add that.
+
+14.2 Insertion delay
+--------------------
+
+The insertion delay of each clock, from the skew schedule report of the
+final layout, is listed below. The ``cfg_clk`` tree is 12.5 ps (SS),
+10.1 ps (TT) and 8.2 ps (FF) ahead of the ``core_clk`` tree at the mean,
+within the 30 ps budget.
+
+========= ======== ========= =========== =========
+Clock     Corner   Mean      Latest      Skew
+========= ======== ========= =========== =========
+core_clk  SS       221.2 ps  259.4 ps    34.1 ps
+core_clk  TT       163.4 ps  189.6 ps    25.1 ps
+core_clk  FF       131.4 ps  151.7 ps    21.9 ps
+cfg_clk   SS       208.7 ps  240.0 ps    32.2 ps
+cfg_clk   TT       153.3 ps  174.1 ps    21.1 ps
+cfg_clk   FF       123.2 ps  139.3 ps    16.6 ps
+tod_clk   SS       97.8 ps   108.9 ps    4.6 ps
+tod_clk   TT       71.3 ps   79.1 ps     3.5 ps
+tod_clk   FF       57.1 ps   63.2 ps     3.0 ps
+========= ======== ========= =========== =========
+
+The ``core_clk`` insertion delay is 14.6 ps shorter at SS than in release
+1.4 (235.8 ps), so a chip that takes release 1.5 in place of 1.4 must
+balance the spine to these figures.
+
+14.3 Views
+----------
+
+``make handoff-1.5`` writes the views of Section 10 from the layout into
+``build/lp/handoff`` and reads them back. The LEF equals that of release
+1.1 byte for byte. The 2,823 port arcs of the func models agree with the
+routed netlist's timing within 3 ps at SS and FF, with no arc waived. The
+gates change no port: every gate
+and its enable lie inside the block.

@@ -20,7 +20,7 @@ chip this means:
 
 - Power: the block draws 5.2 mW when idle and 28.2 mW at one intake beat
   in four, against 73.2 and 79.4 mW for release 1.4, and 91.0 mW at line
-  rate, against 91.8 mW. The chip's power budget for an MLB can follow
+  rate, against 91.8 mW (run R38). The chip's power budget for an MLB can follow
   its mirror load instead of its line rate. The figures below are at TT.
 - Clocks and budgets: as release 1.4 (MLB integration notes, Section 13.1).
 - Views: the LEF equals that of release 1.1 byte for byte. The timing
@@ -39,10 +39,10 @@ after the configuration of their cases (specification, Section 16.5).
 ============ ============ ============ ============ ===================
 Workload     Release 1.4  Release 1.5  1.5 of 1.4   Limit
 ============ ============ ============ ============ ===================
-Line rate    91.841       91.028       99.1%        92.076
-Idle         73.192       5.175        7.1%         18.298 (25%)
+Line rate    91.841       91.022       99.1%        92.076
+Idle         73.192       5.177        7.1%         18.298 (25%)
 Quarter load 79.444       28.211       35.5%        39.722 (50%)
-Whole run    89.437       79.376       88.8%        shown
+Whole run    89.437       79.371       88.7%        shown
 ============ ============ ============ ============ ===================
 
 At idle 1.3 mW of what remains is the register files' leakage, 2.3 mW the
@@ -53,7 +53,8 @@ an idle pipeline and scale linearly between the quarter-load and
 line-rate figures, which the runs bound at the two ends.
 
 The groups of flops that still have no gate at idle are listed below,
-with their power at idle from the per-instance report of run R35.
+with their power at idle from the per-instance report of run R35, whose
+idle figure is within 0.002 mW of run R38's.
 
 ================================= ====== ========= ===============================================
 Group                             Flops  Idle, mW  Reason
@@ -75,8 +76,9 @@ Other flops                       257    0.396     smaller groups
 The 865 flops of ``core_clk`` without a gate take 1.362 mW at idle, and
 the ``core_clk`` buffers ahead of every gate 1.80 mW.
 
-Its figures come from runs R31 to R37 (``runs/r31_lp_layouts.rst``,
-``runs/r33_power_baseline.rst``, ``runs/r35_power_report.rst``). The
+Its figures come from runs R31 to R39 (``runs/r31_lp_layouts.rst``,
+``runs/r33_power_baseline.rst``, ``runs/r38_power_report.rst``). R38 and
+R39 are ``make signoff-lp`` on its final layout in the project's folder. The
 release holds the items listed below. The views are built from the
 commit and are not committed.
 
@@ -555,10 +557,10 @@ release 1.4.
 The items below pass their targets but limit what was checked for
 release 1.5.
 
-- The line-rate power meets its limit by 1.048 mW on the layout of R35,
+- The line-rate power meets its limit by 1.054 mW on the layout of R38,
   whose hold buffers came out at 4.61% of the cell area. R34, with the
-  same flow and without the bucket level gates, took 1,140 more hold
-  buffers, because the intake's head-register branch arrived 12.8 ps
+  flow before the bucket level gates and the SLVT tap, took 1,140 more
+  hold buffers, because the intake's head-register branch arrived 12.8 ps
   later at FF, and missed the limit by 0.158 mW (design review L-4). A
   new placement can move the figure by that much.
 - The power check counts the register files' clock and single-bit pins,
