@@ -157,3 +157,21 @@ load (TT)
 Hand-off arcs                      2,823 within 3 ps at SS and FF,
                                    none waived
 ================================== ===================================
+
+R39 ran ``make signoff-lp SIGNOFF_RECORD=--record`` again on the layout
+of R38, in the project's folder at commit 5db0c6d, whose layout inputs
+equal those of ae3e768. It gave SIGNOFF PASS with the same 29 checks and
+figures, and every own script and self-test passed, in 41 minutes: the
+scan flush of the 16 chains on the routed netlist, the four-state reset
+run, the target, clock slew, path and hand-off reports (2,823 arcs
+within 3 ps at SS and FF, none waived), the spare cells, the pin file and
+the LEF against release 1.1 (byte for byte the same), the enable proof (20
+of 20 ports, 32.6 s) and the bucket level proof (2,844 of 2,844 cells)
+with their damaged copies, the DR-19 case, the gates' enable slack
+(+122.8 ps setup and +164.3 ps hold at SS, +431.1 and +89.8 ps at FF),
+the power runs of both releases and the power report with its self-test.
+
+R40 is ``make signoff-lp-release`` on the same layout::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlb_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -65,6 +65,8 @@ R35   8dc5085 1.5 route        +12.5       +1,987.9    0     +5.4      4        
 R36   2141d8e make signoff     see record  see record  0     see rec.  n/a      0     n/a              `R36 <r36_make_signoff.rst>`_
 R37   ae3e768 1.0, 1.2, 1.4    n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R37 <r31_lp_layouts.rst>`_
 R38   ae3e768 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R38 <r31_lp_layouts.rst>`_
+R39   5db0c6d 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R39 <r31_lp_layouts.rst>`_
+R40   5db0c6d 1.5 release      +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R40 <r31_lp_layouts.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -113,4 +115,13 @@ the layout of R27, with the power scripts of commit 490b262, which gave
 the same figures in two sessions. R34 adds the ``cfg_clk`` balance fix
 and the wider reroute, and R35 the bucket level gates. Their synthesis
 area is that of the 1.5 netlist, and their timing the project's own on
-the extraction of each final layout.
+the extraction of each final layout. R36 is the ``make signoff`` of a
+clean clone of 2141d8e, whose figures are in its record. R37 is the
+rebuild of the grade, release 1.0 and the compact derivative with the
+final flow scripts, which gave their recorded hashes. R38 is the first
+``make signoff-lp`` with the SLVT tap on data slice 7's read clock, whose
+own scan flush, reset run and LEF comparison failed for want of the
+gate's model and of the views of release 1.1, R39 the whole ``make
+signoff-lp SIGNOFF_RECORD=--record`` again on the same layout, and R40 the
+release run on it, each in the project's folder. Their timing is that of
+the sign-off command.
