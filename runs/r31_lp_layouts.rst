@@ -159,8 +159,11 @@ Hand-off arcs                      2,823 within 3 ps at SS and FF,
 ================================== ===================================
 
 R39 ran ``make signoff-lp SIGNOFF_RECORD=--record`` again on the layout
-of R38, in the project's folder at commit 5db0c6d, whose layout inputs
-equal those of ae3e768. It gave SIGNOFF PASS with the same 29 checks and
+of R38, in the project's folder, started at commit 16b73a7, whose layout
+inputs equal those of ae3e768. Its power report step ran with the script
+of 2133edc, committed during the run, which counts each instance behind
+the gates once; the other commits during the run changed comments and
+documents alone. It gave SIGNOFF PASS with the same 29 checks and
 figures, and every own script and self-test passed, in 41 minutes: the
 scan flush of the 16 chains on the routed netlist, the four-state reset
 run, the target, clock slew, path and hand-off reports (2,823 arcs

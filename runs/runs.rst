@@ -65,7 +65,7 @@ R35   8dc5085 1.5 route        +12.5       +1,987.9    0     +5.4      4        
 R36   2141d8e make signoff     see record  see record  0     see rec.  n/a      0     n/a              `R36 <r36_make_signoff.rst>`_
 R37   ae3e768 1.0, 1.2, 1.4    n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R37 <r31_lp_layouts.rst>`_
 R38   ae3e768 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R38 <r31_lp_layouts.rst>`_
-R39   5db0c6d 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R39 <r31_lp_layouts.rst>`_
+R39   16b73a7 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R39 <r31_lp_layouts.rst>`_
 R40   5db0c6d 1.5 release      +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R40 <r31_lp_layouts.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
