@@ -124,6 +124,18 @@ $(LP_GATE_DIR)/gates_%.rpt: $(LP_DIR)/final/mlb.odb $(LP_DIR)/final/mlb.spef flo
 	    GATE_REPORT=$@ LEVEL=mlb_lp BUILD_DIR=$(LP_DIR) SDC_FUNC=$(FAST_SDC) \
 	    $(call run_layout,flow/gate_slack.tcl) > $(@D)/gates_$*.log 2>&1 || { tail -20 $(@D)/gates_$*.log; exit 1; }
 
+# The same on the placed database before the trees, with ideal clocks and
+# wires estimated from placement, and where each gate stands
+$(LP_GATE_DIR)/gates_placed_ss.rpt: $(LP_DIR)/place/8_detail.odb flow/gate_slack.tcl flow/libraries.tcl $(FAST_SDC)
+	@mkdir -p $(@D)
+	GATE_CORNER=slow GATE_DB=$< GATE_SPEF=placement GATE_REPORT=$@ LEVEL=mlb_lp BUILD_DIR=$(LP_DIR) SDC_FUNC=$(FAST_SDC) \
+	    $(call run_layout,flow/gate_slack.tcl) > $(@D)/gates_placed_ss.log 2>&1 || { tail -20 $(@D)/gates_placed_ss.log; exit 1; }
+
+.PHONY: lp-gate-placed
+lp-gate-placed: $(LP_GATE_DIR)/gates_placed_ss.rpt
+	@grep '^placed ' $(LP_GATE_DIR)/gates_placed_ss.log
+	$(PYTHON) scripts/check_gate_slack.py $<
+
 lp-gate-slack: $(LP_GATE_DIR)/gates_ss.rpt $(LP_GATE_DIR)/gates_ff.rpt
 	$(PYTHON) scripts/check_gate_slack.py $^ | tee $(LP_GATE_DIR)/check.txt
 

@@ -178,3 +178,34 @@ R40 is ``make signoff-lp-release`` on the same layout::
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS mlb_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+5 Gates before the trees
+========================
+
+``make lp-gate-placed`` times the enable of each register-file gate on
+the placed database of R38, before the trees, with ideal clocks and wires
+estimated from placement, and gives where each gate stands. Every gate
+is an ICGx8DC in LVT. The placer put 19 of the 20 gates within 4.0 to
+17.5 um of their pins, along the north strip, and the link read gate
+118.5 um away near the logic of its enable. The clock-tree stage then
+moves each gate beside its pin. The figures at SS are listed below.
+
+================================ ============ ============= ============
+Gates                            Distance     Setup slack   Hold slack
+================================ ============ ============= ============
+Data read, 8 slices              4.5 to 17.1  +503.5 ps or  +140.6 ps or
+                                 um           more          more
+Data write, 8 slices             4.0 to 17.5  +68.5 ps      +179.4 ps or
+                                 um           (slice 1)     more
+Link read, link write            118.5, 12.5  +308.6,       +135.8,
+                                 um           +584.6 ps     +97.9 ps
+Statistics read and write        4.4, 4.0 um  +173.0 ps or  +198.7 ps or
+                                              more          more
+================================ ============ ============= ============
+
+With ideal clocks each enable is timed against the clock edge at the
+gate, so the gate's place in the schedule (38 ps ahead of its pin, 78 ps
+for the data reads) is still to come out of these figures. The data
+write gate of slice 1 then keeps +30.5 ps, and every other gate more.
+On the final layout the worst enable slack is +122.8 ps for setup and
++164.3 ps for hold at SS (R39).
