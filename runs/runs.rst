@@ -62,7 +62,7 @@ R32   52f81a7 1.5 route        +7.8        n/a         0     +1.7      n/a      
 R33   490b262 power baselines  n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R33 <r33_power_baseline.rst>`_
 R34   b68bbb4 1.5 route        +10.2       +1,991.3    0     +4.1      n/a      0     5,432.9          `R34 <r31_lp_layouts.rst>`_
 R35   8dc5085 1.5 route        +12.5       +1,987.9    0     +5.4      4        0     5,490.5          `R35 <r31_lp_layouts.rst>`_
-R36   2141d8e make signoff     see record  see record  0     see rec.  n/a      0     n/a              `R36 <r36_make_signoff.rst>`_
+R36   2141d8e make signoff     n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R36 <r36_make_signoff.rst>`_
 R37   ae3e768 1.0, 1.2, 1.4    n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R37 <r31_lp_layouts.rst>`_
 R38   ae3e768 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R38 <r31_lp_layouts.rst>`_
 R39   16b73a7 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R39 <r31_lp_layouts.rst>`_
@@ -116,7 +116,9 @@ the same figures in two sessions. R34 adds the ``cfg_clk`` balance fix
 and the wider reroute, and R35 the bucket level gates. Their synthesis
 area is that of the 1.5 netlist, and their timing the project's own on
 the extraction of each final layout. R36 is the ``make signoff`` of a
-clean clone of 2141d8e, whose figures are in its record. R37 is the
+clean clone of 2141d8e, which signed off the first four levels and was
+cut short by its machine's shutdown in the grade's level; its figures
+were not kept. R37 is the
 rebuild of the grade, release 1.0 and the compact derivative with the
 final flow scripts, which gave their recorded hashes. R38 is the first
 ``make signoff-lp`` with the SLVT tap on data slice 7's read clock, whose
