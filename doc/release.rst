@@ -78,8 +78,14 @@ the ``core_clk`` buffers ahead of every gate 1.80 mW.
 
 Its figures come from runs R31 to R39 (``runs/r31_lp_layouts.rst``,
 ``runs/r33_power_baseline.rst``, ``runs/r38_power_report.rst``). R38 and
-R39 are ``make signoff-lp`` on its final layout in the project's folder. The
-release holds the items listed below. The views are built from the
+R39 are ``make signoff-lp`` on its final layout in the project's folder.
+The release is commit 128543e, whose checks ran on a clean checkout of
+that commit: ``make signoff`` of all six levels with the figures recorded
+(run R41, SIGNOFF PASS for each level, releases 1.0 to 1.4 at their
+recorded hashes and release 1.5 at the figures of R38), and ``make
+signoff-lp-release`` on the same layout (run R42, SIGNOFF PASS with
+nothing open; ``runs/r41_make_signoff.rst``). The release holds the
+items listed below. The views are built from the
 commit and are not committed.
 
 =============================== ==============================================================

@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. r41_make_signoff.rst    make signoff of six levels, and release 1.5 from a clone
+.. ===========================================================================
+
+============================================
+R41 and R42 make signoff with release 1.5
+============================================
+
+R41 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+128543e with an empty HOME, in a folder of its own, with a CI run beside
+it for its first 14 minutes. The commits after 128543e change the README
+and the runs record alone. The target rebuilds every level from its
+sources and signs each off in turn: release 1.0 (``mlb``), the ECO of
+release 1.1 (``mlb_eco``), the compact derivative (``mlb_compact``), its
+metal-only ECO (``mlb_compact_eco``), the 1.25 GHz grade (``mlb_fast``)
+and release 1.5 (``mlb_lp``). It exited 0 after 178.6 minutes
+(``real 178m35.745s``).
+
+The verdicts and the sign-off figures of each level are listed below.
+Timing is the sign-off command's at SS; hold is the worst over the
+corners (FF); power is the whole workload run at TT.
+
+=================== ======================== ========= ========= ====== ======== ============ ========
+Level               Sign-off command         Setup     Shift     Hold   Cells    Cell area    Power
+                                             (ps)      (ps)      (ps)            (um2)        (mW)
+=================== ======================== ========= ========= ====== ======== ============ ========
+``mlb``             SIGNOFF PASS, 27 checks  +16.2     +1,963.1  +3.4   39,870   7,100.5      80.478
+``mlb_eco``         SIGNOFF PASS, 28 checks  +16.2     +1,964.7  +3.4   39,871   7,100.6      80.478
+``mlb_compact``     SIGNOFF PASS, 27 checks  +19.1     +1,921.3  +5.0   39,882   7,092.5      80.886
+``mlb_compact_eco`` SIGNOFF PASS, 28 checks  +19.0     +1,921.9  +5.0   39,882   7,092.5      80.886
+``mlb_fast``        SIGNOFF PASS, 28 checks  +19.6     +1,971.2  +5.1   40,248   7,158.5      89.437
+``mlb_lp``          SIGNOFF PASS, 28 checks  +15.8     +1,985.8  +5.1   40,453   7,184.5      79.371
+=================== ======================== ========= ========= ====== ======== ============ ========
+
+In the clone the lock check is not applicable, since there is nothing
+to compare against beside it, so each level has one check fewer than
+its run in the project's folder. ``signoff lock`` passed in the
+project's folder in the same session (86 locked files, none missing or
+changed).
+
+Every project script on each of the six layouts passed: the scan flush of
+the routed netlist, the four-state reset run, the target check, the
+clock slew, clock tree and path reports, the hand-off views with their
+read-backs and the routed picture, and for the grade and release 1.5 the
+spare cells, the pin file and the LEF against release 1.1. Every
+self-test failed on its damaged input as it must (59 such lines in the
+log). For release 1.5 the target also ran:
+
+- the LEF of release 1.5, byte for byte that of release 1.1;
+- the enable proof, 20 of 20 ports, and its three damaged copies (link
+  read, statistics write, statistics read clock), each failing;
+- the bucket level proof, 2,844 of 2,844 cells, and the copy without
+  the charge term, 144 cells unproven;
+- the DR-19 case ``slice_ends``, passing on the sources and failing on
+  the copy whose data writes are gated per slice, at byte 72 of a copy
+  of 65 bytes;
+- the gates' enable slack, +122.8 ps setup and +164.3 ps hold at SS,
+  +431.1 and +89.8 ps at FF, and its self-test;
+- the hand-off arcs, 2,823 within 3 ps at SS and FF, none waived;
+- the power runs of releases 1.4 and 1.5 and the power report, with its
+  self-test:
+
+::
+
+    PASS: line rate 91.022 mW, limit 92.076 mW
+    PASS: idle 5.177 mW, limit 18.298 mW
+    PASS: quarter load 28.211 mW, limit 39.722 mW
+
+Releases 1.0 to 1.4 rebuilt to their recorded hashes (DEF and netlist):
+1.0 f629a549.../c500619d..., 1.1 c8b6ae67.../3411711e..., 1.2
+439eb7f8.../8058aa75..., 1.3 a25ccff9.../9f56301d..., and 1.4
+984c4654.../d0291175.... Release 1.5 rebuilt to the figures of R38 and
+R39 in every item above. Its DEF and netlist are 347e5b65.../1c0f9048...;
+the hashes of R38's layout were not kept, so the two are compared by
+their figures only. The recorded rows of ``runs/signoff.csv`` written by
+R41 equal those of the commit byte for byte.
+
+R42 is ``make signoff-lp-release``, the release run of the sign-off
+command on the layout of R41, in the same clone:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlb_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+It exited 0 after 25.6 minutes with nothing open: the record within 2%
+of the rows R41 wrote on 19 of 19 items. As in R41, the lock check had
+nothing to compare in the clone.
