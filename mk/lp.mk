@@ -183,6 +183,8 @@ signoff-lp: lp
 	$(MAKE) --no-print-directory power-1.5 || failed=1; \
 	$(MAKE) --no-print-directory power-report || failed=1; \
 	$(MAKE) --no-print-directory power-report-selftest || failed=1; \
+	$(MAKE) --no-print-directory lp-ir-trace || failed=1; \
+	$(MAKE) --no-print-directory lp-ir-trace-selftest || failed=1; \
 	$(MAKE) --no-print-directory lp-pictures || failed=1; \
 	exit $$failed
 

@@ -5,7 +5,7 @@
 # Included after fast.mk and lp.mk: FAST_CONFIG, LP_CONFIG, FAST_DIR, LP_DIR,
 # LP_SRC, BUILD_DIR, PYTHON and SIGNOFF must be set.
 
-.PHONY: power-1.4 power-1.5 power-report power-baseline-report power-report-selftest
+.PHONY: power-1.4 power-1.5 power-report power-baseline-report power-report-selftest lp-ir-trace lp-ir-trace-selftest
 
 # ----------------------------------------------------------------------------
 # Workloads and windows
@@ -183,3 +183,51 @@ power-report-selftest: scripts/power_report.py scripts/power_config.py
 	@grep '^FAIL: .*instances.tsv: No such file' $(POWER_SELFTEST)/missing.log || \
 	    { cat $(POWER_SELFTEST)/missing.log; echo "the missing table was not reported"; exit 1; }
 	@echo "power_config failed on a base that is not TOML, and power_report on a 1.5 idle figure above its limit, a line cut short and a missing table, as they must"
+
+# ----------------------------------------------------------------------------
+# Static IR drop at line rate, and its worst instance traced to the grid
+# ----------------------------------------------------------------------------
+
+# The sign-off run charges the grid with the whole workload run. The line
+# rate target of specification Section 16.6 is taken in the bench's steady
+# window, so the IR check also runs on the line-rate configuration, in a
+# folder of its own.
+IR_LINE_RATE_DIR := $(BUILD_DIR)/signoff/ir-1.5-workload
+IR_TRACE_DIR     := $(POWER_DIR)/ir_trace
+
+$(IR_LINE_RATE_DIR)/report.json: $(POWER_DIR)/1.5-workload/$(notdir $(LP_CONFIG)) $(wildcard $(LP_DIR)/final/mlb.def)
+	@test -f $(LP_DIR)/final/mlb.def || { echo "no final layout of release 1.5; run make lp first"; exit 1; }
+	@mkdir -p $(IR_TRACE_DIR)
+	$(SIGNOFF) run $< --only power,ir -j $(POWER_RUN_JOBS) --out $(@D) > $(IR_TRACE_DIR)/line_rate.log 2>&1 || \
+	    { tail -20 $(IR_TRACE_DIR)/line_rate.log; rm -f $@; exit 1; }
+	@tail -3 $(IR_TRACE_DIR)/line_rate.log
+
+# The worst instance of each rail, in the sign-off run and at line rate
+lp-ir-trace: $(IR_LINE_RATE_DIR)/report.json scripts/ir_trace.py
+	@test -d $(LP_DIR)/signoff/full/ir || { echo "no IR run of the sign-off: run make signoff-lp first"; exit 1; }
+	@mkdir -p $(IR_TRACE_DIR)
+	$(PYTHON) scripts/ir_trace.py --def $(LP_DIR)/final/mlb.def --ir $(LP_DIR)/signoff/full/ir | tee $(IR_TRACE_DIR)/whole.txt
+	$(PYTHON) scripts/ir_trace.py --def $(LP_DIR)/final/mlb.def --ir $(IR_LINE_RATE_DIR)/ir | tee $(IR_TRACE_DIR)/line_rate.txt
+
+# The trace must fail on a node line cut short, a log without its supply
+# voltage, a worst node that disagrees with the log, and a DEF without
+# the stripes of VSS.
+lp-ir-trace-selftest: scripts/ir_trace.py
+	@test -d $(LP_DIR)/signoff/full/ir || { echo "no IR run of the sign-off: run make signoff-lp first"; exit 1; }
+	@rm -rf $(IR_TRACE_DIR)/selftest && mkdir -p $(IR_TRACE_DIR)/selftest
+	@set -e; cd $(IR_TRACE_DIR)/selftest; \
+	for damage in cut supply worst; do mkdir $$damage; cp $(abspath $(LP_DIR))/signoff/full/ir/V*.log $(abspath $(LP_DIR))/signoff/full/ir/V*.voltage.csv $$damage/; done; \
+	sed -i '3s/,[^,]*$$//' cut/VDD.voltage.csv; \
+	sed -i '/^Supply voltage/d' supply/VDD.log; \
+	sed -i 's/^Worstcase IR drop *: .*/Worstcase IR drop: 1.00e-03 V/' worst/VSS.log; \
+	awk '/^    - VSS [(]/{skip=1} skip && /;[ ]*$$/{skip=0; next} !skip' $(abspath $(LP_DIR))/final/mlb.def > no_vss.def
+	@for damage in cut supply worst; do \
+	    if $(PYTHON) scripts/ir_trace.py --def $(LP_DIR)/final/mlb.def --ir $(IR_TRACE_DIR)/selftest/$$damage \
+	            > $(IR_TRACE_DIR)/selftest/$$damage.log; then \
+	        echo "ir_trace passed the damage $$damage"; exit 1; fi; \
+	    tail -1 $(IR_TRACE_DIR)/selftest/$$damage.log; \
+	done
+	@if $(PYTHON) scripts/ir_trace.py --def $(IR_TRACE_DIR)/selftest/no_vss.def --ir $(LP_DIR)/signoff/full/ir \
+	        > $(IR_TRACE_DIR)/selftest/no_vss.log; then echo "ir_trace passed a DEF without VSS stripes"; exit 1; fi
+	@tail -1 $(IR_TRACE_DIR)/selftest/no_vss.log
+	@echo "ir_trace failed on a node line cut short, a log without its supply, a worst drop unlike the log's and a DEF without VSS stripes, as it must"
