@@ -684,7 +684,37 @@ The register files' address, data and mask buses are charged no internal
 power by the power check, about 3.8 mW at line rate and 5.5 mW at
 quarter load on either release, so a budget should add that.
 
-14.2 Insertion delay
+14.2 Static IR drop
+-------------------
+
+The static IR drop, analysed as in Section 5 with ideal supplies on the
+62 strap pins, is listed below. The sign-off run charges the grid with
+the whole workload run (79.371 mW); the line-rate figure is the IR check
+of the sign-off command on the line-rate configuration, the bench's
+steady window (91.022 mW). Both are on the layout of run R41, whose
+figures equal those of R38, and were traced by ``make lp-ir-trace``.
+
+========== ============ ============ ========= =======================================
+Workload   VDD drop     VSS rise     Of 0.7 V  Worst instance
+========== ============ ============ ========= =======================================
+Whole run  6.48 mV      6.48 mV      0.93%     VDD: the read-clock gate of data slice
+                                               6; VSS: the statistics register file
+Line rate  7.39 mV      7.39 mV      1.06%     the same two
+========== ============ ============ ========= =======================================
+
+The worst ``VDD`` node is the supply pin of the read-clock gate of data
+slice 6, at (287.550, 52.110) um in the top row beside the macro. Its M1
+rail is the top row's followpin at y 52.110 um, a segment from x 264.492
+to 288.954 um between the blockages of the slice columns. The nearest M5
+stripe, at x 289.338 um, ends at y 51.801 um, below that row, 1.8 um away;
+the M6 strap at y 51.657 um lies 0.45 um away and the M7 strap at x
+285.534 um 2.0 um away. The gate sits in the top row of the core. The worst ``VSS`` node is the ground pin of the statistics
+register file at (189.346, 39.888) um, 0.68 um from the M5 stripe at x
+190.026 um, 0.59 um from the M6 strap at y 40.473 um and 2.1 um from the M7
+strap at x 187.246 um. The drop at the top adds to these figures, and the
+macro power rests on typical-only views (Section 9).
+
+14.3 Insertion delay
 --------------------
 
 The insertion delay of each clock, from the skew schedule report of the
@@ -710,7 +740,7 @@ The ``core_clk`` insertion delay is 14.6 ps shorter at SS than in release
 1.4 (235.8 ps), so a chip that takes release 1.5 in place of 1.4 must
 balance the spine to these figures.
 
-14.3 Views
+14.4 Views
 ----------
 
 ``make handoff-1.5`` writes the views of Section 10 from the layout into

@@ -1930,9 +1930,9 @@ buffer of release 1.4 drove, so that pin's switching is not part of the
 allowance. The eight bucket level gates of Section 16.4 are not in the
 allowance.
 
-The table below gives the three power limits.
+The table below gives the targets of the change, the three power limits
+among them.
 
-============ ================================ ===
 ============================================ ================================= ===============================
 Target                                       Limit                             Checked by
 ============================================ ================================= ===============================
@@ -1946,5 +1946,8 @@ Stale bytes (DR-19)                          bytes past a copy's length read   c
 Bucket level gates                           the gated scheduler equals that   bucket level proof
                                              of release 1.4
 Gate enable slack at SS                      >= 0                              sign-off slack
+Static IR drop at line rate                  <= 2% per rail, the worst         sign-off ir on the line-rate
+                                             instance traced to its rail and   configuration, IR trace
+                                             straps
 Every target of release 1.4                  Section 15.5                      as there
 ============================================ ================================= ===============================

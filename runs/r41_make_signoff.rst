@@ -86,3 +86,53 @@ command on the layout of R41, in the same clone:
 It exited 0 after 25.6 minutes with nothing open: the record within 2%
 of the rows R41 wrote on 19 of 19 items. As in R41, the lock check had
 nothing to compare in the clone.
+
+R43 IR drop at line rate
+========================
+
+The sign-off run charges the supply grid with the whole workload run.
+R43 is the IR check of the sign-off command on the line-rate
+configuration of the power runs (the bench's steady 4,000-cycle window),
+``signoff run build/power/1.5-workload/mlb_lp.toml --only power,ir -j 4``
+in its own folder, on the layout of R41 in the same clone, and then
+``make lp-ir-trace lp-ir-trace-selftest`` with the trace script of this
+commit, which R41 did not yet run. ``make signoff-lp`` now runs both.
+
+::
+
+    PASS  power        5 of 5 items passed, 310 s
+    PASS  ir           2 of 2 items passed, 465 s
+    figures: power_mw=91.022
+
+The trace of each run, from ``build/power/ir_trace``:
+
+::
+
+    line rate
+    VDD worst instance u_bufmgr.u_data_ram\[6\].u_read_gate.u_icg/VDD on M1 at (287.550, 52.110) um,
+        0.692612 V, drop 7.39 mV, 1.06% of the supply
+      rail  M1   y 52.110 um, x 264.492 to 288.954 um, 0.000 um away
+      strap M5   x 289.338 um, y 2.407 to 51.801 um, 1.815 um away
+      strap M6   y 51.657 um, x 4.452 to 332.298 um, 0.453 um away
+      strap M7   x 285.534 um, y 2.151 to 54.009 um, 2.016 um away
+    VSS worst instance u_stats.u_stats_ram.u_macro/VSS on M1 at (189.346, 39.888) um,
+        0.007395 V, rise 7.39 mV, 1.06% of the supply
+      strap M5   x 190.026 um, y 26.016 to 53.760 um, 0.680 um away
+      strap M6   y 40.473 um, x 2.886 to 332.106 um, 0.585 um away
+      strap M7   x 187.246 um, y 2.151 to 54.009 um, 2.100 um away
+    whole run: the same two instances, 6.48 mV, 0.93%
+
+The self-test failed on each damaged input, as it must:
+
+::
+
+    IR TRACE FAIL: build/power/ir_trace/selftest/cut/VDD.voltage.csv line 3: 5 fields
+    IR TRACE FAIL: build/power/ir_trace/selftest/supply/VDD.log gives no supply voltage or no worst drop
+    IR TRACE FAIL: VSS: the worst node gives 6.476 mV, the log 1.000 mV
+    IR TRACE FAIL: build/power/ir_trace/selftest/no_vss.def: net VSS has no stripe in SPECIALNETS
+
+The line-rate drop, 1.06% of 0.7 V on each rail, meets the 2% target.
+The worst node of ``VDD`` lies in the top row of the core, on the rail
+segment beside data slice 6's macro, 1.8 um from the nearest M5 stripe,
+which ends below that row. Release 1.4's grade was signed off with the
+whole workload run alone, and its IR drop at line rate was not run.
