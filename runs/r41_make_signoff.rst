@@ -136,3 +136,28 @@ The worst node of ``VDD`` lies in the top row of the core, on the rail
 segment beside data slice 6's macro, 1.8 um from the nearest M5 stripe,
 which ends below that row. Release 1.4's grade was signed off with the
 whole workload run alone, and its IR drop at line rate was not run.
+
+R44 make signoff-lp on the final scripts
+========================================
+
+R44 is ``make signoff-lp SIGNOFF_RECORD=--record`` at commit 3844f95,
+which adds the IR trace at line rate and its self-test to the target, in
+the clone of R41 with its build: the layout's stages, whose stamps are
+content hashes, were not redone. It exited 0 after 38.3 minutes with
+CI running beside it, with SIGNOFF PASS for ``mlb_lp`` (28 checks; lock
+not applicable in the clone) and every own script passing, and each
+self-test failing on its damaged input as it must, the IR trace's among
+them. The hand-off views and the line-rate IR check were up to date from
+R41 and R43 and were not run again. The rows it recorded equal those of
+the commit.
+
+::
+
+    SIGNOFF PASS mlb_lp: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    PASS: line rate 91.022 mW, limit 92.076 mW
+    PASS: idle 5.177 mW, limit 18.298 mW
+    PASS: quarter load 28.211 mW, limit 39.722 mW
+
+The six-level ``make signoff`` was not run again at 3844f95: it takes
+about three hours, and R41 at 128543e differs from it in the IR trace
+steps and in documents alone.

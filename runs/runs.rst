@@ -70,6 +70,7 @@ R40   5db0c6d 1.5 release      +15.8       +1,985.8    0     +5.1      4        
 R41   128543e make signoff     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R41 <r41_make_signoff.rst>`_
 R42   128543e 1.5 release      +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R42 <r41_make_signoff.rst>`_
 R43   128543e 1.5 IR line rate n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R43 <r41_make_signoff.rst>`_
+R44   3844f95 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R44 <r41_make_signoff.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -133,4 +134,5 @@ the sign-off command. R41 is the ``make signoff`` of a clean clone of
 128543e that signs off all six levels in turn, whose row is its
 ``mlb_lp`` run, and R42 the release run on the layout of R41 in the same
 clone. R43 is the IR check at line rate on that layout, with the worst
-instance of each rail traced.
+instance of each rail traced, and R44 the ``make signoff-lp`` of commit
+3844f95 on the build of R41, which adds that trace to the target.
