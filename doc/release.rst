@@ -84,8 +84,12 @@ that commit: ``make signoff`` of all six levels with the figures recorded
 (run R41, SIGNOFF PASS for each level, releases 1.0 to 1.4 at their
 recorded hashes and release 1.5 at the figures of R38), and ``make
 signoff-lp-release`` on the same layout (run R42, SIGNOFF PASS with
-nothing open; ``runs/r41_make_signoff.rst``). The release holds the
-items listed below. The views are built from the
+nothing open; ``runs/r41_make_signoff.rst``). The static IR drop at line
+rate, 1.06% on each rail, comes from run R43 on that layout (MLB
+integration notes, Section 14.2), and ``make signoff-lp`` with its trace
+passed at 3844f95 (run R44). The six-level ``make signoff`` was not run
+again on the commits after 128543e. The release holds the items listed
+below. The views are built from the
 commit and are not committed.
 
 =============================== ==============================================================
