@@ -31,14 +31,14 @@ Cycle N begins at the ``core_clk`` rising edge at 0.4 + 0.8 N ns, since
 the bench's clock rises first after half a period and its cycle count
 steps on every rising edge. The windows are listed below.
 
-============ ======================= ================= ==============
-Workload     Plusargs                Window            Cycles
-============ ======================= ================= ==============
+============ ======================= ================== ==============
+Workload     Plusargs                Window             Cycles
+============ ======================= ================== ==============
 Line rate    ``+test=workload``      382.0 to 3582.0 ns 477 to 4476
 Idle         ``+case=idle``          222.0 to 4254.0 ns 277 to 5316
 Quarter load ``+case=quarter_load``  222.0 to 4254.0 ns 277 to 5316
 Whole run    ``+test=workload``      0 to 5574.9 ns     all
-============ ======================= ================= ==============
+============ ======================= ================== ==============
 
 The line-rate window is the bench's steady window. The bench opens it in
 the first cycle after 200 cycles of unbroken intake and closes it 4,000
