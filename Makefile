@@ -633,3 +633,4 @@ include mk/lp.mk
 include mk/lp_bench.mk
 include mk/lp_proof.mk
 include mk/power.mk
+include mk/deep.mk
