@@ -912,3 +912,91 @@ fix and the run that shows it.
        the ladder within 8.5 ps and keep their taps.
      - run R38: 13.6 ps at SS; run R37: releases 1.0, 1.2 and 1.4 at
        their recorded hashes
+
+6 Release 1.6 deep-buffer derivative
+====================================
+
+The findings below came from a review of the plan of the deep-buffer
+derivative (Section 17 of the MLB block specification) in ordinary
+operation, at limits, stalls and mode changes, and against its timing,
+power and IR budgets. The area, outline, gate count, link entry width,
+first-beat budget, next-head loop margin, admission at 248 cells and the
+idle and quarter-load limits were recomputed and found sound. Each
+finding has its fix and the test or run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-24
+     - Class 2 holds cells 126, 127 and 128 in a row. In cycle t the
+       reader looks up cell 127 with the link select at 0. In t + 1 the
+       entry gives 128, but no lookup is issued, because cell 128 is not
+       yet written or the skid has no space, and address 128 stays on the
+       lines. A select that followed the address would turn to the high
+       macro while neither macro reads, and in t + 2 the loop would take
+       the high macro's output of an earlier read (cell 255, or X after a
+       collision). The reader jumps there, cell 128 is never read, the
+       queue loses its framing and the occupancy drifts.
+     - high
+     - The link select and each slice's data select are registers of
+       cell bit 7 that load only in a cycle in which their read is
+       issued, and the assertions ``link_select_with_lookup`` and
+       ``data_select_with_read`` hold that they change only then
+       (Section 17.3).
+     - the crossing-stall cases of Section 17.3, low to high and high to
+       low, with paced grants and with a reader caught up with a copy
+       still being written; the two assertions; the cover properties
+       ``link_high_read_low_write`` and ``link_low_read_high_write``,
+       which coverage must reach
+   * - DR-25
+     - With a shallow buffer the eight high data macros never open their
+       gates and draw 0.129 mW each, so the level's IR check would pass
+       on figures far below the required 3 mW. A ``power.macro_mw`` in
+       the level's configuration would pass on to the power-target
+       configurations, which differ from it only in workload and window,
+       and put idle far above its 18.298 mW limit.
+     - medium
+     - The level's sign-off configuration sets ``power.macro_mw`` to
+       3.0 mW for the 128x64 register file and 1.5 mW for the 64x64 one,
+       added to every instance, and the three power-target configurations
+       leave the key out. Both figures are recorded (Section 17.7).
+     - the level's sign-off IR check with ``power.macro_mw``, each
+       instance's charged power in the power report; the power runs at
+       line rate, idle and quarter load without the key
+   * - DR-26
+     - The allowance took release 1.5's measured 91.022 mW and added the
+       second link read, nine macros' leakage and 18 gates. It left out
+       the 128 more free-bitmap flops clocked every cycle, the read
+       selects, the second write-data load and the longer clock trees,
+       together 1 to 2 mW, and kept no margin for a new placement, which
+       moved release 1.5's figure by 1.2 mW between runs R34 and R38.
+     - medium
+     - The allowance starts from release 1.5's limit of 92.076 mW, which
+       keeps its 1.054 mW margin, and adds every term of the depth, each
+       derived from the Liberty and the RTL and listed with its source,
+       6.563 mW before the trial and derived again from the trial
+       netlist (Section 17.6).
+     - the line-rate power run of the derivative against the listed
+       allowance, with each port's enable duty in the window
+   * - DR-27
+     - The data read gates hang at -40 ps less the gate's delay. In
+       release 1.5 the read clock of slice 7 could land no earlier than
+       25.0 ps late at the tree and reached 13.6 ps from its plan only
+       with the SLVT tap, the last size of the trim (L-6). The outer data
+       macros of slices 0 and 7 stand about 25 um farther from the middle
+       of the strip, where the early nets run, so no size is left and the
+       group misses its 15 ps tolerance at SS.
+     - medium
+     - The schedule is derived again from the trial. Where the tree
+       cannot bring the end macros within 15 ps of the offset, the offset
+       is derived again from the read address's hold at FF and the read
+       path with its select, or an early branch to the end columns is
+       planned before the tree is built (Section 17.5).
+     - the trial's clock tree and its schedule report, every group within
+       15 ps of its plan

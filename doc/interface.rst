@@ -130,18 +130,18 @@ session's state and the admission decision are both taken on the copy's
 first beat, so a change of ``SESSION_CFG`` or of a threshold during the
 copy does not move its count. Earlier releases counted differently:
 
-========= ===================================================================
-Release   Copies with a length error counted in ``LENGTH_ERRORS``
-========= ===================================================================
-1.0       every copy, whatever its session
-1.1, 1.2  every copy of an enabled session, admitted or dropped
-1.3, 1.4  every admitted copy (its session is then enabled)
-========= ===================================================================
+=========== ===================================================================
+Release     Copies with a length error counted in ``LENGTH_ERRORS``
+=========== ===================================================================
+1.0         every copy, whatever its session
+1.1, 1.2    every copy of an enabled session, admitted or dropped
+1.3 to 1.6  every admitted copy (its session is then enabled)
+=========== ===================================================================
 
 Software tells the releases apart by ``PARAMS`` (Section 5.2): 1.2 and 1.3
 share the ``ID`` value and the compact outline, and differ in
-``PARAMS[15:8]``. Release 1.4 counts as release 1.3 does and reads 1 in
-``PARAMS[15:8]`` too.
+``PARAMS[15:8]``. Releases 1.4 to 1.6 count as release 1.3 does and read
+1 in ``PARAMS[15:8]`` too.
 
 2.3 Sessions, sequence numbers and admission
 --------------------------------------------
@@ -156,11 +156,19 @@ copy leaves a gap.
 
 Admission is decided on the first beat. With occupancy O (cells reserved by
 copies in the buffer or being written) and the class threshold T, a copy of
-class c needing N cells is admitted when O + N <= min(T[c], 120). A
-dropped copy is consumed at full rate, discarded and counted in
-``DROPS[c]``. With the reset thresholds the lowest class, class 0, is
-dropped first. The buffer holds 128 cells, of which 8 are always held as
-the empty tails of the class queues, so 120 carry data.
+class c needing N cells is admitted when O + N <= min(T[c], D), where D is
+the number of cells that carry data. A dropped copy is consumed at full
+rate, discarded and counted in ``DROPS[c]``. With the reset thresholds the
+lowest class, class 0, is dropped first. Eight cells are always held as
+the empty tails of the class queues, so the buffer's depth sets D as
+listed below. Software reads the depth in ``PARAMS[7]`` (Section 5.2).
+
+============ ============= ====== ========================== ==========================
+Release      ``PARAMS[7]`` Cells  Cells that carry data, D   Reset threshold of class c
+============ ============= ====== ========================== ==========================
+1.0 to 1.5   0             128    120                        64 + 8c
+1.6          1             256    248                        128 + 16c
+============ ============= ====== ========================== ==========================
 
 3 Loopback output
 =================
@@ -228,7 +236,7 @@ from the buffer: the packet count gains 1 and the byte count gains L. The
 The block keeps a 64-bit time in ns with a 24-bit fraction. It advances by
 one ``core_clk`` period each cycle and wraps: 14,913,081 / 2^24 ns
 (0.888889 ns) in releases 1.0 to 1.3, and 13,421,773 / 2^24 ns (0.8 ns) in
-release 1.4, the 1.25 GHz grade.
+releases 1.4 to 1.6, which run at 1.25 GHz.
 
 A load is one transfer on ``tod_load_``. The value is held in the
 ``tod_clk`` domain and handed to ``core_clk`` by a four-phase request and
@@ -273,27 +281,43 @@ read of the same register just before it returns the live upper bits.
 The configuration registers (cfg side) are held in ``cfg_clk`` flops and
 reset by ``cfg_rst_n``. The counters and the time (core side) are held in
 the ``core_clk`` domain. Offsets are byte addresses. Bits that a row does
-not list read 0. Releases 1.0 to 1.2 list no field in ``PARAMS[15:8]``,
-so it reads 0 there; release 1.3 gives it the metal revision, 1. Releases
-1.0 to 1.3 list no field in ``PARAMS[31:16]``; release 1.4 gives it the
-core period in ps, 800, so a full read of ``PARAMS`` gives 0x00000040 in
-releases 1.0 to 1.2, 0x00000140 in release 1.3 and 0x03200140 in release
-1.4.
+not list read 0, and a write to them is ignored. Fields of ``PARAMS``
+were added over the releases, and each reads 0 on the releases before
+it, so ``PARAMS`` reads as listed below on each release (with
+``SESSIONS`` at 64).
+
+============ ========== ================ ================= ================= ==============
+Release      ``[6:0]``  ``[7]`` depth    ``[15:8]`` metal  ``[31:16]`` core  Full read
+             sessions                    revision          period in ps
+============ ========== ================ ================= ================= ==============
+1.0 to 1.2   64         0 (128 cells)    0                 0                 0x00000040
+1.3          64         0 (128 cells)    1                 0                 0x00000140
+1.4, 1.5     64         0 (128 cells)    1                 800               0x03200140
+1.6          64         1 (256 cells)    1                 800               0x032001C0
+============ ========== ================ ================= ================= ==============
 
 The rates of ``CLASS_RATE`` and ``RESERVED_RATE`` are counted in
-``core_clk`` cycles, so one setting gives 11.1% more bandwidth on release
-1.4 (0.8 ns) than on releases 1.0 to 1.3 (0.8889 ns). Software that reads
-a non-zero core period in ``PARAMS[31:16]`` scales the rates by it.
+``core_clk`` cycles, so one setting gives 11.1% more bandwidth on releases
+1.4 to 1.6 (0.8 ns) than on releases 1.0 to 1.3 (0.8889 ns). Software
+that reads a non-zero core period in ``PARAMS[31:16]`` scales the rates by
+it.
+
+``CLASS_THRESH`` and ``OCCUPANCY`` are one bit wider on release 1.6,
+whose buffer holds 256 cells (Section 2.3). On releases 1.0 to 1.5 bit 7
+of ``CLASS_THRESH`` is not stored, so a write of 200 keeps 72, which
+reads back and acts as the threshold. Software that serves every
+release reads ``PARAMS[7]`` before it writes a threshold above 127.
 
 =============== ============== ==== ===== ==========================================================
 Offset          Name           Side Acc   Fields (reset value)
 =============== ============== ==== ===== ==========================================================
 0x0000          ID             cfg  RO    0x4D4C4231 ('MLB1')
-0x0004          PARAMS         cfg  RO    [6:0] SESSIONS, [15:8] metal revision: 1 in releases 1.3
-                                          and 1.4, 0 in releases 1.0 to 1.2, [31:16] core period
-                                          in ps: 800 in release 1.4, 0 in releases 1.0 to 1.3
+0x0004          PARAMS         cfg  RO    [6:0] SESSIONS, [7] depth, [15:8] metal revision,
+                                          [31:16] core period in ps, by release as listed above
 0x0008          STATUS         cfg  RO    [0] core running (not in reset or clearing)
-0x0010 + 4c     CLASS_THRESH c cfg  RW    [6:0] threshold in cells, 121 to 127 act as 120 (64 + 8c)
+0x0010 + 4c     CLASS_THRESH c cfg  RW    releases 1.0 to 1.5: [6:0] threshold in cells, 121 to
+                                          127 act as 120 (64 + 8c); release 1.6: [7:0] threshold
+                                          in cells, 249 to 255 act as 248 (128 + 16c)
 0x0030 + 4c     CLASS_WEIGHT c cfg  RW    [7:0] copies per round (1)
 0x0050 + 4c     CLASS_RATE c   cfg  RW    [15:0] rate in 1/256 byte per cycle (0),
                                           [31:16] burst in bytes (0)
@@ -307,7 +331,8 @@ Offset          Name           Side Acc   Fields (reset value)
                                           (Section 2.2)
 0x0244          DISABLED_DROPS core RO    32-bit count
 0x0248          STRAY_GRANTS   core RO    32-bit count
-0x024C          OCCUPANCY      core RO    [6:0] cells reserved
+0x024C          OCCUPANCY      core RO    [6:0] cells reserved in releases 1.0 to 1.5, [7:0] in
+                                          release 1.6
 0x0250          TIME           core RO    64-bit time in ns: low word, then high word at 0x0254
 0x0400 + 8s     STATS s        core RO    low word: [28:0] packets, [31:29] bytes[2:0];
                                           high word at +4: bytes[34:3]; s from 0 to 63
@@ -398,7 +423,21 @@ below.
   later copies use the new value.
 - A threshold change in mid-traffic: each admission decision uses the
   threshold in force on its first beat; copies already admitted stay.
-- A read and a write of one macro cell in one cycle never happen: the
-  reader never reads a cell that is not yet written.
+- A read of ``OCCUPANCY`` in a cycle in which a copy is admitted or a
+  cell is freed: the order is free, and the read returns the count
+  before or after that change.
+- A read and a write of one cell of the copy buffer in one cycle never
+  happen: the reader never reads a cell that is not yet written, and a
+  cell returns to the free bitmap only after its data read has been
+  issued.
+- A lookup of a cell's link entry and the write of that entry in one
+  cycle never happen: an entry is written with its cell, and the reader
+  looks it up only in a later cycle.
+- A cell freed in one cycle is allocated again at the earliest in the
+  next cycle.
+- On release 1.6, a read of one cell and a write of another at the same
+  7-bit address in one cycle (cells c and c + 128), in the copy buffer
+  or in the link memory, go to different macros and are independent:
+  the read returns the data or the link entry of its own cell.
 - A grant and a request in the same cycle are independent: the grant is
   matched against requests made in earlier cycles.

@@ -1951,3 +1951,485 @@ Static IR drop at line rate                  <= 2% per rail, the worst         s
                                              straps
 Every target of release 1.4                  Section 15.5                      as there
 ============================================ ================================= ===============================
+
+17 Deep-buffer derivative, release 1.6
+======================================
+
+Release 1.6 is a derivative of the gated grade for chips whose mirror
+sessions send bursts longer than an 8 KB buffer absorbs. It keeps the
+function, clocks, modes, port names and port budgets of release 1.5, and
+doubles the copy buffer to 256 cells of 64 bytes (16 KB) with the link
+memory that goes with it. It is a new hard macro with its own outline,
+laid out from its own floorplan and signed off as the level ``mlb_deep``
+against the limits ``signoff/mlb_deep.limits.toml``. These equal the
+limits of ``mlb_lp`` apart from the planned size of 86,000 cells and the
+die-area goal, which joins them at the derivative's RTL freeze, as the
+outline of release 1.0 did. Its RTL, reference model, bench, cases and
+design description are patches that the build applies after those of
+releases 1.1, 1.3, 1.4 and 1.5, so every released source and patch stays
+as it is and releases 1.0 to 1.5 still rebuild to their recorded hashes.
+Software sees the wider ``CLASS_THRESH`` and ``OCCUPANCY`` and the depth
+field ``PARAMS[7]``, which reads 1 on this release and 0 on every earlier
+one (MLB interface and register reference, Section 5.2).
+
+17.1 Memories
+-------------
+
+The memories of the two releases are listed below. Every macro is the
+kit's two-port 128x64 or 64x64 register file behind the released wrapper,
+with a clock gate on each port.
+
+=================== ====================== ========================================= ==================================
+Memory              Release 1.5            Release 1.6                               Instances in release 1.6
+=================== ====================== ========================================= ==================================
+Copy buffer         8 macros, one per      16 macros, two per slice: cells 0 to 127  ``u_bufmgr.u_data_ram_low[0..7]``,
+                    64-bit slice, 128      in the low macro, 128 to 255 in the high  ``u_bufmgr.u_data_ram_high[0..7]``
+                    cells                  macro
+Link memory         1 macro, 128 entries   2 macros, low and high by cell bit 7,     ``u_bufmgr.u_link_ram_low``,
+                                           256 entries                               ``u_bufmgr.u_link_ram_high``
+Statistics          1 macro, 64x64         unchanged                                 ``u_stats.u_stats_ram``
+Register files      10                     19
+Clock-gated ports   20                     38
+=================== ====================== ========================================= ==================================
+
+Cell c lies at address c mod 128 (bits 6:0 of the cell index) of the
+macro that bit 7 selects, in the copy buffer and in the link memory
+alike.
+
+A link entry takes 31 bits, so two entries would fit in one 64-bit word of
+a single macro. They are split over two macros instead because of the way
+the reader follows the writer. The reader follows a copy one or two cycles
+behind its writer, and the next cell of a copy is usually the next index.
+With two entries packed in a word, the link read of cell c and the link
+write of cell c + 1 would then fall on one word address in every other
+cycle, and the register file returns X for a read of the address that is
+being written (Section 5.7). Split by bit 7, a link read and a link write
+of one address in one cycle are in different macros (cells c and c + 128),
+which share no word. A cell's own link entry is never read in the cycle in
+which it is written, because the reader reads only cells whose count shows
+them written, and the assertion ``link_not_read_while_written`` holds it.
+
+The kit's 256-deep memories are single-port and cannot take a read and a
+write in one cycle. With this kit's views they are no denser either
+(``fakeram7_256x32``, 8.36 by 42.0 um for 8 Kbit, takes about 44 um2 a
+Kbit, against 35 um2 for the 128x64 register file at 8.36 by 33.6 um), so
+they are not used.
+
+17.2 Function at 256 cells
+--------------------------
+
+The figures that the depth changes are listed below. Everything else in
+Sections 5.2 to 5.9 stands.
+
+================================== ======================== ========================
+Figure                             Release 1.5              Release 1.6
+================================== ======================== ========================
+Cell index                         7 bits                   8 bits
+Free bitmap                        128 flops                256 flops
+Cells held as empty tails          8                        8
+Cells for data                     120                      248
+Admission of N cells of class c    O + N <= min(T[c], 120)  O + N <= min(T[c], 248)
+``CLASS_THRESH`` field             [6:0], reset 64 + 8c,    [7:0], reset 128 + 16c,
+                                   121 to 127 act as 120    249 to 255 act as 248
+``OCCUPANCY`` field                [6:0]                    [7:0]
+Per-class counts of copies, cells  7 bits each              8 bits each
+Heads, tails                       7 bits each              8 bits each
+Next link in a link entry          7 bits, entry [29:0]     8 bits, entry [30:0]
+``PARAMS[7]``                      0                        1
+================================== ======================== ========================
+
+The free bitmap keeps the released lowest-free allocation, found per
+group of eight cells and then across the 32 groups. After a core reset
+cells 0 to 7 are the empty tails of classes 0 to 7 and cells 8 to 255 are
+free. Admission keeps the written and reserved cells at or below 248, so
+before any write at least one cell is free. With the lowest-free
+allocation a high cell is allocated only while all 128 low cells are
+held, so a shallow buffer, the line-rate workload included, never
+touches the high macros. The link entry holds the next link in bits 7:0,
+the last-cell bit in bit 8, the copy length in bits 21:9, the class in
+bits 24:22 and the session in bits 30:25.
+
+With the reset thresholds class 0 is still dropped first as the buffer
+fills. No copy is dropped by the reset thresholds alone on an empty
+buffer, since a copy needs at most 65 cells and the lowest reset
+threshold is 128 (Section 5.4 gives the 64-cell case of releases 1.0
+to 1.5).
+
+A beat is written into the macro of its cell's bit 7 in every slice, the
+bytes past the copy's length as zeros, as in release 1.5 (design review
+DR-19), and its link entry into the link macro of the same bit. A data
+read goes, one cycle after its lookup, to the macro of bit 7 of the
+registered read cell in every slice.
+
+17.3 Read selects
+-----------------
+
+Each read data bus now comes from one of two macros, and a 2:1 select
+picks it by a register of cell bit 7. The two selects are listed below.
+
+=============== ====================== ============================ ===============================
+Select          Register               Loaded                       Path
+=============== ====================== ============================ ===============================
+Data, 8 slices  ``data_select``, one   in the cycle in which the    data macro ``rdata_out``,
+                per slice              slice's data read is issued  select, skid registers
+Link            ``link_select``        in the cycle in which a      link macro ``rdata_out``,
+                                       lookup is issued             select, last-cell bit, head
+                                                                    select, link ``raddr_in``
+=============== ====================== ============================ ===============================
+
+Neither select may follow the address on the lines. A macro whose read
+is not issued keeps its last read data, and across a stall the
+next-head loop reuses the held link data (Section 16.2). Take class 2
+with cells 126, 127 and 128 in a row. In cycle t the reader looks up
+cell 127 and the select is 0. In t + 1 the entry gives 128 as the next
+cell, but no lookup is issued, because cell 128 is not yet written or
+the skid has no space, and address 128 stays on the lines. A select
+loaded with the address would turn to the high macro while neither macro
+reads, and in t + 2 the loop would take the high macro's output of an
+earlier read (cell 255, or X after a collision) and send the reader to
+a wrong cell (design review DR-24). Each select is therefore loaded
+only in the cycle in which its read is issued, at the same edge as the
+macro's read, and holds while the read data is held. The assertions
+``link_select_with_lookup`` and ``data_select_with_read`` hold that a
+select changes only after an edge at which its read was issued.
+
+The crossing-stall cases of this section stall the reader at a
+crossing from a low cell to a high one and at a crossing from a high
+cell to a low one, once with paced grants and once with a reader that
+has caught up with a copy still being written. The cover properties
+``link_high_read_low_write`` and ``link_low_read_high_write`` count a
+lookup in one link macro in the cycle in which the other is written at
+the same address, and coverage must reach both.
+
+The data select sits in the first beat's path. At a grant latency of 3 the
+first beat leaves in cycle 10 (Section 5.2), the limit, so the select must
+fit within the read cycle (cycle 6) and add no stage. The data macros are
+read at the schedule's -40 ps (Section 16.3), so the path from a data
+macro's read data through the select to a skid register has
+(800 + 40 - 24 - 218 x 1.1 x 1.05 - 25) / 1.05 = 513 ps at SS for logic
+and wire, with 5% OCV and the macro's read derated as in Section 6. The
+kit has no two-input multiplexer cell, so each bit takes an AO22, about
+50 to 65 ps at SS in LVT into the 8 fF of the skid's inputs and wire
+(AO22x2 and AO22x1). The select register is loaded at the flop edge and
+settles within its clock-to-output, well before the macro's read data,
+so the select adds only its own level to the path.
+
+The link select adds one 2:1 level and a second macro's address load to
+the next-head loop, whose budget at 0.8 ns is 447 ps (Section 15.3).
+Release 1.4 left +157.5 ps on that loop at SS (run R27). The select, an
+AO22x1 in LVT, takes about 44 ps at SS into 3 fF, and the second
+macro's seven ``raddr_in`` pins add 5 fF each and about 15 um of wire to
+the address drivers, 10 to 20 ps more. With 5% OCV that is about 60 ps,
+so about 95 ps should remain. Bit 7 of the next cell goes only to
+registers (``link_select``, the data read enables and the read cells),
+whose setup is 25 ps against the macro's 55 ps. The trial's loop table
+gives the figure (Section 17.5).
+
+17.4 Gates and enables
+----------------------
+
+Each of the 38 register-file ports has its own gate, an
+``ICGx8DC_ASAP7_75t_L`` inside its wrapper beside its clock pin, with
+``scan_en`` as its test enable, as in release 1.5. The enables are listed
+below.
+
+========================== ===== =================================================== ==================
+Port                       Ports Gate enable                                         Relation to port
+========================== ===== =================================================== ==================
+Data write, low and high   16    beat write (``admit_valid``) and bit 7 of the       equal
+                                 written cell (the class's tail register), the low
+                                 macro at 0 and the high macro at 1
+Data read, low and high    16    the registered read enable of that macro, set one   equal
+                                 cycle ahead from the issued lookup and bit 7 of the
+                                 cell looked up
+Link write, low and high   2     beat write and bit 7 of the written cell, as for    equal
+                                 the data writes
+Link read, low and high    2     ``sched_beat_ok`` and ``output_space_ok`` and       superset
+                                 (``sched_start_ok`` or the current class has a
+                                 cell), the same for both macros
+Statistics read and write  2     as in release 1.5 (Section 16.2)                    equal
+========================== ===== =================================================== ==================
+
+Bit 7 of the next lookup address settles late in the next-head loop, so
+the link read gates of both macros take the released registered
+superset, which does not look at bit 7, and both macros are read on
+every lookup. A write goes to one macro exactly, by bit 7 of the written
+cell. The data read enables are registers, as released. The write
+enables are decoded from registers, the beat's write and the class's
+tail, through an 8:1 select of the tail bit by the beat's class, so
+they settle well within the enable budget of 646 ps (Section 16.3) and
+no one-cycle loop carries a gate's setup.
+
+The property that each port's enable implies its gate's enable is proved
+on the patched RTL for all 38 ports, and the proof is seen to fail on
+copies with one term of an enable removed. Read data of a gated macro
+keeps its last value, which the selects of Section 17.3 rely on.
+
+17.5 Floorplan
+--------------
+
+The outline follows the requirements' rules. It is six times as wide as it
+is tall, at a starting utilization of 52%, counted as for release 1.0
+(standard-cell area after the scan swap, spare cells included, plus macro
+area, over core area). The figures of the outline that are fixed before
+the trial are listed below.
+
+=================================== ========= ========================================
+Figure                              Count     Value
+=================================== ========= ========================================
+128x64 register files (LEF)         18        8.36 by 33.6 um each, 5,056.1 um2
+64x64 register file (LEF)           1         8.36 by 28.0 um, 234.1 um2
+Register files in all               19        5,290.2 um2
+Core margins, as in release 1.0               2.646 um west and east, 2.16 um north
+                                              and south
+Aspect ratio of the die                       6 to 1
+Starting utilization                          52%, within 0.5 point
+=================================== ========= ========================================
+
+The standard-cell area comes from the trial netlist after the scan swap,
+with the spare cells of the derivative. The core area is that area plus
+the macro area, over 0.52. The die height H is the smallest whole number
+of rows (0.27 um) for which the core, (6 H - 5.292) um by (H - 4.32) um,
+holds that area, and the die is 6 H wide, with the core width in whole
+sites (0.054 um), as in Sections 7.1 and 13.1. Under a 128x64 macro the
+core must keep at least 14 um of rows, below which rows get no tap
+cells. The outline and its die-area goal are fixed at the derivative's
+RTL freeze from the trial's figures.
+
+The data flow is that of release 1.5, so the regions of Section 7.2 stay:
+eight slice columns, a control column in the middle between columns 3 and
+4, and the configuration, time-of-day and scan logic at the west end. Each
+slice column holds its two data macros upright against the north core edge
+at the two sides of the column, with their pin edges facing each other, so
+that the slice's write data reaches both from the middle of the column and
+its read select lies between them. The two link macros stand in the
+control column facing each other across the head logic, so that the loop's
+two reads meet at one select, and the statistics macro stands beside them
+facing its pipeline. Every macro keeps the placement halo, the soft
+keep-out in front of its pin edge and the M5 track rule of the released
+floorplans (Sections 7.2 and 13.3). The placement, pin and macro scripts
+take the outline and the macro count as parameters.
+
+The pins keep the edges, layers and order of Section 7.3, scaled to the
+new outline: under column k lies input slice (k - 2) mod 8, so the
+realign stays inside the column, above column k lies output slice k, and
+the west edge carries ``axil_``, ``tod_load_`` and ``scan_``. The chip
+connects the same port list, so the frozen check starts from the routed
+DEF of release 1.1 and keeps its ports alone. The derivative carries
+spare cells on the rule of release 1.4 (Section 15.4).
+
+The power grid keeps the layers and widths of Sections 9 and 13.5, with M5
+straps over every macro and the M7 straps as the supply pins. Its pitches
+are derived for the new area and for the power that the sign-off IR check
+charges, which includes every macro at its required figure (Section 17.7).
+
+Each clock has its own tree, built to the targets of Section 8:
+``core_clk`` insertion delay at most 350 ps, skew of unscheduled
+``core_clk`` sinks at most 80 ps, clock-path slew at most 80 ps, and
+``cfg_clk`` within 30 ps of ``core_clk``. Each register-file gate is hung
+on the tree at its pin's target less the gate's delay (Section 16.3). The
+macro clock schedule starts from that of release 1.5, with the
+derivative's pins in its groups, as listed below.
+
+============ ======================================= ======== ==============================================
+Group        Pins                                    Offset   Reason
+============ ======================================= ======== ==============================================
+data_rclk    16 data macro ``rclk``                  -40 ps   hold of the read address at the fast corner
+link_rclk    2 link macro ``rclk``                   0 ps     the next-head loop starts and ends at these
+                                                              pins
+stats_wclk   statistics macro ``wclk``               0 ps     written from a register
+data_wclk    16 data macro ``wclk``                  0 ps     hold of the 512-bit write data at the fast
+                                                              corner
+============ ======================================= ======== ==============================================
+
+The two link macros' ``wclk`` and the statistics macro's ``rclk`` count
+with the unscheduled flops. The schedule is derived again from the
+trial's tree (design review DR-27). The outer data macros of slices 0
+and 7 stand about 25 um farther from the middle of the strip than in
+release 1.5, where the read clock of slice 7 already needed the SLVT tap
+to land 13.6 ps from its plan (design review L-6, run R38). If the
+trial's tree cannot bring an end macro within 15 ps of its group's
+offset at SS, either the offset is derived again from the read
+address's hold at FF and the read path with its select (Section 17.3),
+or an early branch to the end columns is planned before the tree is
+built. The schedule report of the trial gives every pin against its
+plan.
+
+The derivative starts with a trial: synthesis and placement at 0.8 ns
+with scan flops, clock gates, 5% OCV and the uncertainties of
+Section 15.1, the cell count, the outline from the trial netlist, and a
+table of the loops and of the worst paths by unit against release 1.5
+(run R38). The RTL is changed until the placed worst slack at SS is
+within 40 ps with no one-cycle loop negative. The trial then runs
+through the clock trees, hold repair and global route, and its density,
+overflow, hold-buffer share and IR estimate are judged before the
+outline is fixed and the RTL frozen.
+
+17.6 Power at line rate
+-----------------------
+
+The power targets of release 1.5 stand in the same windows (Section 16.5),
+at most 18.298 mW at idle and 39.722 mW at quarter load. At line rate the
+derivative may draw release 1.5's limit, 92.076 mW, plus every term that
+the depth adds. Starting from the limit rather than from release 1.5's
+figure (91.022 mW, run R38) keeps the 1.054 mW by which release 1.5 met it
+as the margin for a new layout (design review DR-26). Each term is derived
+below from the kit's TT views, at which the sign-off power check runs
+(0.7 V, 25 C), with counts from the RTL and toggle rates from the
+line-rate window.
+
+In that window one lookup, one write and one read are issued in every
+cycle (every port's enable duty was 1.0000 in run R38), and with the
+lowest-free allocation no cell above 127 is used, so the high data macros
+and the high link macro's write port stay shut. Data and address bits are
+taken at 0.5 transitions a cycle. The bench's payload bytes step by 31
+from one copy to the next, which toggles 0.454 of their bits, and the
+stamp and addresses toggle less. A net's switching power is 0.5 C V^2
+times its transitions a second, which is 0.306 uW a fF at one transition a
+cycle. Wire is taken at 0.173 fF a um, the signal wire capacitance of the
+kit's flow platform. Internal energy is read from the VDD and VSS tables
+together, which is how the power check charges it. The released free
+bitmap drew 0.194 mW at idle with its data steady (run R35), where both
+tables of its flops give 0.193 mW and the VDD tables alone 0.097 mW.
+Section 16.6 took the gate's VDD table alone.
+
+The terms are listed below. The ten rows add up to 6.563 mW.
+
+===== =============================== =============================================== ======================== ========
+Term  Part                            Source in the Liberty (TT)                      Count and rate           mW
+===== =============================== =============================================== ======================== ========
+1     Second link macro, read clock   ``fakeregfile_128x64``, ``rclk`` internal       1 pin, 2 transitions a   3.362
+                                      power, 1.345 pJ a transition                    cycle, 1.25 GHz
+2     Second link macro, address and  ``raddr_in`` 5 fF with 15 um of wire, 7.6 fF;   7 address and 31 data    0.022
+      read data                       ``AO22x1_ASAP7_75t_R`` B1 0.40 fF with 15 um    bits, 0.5 a cycle
+3     Leakage of nine more register   ``fakeregfile_128x64``                          9                        1.160
+      files                           ``cell_leakage_power`` 128.9 uW
+4     18 more register-file gates,    open: ``GCLK`` from ``CLK`` at 40 ps into       1 open (high link        0.159
+      ``ICGx8DC_ASAP7_75t_L``         25 fF and ``CLK`` with ``ENA`` high, 5.578 fJ   read), 17 shut
+                                      a cycle (6.97 uW), the macro clock pin of 25 fF
+                                      (15.31 uW); shut: ``CLK`` with ``ENA`` low,
+                                      0.809 fJ a cycle (1.01 uW); each: ``CLK`` pin
+                                      6.17 fF (3.78 uW), tap wire 4.63 fF as in
+                                      Section 16.6 (2.83 uW), leakage 0.01 uW;
+                                      28.90 uW open, 7.63 uW shut
+5     Free bitmap, 128 more flops     ``SDFHx1_ASAP7_75t_R``, ``CLK`` internal power  128, clocked every       0.230
+                                      with ``D`` and ``QN`` steady and ``SE`` low,    cycle, data steady
+                                      1.206 fJ a cycle (1.507 uW), ``CLK`` pin        (every high cell free)
+                                      0.477 fF (0.292 uW); 1.799 uW a flop
+6     Other new and wider flops       as term 5                                       51 clocked every cycle,  0.092
+                                                                                      data steady
+7     Read selects                    ``AO22x1_ASAP7_75t_R``, A1 to Y at 20 ps into   512 data and 31 link     0.163
+                                      8 fF, 0.390 fJ a transition, A1 pin 0.37 fF;    cells, 0.5 a cycle on
+                                      0.301 uW a cell                                 the low input
+8     Second write-data load          ``wdata_in`` 5 fF with 10 um of wire, 6.73 fF,  512 bits, 0.5 a cycle    0.528
+                                      1.031 uW a bit
+9     Second address loads            ``waddr_in``, ``raddr_in`` as term 8            63 write and 56 read     0.123
+                                                                                      address pins, 0.5 a
+                                                                                      cycle
+10    Longer clock trees              release 1.5's tree, 4.482 mW at line rate       197 more sinks on        0.724
+                                      (run R38), times the square root of the growth  10,097 (run R9), core
+                                      in sinks and core area, less 1                  of about 22,750 um2 on
+                                                                                      17,194 um2
+===== =============================== =============================================== ======================== ========
+
+The 51 flops of term 6 are the one more bit of the eight copy counts,
+the eight cell counts, the eight tails and the eight heads, the eight
+registered read enables of the high data macros, the eight data selects,
+the link select, and the one more bit of the freed cell and of the
+occupancy. The eight threshold bits that ``CLASS_THRESH`` gains are
+``cfg_clk`` flops behind the write gates and draw nothing in the window.
+The core of term 10 is the plan's estimate for the derivative (Section
+17.5 replaces it) against the core of release 1.5. Wire lengths are
+estimates before placement: about 15 um across the head logic to the
+second link macro, and about half the distance between the two facing
+pin edges of a slice column for the second data macro.
+
+The line-rate limit is therefore 92.076 + 6.563 = 98.639 mW. Terms 1, 3
+and 5 rest on the Liberty and the RTL alone. Terms 2, 4 and 6 to 10 are
+derived again from the trial netlist and its placement (cell kinds and
+loads, flop count after synthesis, wire lengths, tap wires and the
+tree's own power), before the layout is carried on, and the limit is
+the sum that the trial gives. The allowance holds only while the
+line-rate window keeps to the low macros. The power report shows the
+enable duty of every port in the window, and a high data port that
+opens there puts the run outside the allowance's basis.
+
+The power check charges no internal energy to the register files'
+address, data and mask pins (run R33, Section 8), so their 0.013 pJ a
+transition is in neither the measurement nor the allowance. The finder
+of the 256-bit bitmap and the wider compares see steady inputs in the
+upper half at line rate and are left to the margin. By the same terms at
+their duty in each window, the derivative should draw about 7.1 mW at
+idle and about 31 mW at quarter load.
+
+17.7 Static IR drop
+-------------------
+
+The level's own sign-off IR check must take at least 3 mW for each
+128x64 register file and 1.5 mW for the 64x64 one (Section 9). The
+level's workload does not reach every macro. The high data macros stay
+shut, and the power check charges each of them its leakage alone,
+0.129 mW. The level's sign-off configuration therefore sets
+``power.macro_mw`` to 3.0 for ``fakeregfile_128x64`` and to 1.5 for
+``fakeregfile_64x64``. The check adds the key to every instance of the
+macro on top of its Liberty figure, so every instance carries at least
+its required figure, whatever the workload does, and the low macros
+carry their workload's power on top. The key adds 18 x 3.0 + 1.5 =
+55.5 mW in all.
+
+The three power-target configurations (line rate, idle and quarter
+load) differ from the level's only in their workload and window, and
+leave the key out. With it, idle would read about 7.1 + 55.5 = 62.6 mW
+against its limit of 18.298 mW (design review DR-25). Both figures are
+recorded: the level's IR check with the key, with each instance's
+charged power beside its required figure in the project's power report,
+and the three workloads without it. The level's own power figure
+carries the key and is recorded with the 55.5 mW stated beside it.
+
+The static IR drop must stay within 2% on each rail in the level's
+sign-off run, and its worst instance is traced to its rail and nearest
+straps, as for release 1.5. The grid pitches of Section 17.5 and the
+trial's IR estimate use the same charge.
+
+17.8 Targets
+------------
+
+The derivative is held to the targets below on its final layout, each
+measured in a sign-off run of the level or by the project's own scripts.
+
+============================================ ================================= ===============================
+Target                                       Limit                             Checked by
+============================================ ================================= ===============================
+Function at 256 cells                        bench and cases of the            sign-off bench on the
+                                             derivative pass                   derivative's sources
+Selects (DR-24)                              each select changes only after    assertions, crossing-stall
+                                             an issued read; both cover        cases, coverage
+                                             properties reached
+Gate enables                                 every port's enable implies its   enable proof, 38 ports
+                                             gate's enable
+``PARAMS``                                   0x032001C0                        registers run
+Throughput, intake and loopback              >= 640 Gb/s each                  sign-off bench
+First beat of a copy, slot grant to beat     <= 10 cycles, <= 4 cycles         sign-off bench
+Setup slack at SS, func and shift            >= 0                              sign-off slack
+Hold slack at SS, TT and FF, both modes      >= 0                              sign-off slack
+Next-head loop, data read select             >= 0 at SS                        path report
+Clock trees and schedule                     Section 17.5, every group within  schedule report, clock slew
+                                             15 ps of its plan                 report
+Power at line rate, steady window            <= 92.076 mW and the terms of     power report
+                                             Section 17.6, 98.639 mW before
+                                             the trial
+Power at idle                                <= 18.298 mW                      power report
+Power at quarter load                        <= 39.722 mW                      power report
+Macro power in the IR check                  >= 3 mW (128x64), >= 1.5 mW       power report, each instance
+                                             (64x64)
+Static IR drop                               <= 2% per rail, with              sign-off ir of the level, IR
+                                             ``power.macro_mw``                trace
+Outline, starting utilization                6 to 1, 52% within 0.5 point      floorplan check
+Die area                                     goal joins the limits at RTL      sign-off goals
+                                             freeze
+Synthesized cells                            <= 1.5 times the planned 86,000   sign-off size
+Ports                                        those of release 1.1              sign-off frozen
+Every other target of release 1.5            Sections 15.5 and 16.6, but for   as there
+                                             the die, outline and pins of
+                                             release 1.1
+============================================ ================================= ===============================
