@@ -40,14 +40,16 @@ set dbu        [$block getDbUnitsPerMicron]
 set cell_area  [expr {$cell_area / $dbu / $dbu}]
 
 # Spare cells count towards the starting utilization: one cluster of each
-# kind in every column (eight slices and control) at each of spare_rows.
+# kind in every column (eight slices and control) at each of spare_rows,
+# or spare_band_clusters in each band where a level gives them.
+if {![info exists spare_band_clusters]} { set spare_band_clusters 9 }
 if {$spare_rows > 0} {
     set cluster_area [expr {[[$db findMaster $spare_tie] getWidth] * [[$db findMaster $spare_tie] getHeight]}]
     foreach {master_name kind count} $spare_cells {
         set master [$db findMaster $master_name]
         set cluster_area [expr {$cluster_area + $count * [$master getWidth] * [$master getHeight]}]
     }
-    set spare_area [expr {9 * $spare_rows * double($cluster_area) / $dbu / $dbu}]
+    set spare_area [expr {$spare_band_clusters * $spare_rows * double($cluster_area) / $dbu / $dbu}]
     puts [format "spare area     %10.2f um2" $spare_area]
     set cell_area [expr {$cell_area + $spare_area}]
 }

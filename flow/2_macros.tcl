@@ -52,6 +52,10 @@ proc clear_of_tracks {x width orientation} {
 # A macro's pins lie on its west edge at R0. Macros west of the control
 # column are mirrored (MY) so that their pins face east, into their own
 # column and towards the control column; those east of it stay at R0.
+# Where a slice has a low and a high macro, the low one stands at the west
+# side of its column (MY) and the high one at the east side (R0), pin edges
+# facing each other across the slice's logic. Two link macros face each
+# other in the same way, link_pin_gap apart, across the head logic.
 set placed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,6 +71,21 @@ foreach inst [$block getInsts] {
             set orientation MY
         } else {
             set x [expr {[column_right $slice] - $column_channel - $width}]
+            set orientation R0
+        }
+    } elseif {[regexp {u_data_ram_(low|high)\\?\[([0-7])\\?\]} $name -> half slice]} {
+        if {$half eq "low"} {
+            set x [expr {[column_left $slice] + $column_channel}]
+            set orientation MY
+        } else {
+            set x [expr {[column_right $slice] - $column_channel - $width}]
+            set orientation R0
+        }
+    } elseif {[regexp {u_link_ram_(low|high)} $name -> half]} {
+        set x [expr {[column_left control] + $column_channel}]
+        set orientation MY
+        if {$half eq "high"} {
+            set x [expr {$x + $width + $link_pin_gap}]
             set orientation R0
         }
     } elseif {[string match *u_link_ram* $name]} {
@@ -88,8 +107,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     lappend placed [list $name $x $y $width $height $orientation]
 }
-if {[llength $placed] != 10} {
-    error "expected 10 macros, found [llength $placed]"
+if {![info exists macro_count]} { set macro_count 10 }
+if {[llength $placed] != $macro_count} {
+    error "expected $macro_count macros, found [llength $placed]"
 }
 
 # ----------------------------------------------------------------------------

@@ -67,6 +67,52 @@ proc free_span {column y0 y1} {
     list $start $end [expr {[llength $sides] == 1 ? $sides : "none"}]
 }
 
+# Free parts of a column between the macro zones that cross heights y0 to
+# y1, each as {start end west east}, where west and east tell whether a
+# macro zone or the column edge bounds the part on that side
+proc free_parts {column y0 y1} {
+    set left  [column_left $column]
+    set right [column_right $column]
+    set zones {}
+    foreach zone $::macro_zones {
+        lassign $zone zx0 zy0 zx1 zy1
+        if {$zy1 <= $y0 || $zy0 >= $y1 || $zx1 <= $left || $zx0 >= $right} continue
+        lappend zones [list $zx0 $zx1]
+    }
+    set parts {}
+    set start $left
+    set west  edge
+    foreach zone [lsort -real -index 0 $zones] {
+        lassign $zone zx0 zx1
+        if {$zx0 > $start} { lappend parts [list $start [expr {min($zx0, $right)}] $west macro] }
+        set start [expr {max($start, $zx1)}]
+        set west  macro
+    }
+    if {$start < $right} { lappend parts [list $start $right $west edge] }
+    return $parts
+}
+
+# Spans of the clusters in a column's free parts: a part of spare_part_split
+# or wider gets one cluster in each half, beside the macro that bounds that
+# half or in its middle; a narrower part gets one in its middle, and one
+# under half that width none.
+proc part_spans {column y0 y1} {
+    set spans {}
+    foreach part [free_parts $column $y0 $y1] {
+        lassign $part start end west east
+        set width [expr {$end - $start}]
+        if {$width < $::spare_part_split / 2.0} continue
+        if {$width < $::spare_part_split} {
+            lappend spans [list $start $end none]
+            continue
+        }
+        set middle [expr {($start + $end) / 2.0}]
+        lappend spans [list $start $middle [expr {$west eq "macro" ? "west" : "none"}]]
+        lappend spans [list $middle $end [expr {$east eq "macro" ? "east" : "none"}]]
+    }
+    return $spans
+}
+
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
         set origin [lindex [$row getOrigin] 1]
@@ -98,19 +144,27 @@ foreach height $spare_heights {
     set rows [list $first_row [expr {$first_row + $row_height}]]
 
     foreach column $columns {
-        lassign [free_span $column $first_row [expr {$first_row + 2 * $row_height}]] start end side
+        # A level with two macros in a column, or three in the control
+        # column, gives every free part of every column its own clusters,
+        # since one span per column would leave a part between two macros
+        # out of reach.
+        if {[info exists spare_part_split]} {
+            set spans [part_spans $column $first_row [expr {$first_row + 2 * $row_height}]]
+        } else {
+            lassign [free_span $column $first_row [expr {$first_row + 2 * $row_height}]] start end side
 
-        # A level may give the control column two clusters in each band,
-        # since one cluster in the middle of a wide column leaves its
-        # corners out of reach: one beside each macro where both macros
-        # cross the band, else one in the middle of each half.
-        set spans [list [list $start $end $side]]
-        if {$column eq "control" && $side eq "none" && [info exists spare_control_sides]} {
-            if {$start > [column_left $column] + 1e-6} {
-                set spans [lmap control_side $spare_control_sides { list $start $end $control_side }]
-            } else {
-                set middle [expr {($start + $end) / 2.0}]
-                set spans [list [list $start $middle none] [list $middle $end none]]
+            # A level may give the control column two clusters in each band,
+            # since one cluster in the middle of a wide column leaves its
+            # corners out of reach: one beside each macro where both macros
+            # cross the band, else one in the middle of each half.
+            set spans [list [list $start $end $side]]
+            if {$column eq "control" && $side eq "none" && [info exists spare_control_sides]} {
+                if {$start > [column_left $column] + 1e-6} {
+                    set spans [lmap control_side $spare_control_sides { list $start $end $control_side }]
+                } else {
+                    set middle [expr {($start + $end) / 2.0}]
+                    set spans [list [list $start $middle none] [list $middle $end none]]
+                }
             }
         }
         foreach span $spans {

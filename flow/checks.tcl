@@ -63,7 +63,8 @@ foreach inst [$block getInsts] {
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 10} { lappend faults "[llength $boxes] macros, not 10" }
+if {![info exists macro_count]} { set macro_count 10 }
+if {[llength $boxes] != $macro_count} { lappend faults "[llength $boxes] macros, not $macro_count" }
 
 # ----------------------------------------------------------------------------
 # Supplies

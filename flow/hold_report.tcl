@@ -27,11 +27,14 @@ if {$::env(HOLD_PARASITICS) eq "global_routing"} {
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set data_macro_pattern {^u_bufmgr\.u_data_ram\[[0-9]+\]\.u_macro$}
+set data_macro_pattern {^u_bufmgr\.u_data_ram(_low|_high)?\[[0-9]+\]\.u_macro$}
 set data_write_pins {wen_in waddr_in wdata_in wmask_in}
 set data_read_pins  {ren_in raddr_in}
 
-# Eight data macros, the link macro and the statistics macro
+# Eight data macros, the link macro and the statistics macro, unless the
+# level gives other counts
+if {![info exists macro_count]}      { set macro_count 10 }
+if {![info exists data_macro_count]} { set data_macro_count 8 }
 set data_macros 0
 set other_macros 0
 foreach inst [$block getInsts] {
@@ -42,8 +45,9 @@ foreach inst [$block getInsts] {
         incr other_macros
     }
 }
-if {$data_macros != 8 || $other_macros != 2} {
-    error "expected 8 data macros and 2 others, found $data_macros and $other_macros"
+if {$data_macros != $data_macro_count || $other_macros != $macro_count - $data_macro_count} {
+    error "expected $data_macro_count data macros and [expr {$macro_count - $data_macro_count}] others,\
+           found $data_macros and $other_macros"
 }
 
 # Class of an endpoint pin, as the report's table names it

@@ -9,7 +9,8 @@ set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mlb"}]
 
 source [file join [file dirname [info script]] levels $level.tcl]
 
-set_thread_count 8
+# A run that shares the machine gives its thread count in LAYOUT_THREADS.
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Physical views

@@ -162,8 +162,8 @@ set loop_registers {
         {u_sched.g_bucket*.level*/D}
     }
     next_head {
-        {u_bufmgr.u_link_ram.u_macro/rclk}
-        {u_bufmgr.u_link_ram.u_macro/raddr_in*}
+        {u_bufmgr.u_link_ram*.u_macro/rclk}
+        {u_bufmgr.u_link_ram*.u_macro/raddr_in*}
     }
     statistics_forward {
         {u_stats.s3_sum*/CLK u_stats.s2_from*/CLK}
@@ -187,9 +187,9 @@ if {$mode eq "func" && $corner eq "slow"} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     puts $out [format "macro distance next_head %.1f um (link macro rdata_out to the head registers)" \
-        [macro_distance u_bufmgr.u_link_ram.u_macro/rdata_out* u_bufmgr.head*]]
+        [macro_distance u_bufmgr.u_link_ram*.u_macro/rdata_out* u_bufmgr.head*]]
     puts $out [format "macro distance next_head_address %.1f um (link macro raddr_in to the head registers)" \
-        [macro_distance u_bufmgr.u_link_ram.u_macro/raddr_in* u_bufmgr.head*]]
+        [macro_distance u_bufmgr.u_link_ram*.u_macro/raddr_in* u_bufmgr.head*]]
     puts $out [format "macro distance statistics_forward %.1f um (statistics macro rdata_out to the sum registers)" \
         [macro_distance u_stats.u_stats_ram.u_macro/rdata_out* u_stats.s3_sum*]]
 }

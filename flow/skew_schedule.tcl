@@ -24,5 +24,11 @@ set skew_unscheduled {
     u_stats.u_stats_ram.u_macro/rclk
 }
 
+# A level with other register files gives its own groups in its settings.
+if {[info exists level_skew_schedule]} {
+    set skew_schedule    $level_skew_schedule
+    set skew_unscheduled $level_skew_unscheduled
+}
+
 set skew_group_tolerance  15
 set skew_offset_limit    120

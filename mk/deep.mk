@@ -52,3 +52,90 @@ deep-sources: $(DEEP_SRC)/applied
 # Design, bench, mutants and coverage of the patched sources
 deep-function: $(DEEP_SRC)/applied
 	$(SIGNOFF) run $(DEEP_CONFIG) --only design,bench,mutants,coverage -j 8 --out $(BUILD_DIR)/signoff/deep-function
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: deep deep-place deep-groute
+
+# Synthesis, floorplan, spare cells, scan and placement with its timing and
+# picture: the trial's placed figures
+deep-place: deep-sources
+	$(DEEP_MAKE) place timing image
+
+# Clock trees with the gates hung to the schedule, hold repair and global
+# route, with the congestion map and the trial report
+deep-groute: deep-sources
+	$(DEEP_MAKE) timing cts groute trial-report
+
+deep: deep-sources
+	$(DEEP_MAKE) route gds routed-image
+
+# ----------------------------------------------------------------------------
+# Trial figures
+# ----------------------------------------------------------------------------
+
+.PHONY: deep-loop-report
+
+# The four one-cycle loops and the worst endpoint of each unit on the
+# placed database, at SS with ideal clocks and estimated wires
+DEEP_LOOP_REPORT := $(DEEP_DIR)/reports/paths/placed_slow_func.rpt
+
+$(DEEP_LOOP_REPORT): $(DEEP_DIR)/place/8_detail.odb flow/path_report.tcl flow/libraries.tcl flow/levels/mlb_deep.tcl $(FAST_SDC)
+	@mkdir -p $(@D)
+	PATH_CORNER=slow TIMING_MODE=func PATH_REPORT=$@.new PATH_DB=$< PATH_SPEF=placement \
+	    LEVEL=mlb_deep BUILD_DIR=$(DEEP_DIR) SDC_FUNC=$(FAST_SDC) \
+	    $(call run_layout,flow/path_report.tcl) > $(@D)/placed_slow_func.log 2>&1 || { tail -20 $(@D)/placed_slow_func.log; exit 1; }
+	@tail -1 $@.new | grep -qx end || { echo "$@ is cut short"; exit 1; }
+	mv $@.new $@
+
+deep-loop-report: deep-place
+	$(MAKE) --no-print-directory $(DEEP_LOOP_REPORT)
+	@cat $(DEEP_LOOP_REPORT)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: deep-ci-flow deep-spares deep-equivalence deep-signoff-early deep-floorplan-selftest
+
+# The flow through placement with its checks in both modes and the
+# floorplan check, the spare cells, equivalence of the placed netlist with
+# the patched RTL and the sign-off command's early run
+deep-ci-flow: deep-sources
+	$(DEEP_MAKE) ci-flow
+
+deep-spares: deep-sources
+	$(DEEP_MAKE) spare-report-selftest
+
+deep-equivalence: deep-sources
+	$(DEEP_MAKE) equivalence-check
+
+deep-signoff-early: deep-sources
+	$(DEEP_MAKE) signoff-early
+
+# Two damaged copies of the placed DEF must fail: one with the high data
+# macro of slice 3 turned to face away from its low macro, and one without
+# the high data macro of slice 5.
+DEEP_FLOORPLAN_SELFTEST := $(DEEP_DIR)/checks/floorplan_selftest
+DEEP_CHECK_FLOORPLAN     = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --flow flow --level mlb_deep \
+                               --start-def $(DEEP_DIR)/place/start.def
+
+deep-floorplan-selftest: scripts/check_floorplan.py flow/levels/mlb_deep.tcl
+	@test -f $(DEEP_DIR)/place/mlb.def || { echo "no placed layout of the derivative; run make deep-ci-flow first"; exit 1; }
+	@mkdir -p $(DEEP_FLOORPLAN_SELFTEST)
+	sed -E '/u_data_ram_high\\\[3\\\]\.u_macro fakeregfile/s/\( ([0-9]+) ([0-9]+) \) N ;/( \1 \2 ) FN ;/' \
+	    $(DEEP_DIR)/place/mlb.def > $(DEEP_FLOORPLAN_SELFTEST)/turned.def
+	sed -E '/u_data_ram_high\\\[5\\\]\.u_macro fakeregfile/d' $(DEEP_DIR)/place/mlb.def > $(DEEP_FLOORPLAN_SELFTEST)/missing.def
+	@for copy in turned missing; do \
+	    if cmp -s $(DEEP_DIR)/place/mlb.def $(DEEP_FLOORPLAN_SELFTEST)/$$copy.def; then echo "the damage $$copy was not applied"; exit 1; fi; \
+	    if $(DEEP_CHECK_FLOORPLAN) $(DEEP_FLOORPLAN_SELFTEST)/$$copy.def > $(DEEP_FLOORPLAN_SELFTEST)/$$copy.log; then \
+	        cat $(DEEP_FLOORPLAN_SELFTEST)/$$copy.log; echo "check_floorplan passed the damaged DEF $$copy"; exit 1; \
+	    fi; \
+	done
+	@grep -E '^FAULT u_bufmgr\.u_data_ram_high\[3\]\.u_macro pins face east' $(DEEP_FLOORPLAN_SELFTEST)/turned.log || \
+	    { cat $(DEEP_FLOORPLAN_SELFTEST)/turned.log; echo "the turned macro was not reported"; exit 1; }
+	@grep -E '^FAULT 18 macros, not 19' $(DEEP_FLOORPLAN_SELFTEST)/missing.log || \
+	    { cat $(DEEP_FLOORPLAN_SELFTEST)/missing.log; echo "the missing macro was not reported"; exit 1; }
+	@echo "check_floorplan failed on the turned and on the missing macro, as it must"

@@ -19,16 +19,20 @@ import sys
 # at 62% (specification, Section 13). The 1.25 GHz grade keeps the outline
 # of release 1.0, and its start is what its trial netlist with spare cells
 # fills of that core (specification, Section 15.4). Release 1.5 keeps the
-# grade's floorplan (specification, Section 16).
+# grade's floorplan (specification, Section 16). The deep-buffer derivative
+# has an outline of its own at six to one and 52%, with 19 macros, and its
+# die area has no goal until its RTL freeze.
 LEVELS = {
-    "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0},
-    "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0},
-    "mlb_fast":    {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0},
-    "mlb_lp":      {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0},
+    "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
+    "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0, "macros": 10},
+    "mlb_fast":    {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
+    "mlb_lp":      {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
+    "mlb_deep":    {"utilization": 0.52, "aspect": 6.0, "die_area": None, "macros": 19},
 }
 UTILIZATION = None
 ASPECT = None
 DIE_AREA = None
+MACROS = None
 MIN_ROWS_BELOW_UM = 14.0
 TOP_LAYER = "M7"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -281,9 +285,12 @@ def check_outline(design, sizes, core, faults, report):
     report.append(f"die            {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}")
     if abs(aspect - ASPECT) > 0.01:
         faults.add(f"die aspect {aspect:.3f}, not {ASPECT}")
-    report.append(f"die area       {die_width * die_height:.1f} um2 (at most {DIE_AREA:.0f})")
-    if die_width * die_height > DIE_AREA:
-        faults.add(f"die area {die_width * die_height:.1f} um2 is over {DIE_AREA:.0f} um2")
+    if DIE_AREA is None:
+        report.append(f"die area       {die_width * die_height:.1f} um2 (no goal before the RTL freeze)")
+    else:
+        report.append(f"die area       {die_width * die_height:.1f} um2 (at most {DIE_AREA:.0f})")
+        if die_width * die_height > DIE_AREA:
+            faults.add(f"die area {die_width * die_height:.1f} um2 is over {DIE_AREA:.0f} um2")
 
     core_area, cell_area, macro_area = layout_utilization(design, sizes, core, faults)
     utilization = (cell_area + macro_area) / core_area
@@ -311,8 +318,8 @@ def check_macros(design, sizes, core, spans, settings, faults, report):
     soft_width = float(settings.get("pin_soft_width", "nan"))
     macros = {name: component for name, component in design["components"].items()
               if sizes.get(component["master"], {}).get("class", "").startswith("BLOCK")}
-    if len(macros) != 10:
-        faults.add(f"{len(macros)} macros, not 10")
+    if len(macros) != MACROS:
+        faults.add(f"{len(macros)} macros, not {MACROS}")
     boxes = {}
     for name, macro in sorted(macros.items()):
         size = sizes[macro["master"]]
@@ -332,12 +339,21 @@ def check_macros(design, sizes, core, spans, settings, faults, report):
         if x0 < core[0] / unit or x1 > core[2] / unit:
             faults.add(f"{name} lies outside the core")
 
-        # Pins are on the west edge at N and on the east edge at FN.
+        # Pins are on the west edge at N and on the east edge at FN. A low
+        # and a high macro of one slice, or the two link macros, stand west
+        # and east of each other with their pins facing.
         pins_east = macro["orient"] == "FN"
         slice_match = re.search(r"u_data_ram\[(\d)\]", name)
+        half_match = re.search(r"u_data_ram_(low|high)\[(\d)\]", name)
+        link_match = re.search(r"u_link_ram_(low|high)", name)
         if slice_match:
             column = int(slice_match.group(1))
             want_east = column < 4
+        elif half_match:
+            column = int(half_match.group(2))
+            want_east = half_match.group(1) == "low"
+        elif link_match:
+            column, want_east = "control", link_match.group(1) == "low"
         elif "u_link_ram" in name:
             column, want_east = "control", True
         elif "u_stats_ram" in name:
@@ -362,6 +378,15 @@ def check_macros(design, sizes, core, spans, settings, faults, report):
         if not found:
             faults.add(f"{name} has no soft keep-out of {soft_width} um on its pin edge")
         report.append(f"macro          {name:34s} {macro['orient']:2s} x {x0:8.3f} y {y0:7.3f}")
+
+    for low in [name for name in boxes if re.search(r"u_(data|link)_ram_low", name)]:
+        high = low.replace("_low", "_high", 1)
+        if high not in boxes:
+            faults.add(f"{low} has no {high}")
+        elif boxes[low][2] >= boxes[high][0]:
+            faults.add(f"{low} and {high} do not face each other (west {boxes[low][0]:.2f}, east {boxes[high][0]:.2f} um)")
+        else:
+            report.append(f"pair           {low:34s} pin edges {boxes[high][0] - boxes[low][2]:6.2f} um apart")
 
     names = sorted(boxes)
     for index, first in enumerate(names):
@@ -572,10 +597,11 @@ def main():
     parser.add_argument("--start-def", required=True, help="DEF of the design as it enters placement")
     args = parser.parse_args()
 
-    global UTILIZATION, ASPECT, DIE_AREA
+    global UTILIZATION, ASPECT, DIE_AREA, MACROS
     UTILIZATION = LEVELS[args.level]["utilization"]
     ASPECT = LEVELS[args.level]["aspect"]
     DIE_AREA = LEVELS[args.level]["die_area"]
+    MACROS = LEVELS[args.level]["macros"]
 
     faults = Faults()
     report = [f"level          {args.level}: aspect {ASPECT}, starting utilization {percent(UTILIZATION)}%"]
