@@ -634,4 +634,5 @@ include mk/lp_bench.mk
 include mk/lp_proof.mk
 include mk/power.mk
 include mk/deep.mk
+include mk/deep_bench.mk
 include mk/deep_proof.mk
