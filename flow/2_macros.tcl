@@ -136,4 +136,23 @@ foreach entry $placed {
     puts [format "%-36s %-3s x %8.3f y %7.3f" $name $orientation $x $y]
 }
 
+# The register file's M4 supply stripes end 48 nm inside its pin edge, so a
+# pin reached by a via on an M5 track over the macro shorts to them. A
+# level that sets m5_pin_keepout bars M5 from that band of each macro.
+if {[info exists m5_pin_keepout]} {
+    set m5 [[ord::get_db_tech] findLayer M5]
+    foreach entry $placed {
+        lassign $entry name x y width height orientation
+        if {$orientation eq "R0"} {
+            set band [list $x [expr {$x + $m5_pin_keepout}]]
+        } else {
+            set band [list [expr {$x + $width - $m5_pin_keepout}] [expr {$x + $width}]]
+        }
+        odb::dbObstruction_create $block $m5 \
+            [expr {round([lindex $band 0] * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round([lindex $band 1] * $dbu)}] [expr {round(($y + $height) * $dbu)}]
+    }
+    puts "M5 keep-outs along [llength $placed] pin edges, $m5_pin_keepout um wide"
+}
+
 save_stage $build_dir/floorplan/2_macros.odb

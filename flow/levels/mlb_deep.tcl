@@ -28,6 +28,10 @@ set macro_count      19
 set data_macro_count 16
 set link_pin_gap     12.96
 
+# M5 over the first two tracks inside each pin edge, where a via would
+# short to the register file's M4 supply stripes
+set m5_pin_keepout   0.1
+
 # ----------------------------------------------------------------------------
 # Taps and power grid
 # ----------------------------------------------------------------------------
