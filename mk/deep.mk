@@ -20,7 +20,7 @@ DEEP_PATCHES     := $(filter $(wildcard eco/1.6/*.patch),$(DEEP_PATCH_ORDER))
 DEEP_RTL         := $(addprefix $(DEEP_SRC)/rtl/,$(notdir $(RTL)) mlb_macro_gate.sv)
 
 DEEP_SETTINGS := LEVEL=mlb_deep BUILD_DIR=$(DEEP_DIR) ECO_DIR=$(ECO_DIR) SDC_FUNC=$(FAST_SDC) PERIOD_NS=$(FAST_PERIOD) \
-                 RTL="$(DEEP_RTL)" RESET_RTL="$(DEEP_RTL)" SIGNOFF_CONFIG=$(DEEP_CONFIG) \
+                 RTL="$(DEEP_RTL)" RESET_RTL="$(DEEP_RTL)" SIGNOFF_CONFIG=$(DEEP_CONFIG) MACRO_COUNT=19 \
                  EXTRA_CELL_MODELS=$(DEEP_SRC)/tb/cells/ICGx8DC_ASAP7_75t_L.sv
 DEEP_MAKE      = $(MAKE) --no-print-directory $(DEEP_SETTINGS)
 
@@ -139,3 +139,63 @@ deep-floorplan-selftest: scripts/check_floorplan.py flow/levels/mlb_deep.tcl
 	@grep -E '^FAULT 18 macros, not 19' $(DEEP_FLOORPLAN_SELFTEST)/missing.log || \
 	    { cat $(DEEP_FLOORPLAN_SELFTEST)/missing.log; echo "the missing macro was not reported"; exit 1; }
 	@echo "check_floorplan failed on the turned and on the missing macro, as it must"
+
+# ----------------------------------------------------------------------------
+# Enable slack of the register-file gates
+# ----------------------------------------------------------------------------
+
+.PHONY: deep-gate-slack deep-gate-slack-selftest
+
+DEEP_GATE_DIR := $(DEEP_DIR)/reports/gates
+
+# Setup and hold of every gate's enable on the final layout at SS and FF
+$(DEEP_GATE_DIR)/gates_%.rpt: $(DEEP_DIR)/final/mlb.odb $(DEEP_DIR)/final/mlb.spef flow/gate_slack.tcl flow/libraries.tcl $(FAST_SDC)
+	@mkdir -p $(@D)
+	GATE_CORNER=$(if $(filter ss,$*),slow,fast) GATE_DB=$(DEEP_DIR)/final/mlb.odb GATE_SPEF=$(DEEP_DIR)/final/mlb.spef \
+	    GATE_REPORT=$@ LEVEL=mlb_deep BUILD_DIR=$(DEEP_DIR) SDC_FUNC=$(FAST_SDC) \
+	    $(call run_layout,flow/gate_slack.tcl) > $(@D)/gates_$*.log 2>&1 || { tail -20 $(@D)/gates_$*.log; exit 1; }
+
+deep-gate-slack: $(DEEP_GATE_DIR)/gates_ss.rpt $(DEEP_GATE_DIR)/gates_ff.rpt
+	$(PYTHON) scripts/check_gate_slack.py --gates 38 $^ | tee $(DEEP_GATE_DIR)/check.txt
+
+# A report with one gate's setup slack made negative, and one with a gate
+# left out, must fail.
+deep-gate-slack-selftest: $(DEEP_GATE_DIR)/gates_ss.rpt
+	sed -e '0,/ setup [0-9.]* / s// setup -0.1 /' $< > $(DEEP_GATE_DIR)/damaged_slack.rpt
+	sed -e '0,/^gate /{/^gate /d}' $< > $(DEEP_GATE_DIR)/damaged_count.rpt
+	@for damaged in slack count; do \
+	    if cmp -s $< $(DEEP_GATE_DIR)/damaged_$$damaged.rpt; then echo "the $$damaged damage was not applied"; exit 1; fi; \
+	    if $(PYTHON) scripts/check_gate_slack.py --gates 38 $(DEEP_GATE_DIR)/damaged_$$damaged.rpt > $(DEEP_GATE_DIR)/damaged_$$damaged.txt; then \
+	        cat $(DEEP_GATE_DIR)/damaged_$$damaged.txt; echo "the gate slack check passed a damaged report ($$damaged)"; exit 1; \
+	    fi; \
+	done
+	@grep -q 'enable setup slack -0.1 ps' $(DEEP_GATE_DIR)/damaged_slack.txt || { cat $(DEEP_GATE_DIR)/damaged_slack.txt; exit 1; }
+	@grep -q '37 gates on 37 pins, not 38' $(DEEP_GATE_DIR)/damaged_count.txt || { cat $(DEEP_GATE_DIR)/damaged_count.txt; exit 1; }
+	@echo "the gate slack check failed on a negative slack and on a missing gate, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-deep
+
+# Every check of the sign-off command and every own script on the level's
+# layout, then the spare cells and the floorplan of the final layout, the
+# enable proof, the DR-19 and DR-24 cases with their damaged copies, the
+# link covers, the hand-placed select mutants and the gates' enable slack,
+# each with its self-test. Every step runs, and any failure fails the
+# target.
+signoff-deep: deep
+	@failed=0; \
+	$(DEEP_MAKE) signoff-layout || failed=1; \
+	$(DEEP_MAKE) spare-report-selftest SPARE_DEF=$(DEEP_DIR)/final/mlb.def SPARE_DIR=$(DEEP_DIR)/checks/spares_final || failed=1; \
+	$(DEEP_CHECK_FLOORPLAN) $(DEEP_DIR)/final/mlb.def || failed=1; \
+	$(MAKE) --no-print-directory deep-gate-proof || failed=1; \
+	$(MAKE) --no-print-directory -j4 deep-gate-proof-selftest || failed=1; \
+	$(MAKE) --no-print-directory deep-slice-ends || failed=1; \
+	$(MAKE) --no-print-directory deep-select-stalls || failed=1; \
+	$(MAKE) --no-print-directory deep-link-covers-selftest || failed=1; \
+	$(MAKE) --no-print-directory -j4 deep-select-mutants || failed=1; \
+	$(MAKE) --no-print-directory deep-gate-slack || failed=1; \
+	$(MAKE) --no-print-directory deep-gate-slack-selftest || failed=1; \
+	exit $$failed

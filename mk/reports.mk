@@ -89,8 +89,10 @@ hold-buffer-report: $(HOLD_REPORT)
 # Targets of the final layout
 # ----------------------------------------------------------------------------
 
+MACRO_COUNT ?= 10
+
 TARGET_CHECK = $(PYTHON) scripts/check_targets.py --def $(FINAL_DIR)/mlb.def \
-                   --power $(SIGNOFF_DIR)/power/instances.tsv --hold-report $(HOLD_REPORT)
+                   --power $(SIGNOFF_DIR)/power/instances.tsv --hold-report $(HOLD_REPORT) --macros $(MACRO_COUNT)
 
 check-targets: $(SCHEDULE_REPORT) $(HOLD_REPORT) scripts/check_targets.py
 	$(TARGET_CHECK) --schedule-report $(SCHEDULE_REPORT)

@@ -34,6 +34,7 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
+    parser.add_argument("--gates", type=int, default=PORTS, help="register-file gates in the design")
     args = parser.parse_args()
     faults = []
     for path in args.reports:
@@ -44,8 +45,8 @@ def main():
             faults.append(str(error))
             continue
         pins = {row[1] for row in rows}
-        if len(rows) != PORTS or len(pins) != PORTS:
-            faults.append(f"{path}: {len(rows)} gates on {len(pins)} pins, not {PORTS}")
+        if len(rows) != args.gates or len(pins) != args.gates:
+            faults.append(f"{path}: {len(rows)} gates on {len(pins)} pins, not {args.gates}")
             print(f"FAULT {faults[-1]}")
         worst_setup = min(float(row[3]) for row in rows) if rows else None
         worst_hold = min(float(row[4]) for row in rows) if rows else None

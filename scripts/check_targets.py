@@ -141,7 +141,7 @@ def check_slvt(path, report):
 # Macro power beside the figures for the IR analysis
 # ----------------------------------------------------------------------------
 
-def check_macro_power(path, report):
+def check_macro_power(path, expected, report):
     try:
         rows = list(csv.DictReader(open(path), delimiter="\t"))
     except OSError as error:
@@ -165,8 +165,8 @@ def check_macro_power(path, report):
         # must not undercut.
         report.add(f"power of {row['instance']}", f"{power:.2f} mW",
                    f">= {required:.1f} mW for IR", power >= required)
-    if found != 10:
-        report.fail(f"power report lists {found} register files, not 10")
+    if found != expected:
+        report.fail(f"power report lists {found} register files, not {expected}")
 
 
 # ----------------------------------------------------------------------------
@@ -179,13 +179,14 @@ def main():
     parser.add_argument("--hold-report", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", required=True)
+    parser.add_argument("--macros", type=int, default=10, help="register files in the design")
     arguments = parser.parse_args()
 
     report = Report()
     check_schedule(arguments.schedule_report, report)
     check_hold(arguments.hold_report, report)
     check_slvt(arguments.def_file, report)
-    check_macro_power(arguments.power, report)
+    check_macro_power(arguments.power, arguments.macros, report)
 
     # Failure rows carry their whole message, so they set no column width.
     width = max([len(row[0]) for row in report.rows if row[1]] or [0])
