@@ -636,3 +636,4 @@ include mk/power.mk
 include mk/deep.mk
 include mk/deep_bench.mk
 include mk/deep_proof.mk
+include mk/deep_mutants.mk
