@@ -562,21 +562,46 @@ signoff-function:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_DIR    ?= $(BUILD_DIR)/signoff/full
+SIGNOFF_JOBS   ?= 8
 SIGNOFF_RECORD ?=
 
-# Release 1.0, the ECO of release 1.1, the compact derivative, its
-# metal-only ECO, the 1.25 GHz grade and its low-power revision (release
-# 1.5), each signed off whole, one after the other: three sign-off runs
-# side by side with a fourth job ran this machine out of memory. All run,
-# and any failure fails the target.
+# Releases 1.0 to 1.5 and the deep-buffer derivative, each signed off
+# whole. The seven layouts are built one after another, each at its pinned
+# thread count, so that each rebuilds to its recorded hashes. Their
+# sign-off runs and scripts then go in two lanes side by side, each with
+# its own log. The levels that share the top build folder (1.0, 1.1 and
+# 1.3) stay in one lane, and release 1.3 follows the 1.2 it reads. The
+# grade and release 1.5 compare their LEF with the views of release 1.1,
+# so the second lane waits for that level (wait-NAME) before them. Two
+# lanes and no more, because three sign-off runs side by side with a
+# fourth job ran this machine out of memory. All run, and any failure
+# fails the target.
+SIGNOFF_LANES     := signoff-layout,signoff-eco,signoff-compact,signoff-metal \
+                     signoff-deep,wait-signoff-eco,signoff-fast,signoff-lp
+SIGNOFF_LANE_JOBS ?= 7
+SIGNOFF_FINISHED  := $(BUILD_DIR)/signoff/finished
+
 signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-layout || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
-	$(MAKE) --no-print-directory signoff-compact || failed=1; \
-	$(MAKE) --no-print-directory signoff-metal || failed=1; \
-	$(MAKE) --no-print-directory signoff-fast || failed=1; \
-	$(MAKE) --no-print-directory signoff-lp || failed=1; \
+	$(MAKE) --no-print-directory gds eco compact metal fast lp deep
+	@rm -rf $(SIGNOFF_FINISHED) && mkdir -p $(SIGNOFF_FINISHED)
+	@pids=(); logs=(); \
+	for lane in $(SIGNOFF_LANES); do \
+	    log=$(BUILD_DIR)/signoff/lane_$${lane%%,*}.log; logs+=("$$log"); \
+	    ( failed=0; for target in $${lane//,/ }; do \
+	          if [ "$${target#wait-}" != "$$target" ]; then \
+	              while [ ! -e $(SIGNOFF_FINISHED)/$${target#wait-} ]; do sleep 20; done; continue; \
+	          fi; \
+	          echo "=== $$target"; \
+	          $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) || { failed=1; echo "=== $$target FAILED"; }; \
+	          touch $(SIGNOFF_FINISHED)/$$target; \
+	      done; exit $$failed ) > $$log 2>&1 & pids+=($$!); \
+	done; \
+	failed=0; \
+	for index in "$${!pids[@]}"; do \
+	    wait $${pids[$$index]} || failed=1; \
+	    cat $${logs[$$index]}; \
+	done; \
+	grep -h '^=== .* FAILED$$' "$${logs[@]}"; \
 	exit $$failed
 
 # Every check of the sign-off command on the GDS, then the scan flush of the
@@ -585,7 +610,7 @@ signoff:
 # and any failure fails the target.
 signoff-layout: gds
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD) || failed=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/mlb.v || failed=1; \
 	$(MAKE) --no-print-directory scan-flush-selftest SCAN_NETLIST=$(FINAL_DIR)/mlb.v || failed=1; \
 	$(MAKE) --no-print-directory four-state-reset-selftest || failed=1; \

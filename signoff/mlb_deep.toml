@@ -108,3 +108,14 @@ macro_mw.fakeregfile_64x64  = 1.5
 start  = "build/eco/final/mlb.def"
 keep   = ["ports"]
 reason = "the deep-buffer derivative connects the port list of release 1.1 on an outline and pins of its own"
+
+# ----------------------------------------------------------------------------
+# Outline at the RTL freeze
+# ----------------------------------------------------------------------------
+
+# The die fixed with the RTL at the derivative's freeze, sized from the
+# trial netlist at six to one and 52% starting utilization (run R45). It
+# stands here until the locked limits carry it.
+[[goal]]
+figure = "die_area_um2"
+max    = 24780
