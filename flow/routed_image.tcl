@@ -44,7 +44,21 @@ foreach inst [$block getInsts] {
     # u_bufmgr.u_data_ram\[3\].u_macro is named u_data_ram[3]
     set path [split [string map {\\ {}} [$inst getName]] .]
     set name [lindex [lsearch -all -inline -not -exact $path u_macro] end]
-    gui::add_label [expr {($xlo + $xhi) / 2}] [expr {$die_top + 0.5}] $name {bottom center} white 18
+
+    # Nineteen macros 8 um wide leave no room for whole names, so a picture
+    # may ask for short ones: lo 3 and hi 3 for the data register files of
+    # slice 3, link lo, link hi and stats.
+    set label $name
+    if {[info exists ::env(IMAGE_SHORT_NAMES)]} {
+        if {[regexp {^u_data_ram_(low|high)\[([0-7])\]$} $name -> half slice]} {
+            set label "[string range $half 0 1] $slice"
+        } elseif {[regexp {^u_link_ram_(low|high)$} $name -> half]} {
+            set label "link [string range $half 0 1]"
+        } elseif {$name eq "u_stats_ram"} {
+            set label stats
+        }
+    }
+    gui::add_label [expr {($xlo + $xhi) / 2}] [expr {$die_top + 0.5}] $label {bottom center} white 18
     puts $macros "macro $name $xlo $ylo $xhi $yhi"
 }
 close $macros

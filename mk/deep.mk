@@ -174,6 +174,18 @@ deep-gate-slack-selftest: $(DEEP_GATE_DIR)/gates_ss.rpt
 	@echo "the gate slack check failed on a negative slack and on a missing gate, as it must"
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: deep-pictures
+
+# The placed and the routed layout, each with its register files outlined
+# and named short
+deep-pictures: deep
+	IMAGE_SHORT_NAMES=1 $(MAKE) --no-print-directory FINAL_DIR=$(DEEP_DIR)/place labelled-image
+	IMAGE_SHORT_NAMES=1 $(MAKE) --no-print-directory FINAL_DIR=$(DEEP_DIR)/final labelled-image
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -183,8 +195,8 @@ deep-gate-slack-selftest: $(DEEP_GATE_DIR)/gates_ss.rpt
 # layout, then the spare cells and the floorplan of the final layout, the
 # enable proof, the DR-19 and DR-24 cases with their damaged copies, the
 # link covers, the hand-placed select mutants and the gates' enable slack,
-# each with its self-test. Every step runs, and any failure fails the
-# target.
+# each with its self-test, and the pictures. Every step runs, and any
+# failure fails the target.
 signoff-deep: deep
 	@failed=0; \
 	$(DEEP_MAKE) signoff-layout || failed=1; \
@@ -198,4 +210,5 @@ signoff-deep: deep
 	$(MAKE) --no-print-directory -j4 deep-select-mutants || failed=1; \
 	$(MAKE) --no-print-directory deep-gate-slack || failed=1; \
 	$(MAKE) --no-print-directory deep-gate-slack-selftest || failed=1; \
+	$(MAKE) --no-print-directory deep-pictures || failed=1; \
 	exit $$failed
