@@ -944,16 +944,19 @@ finding has its fix and the test or run that answers it.
        collision). The reader jumps there, cell 128 is never read, the
        queue loses its framing and the occupancy drifts.
      - high
-     - The link select and each slice's data select are registers of
+     - ``link_select`` and each slice's ``data_select`` are registers of
        cell bit 7 that load only in a cycle in which their read is
-       issued, and the assertions ``link_select_with_lookup`` and
-       ``data_select_with_read`` hold that they change only then
-       (Section 17.3).
-     - the crossing-stall cases of Section 17.3, low to high and high to
-       low, with paced grants and with a reader caught up with a copy
-       still being written; the two assertions; the cover properties
-       ``link_high_read_low_write`` and ``link_low_read_high_write``,
-       which coverage must reach
+       issued. The assertions ``link_select_with_lookup`` and
+       ``data_select_with_read`` (one per slice, in ``g_data_select``)
+       hold that they change only then (Section 17.3).
+     - Case deep_stalls stalls the reader at crossings low to high and
+       high to low, with paced grants and with a reader caught up with a
+       copy still being written. In ``make deep-select-stalls`` a copy
+       whose link select follows the address fails deep_stalls and fires
+       ``link_select_with_lookup``. In ``make deep-link-covers`` case
+       deep_collisions reached ``link_high_read_low_write`` once and
+       ``link_low_read_high_write`` twice. ``make deep-select-mutants``
+       caught all eight hand-placed mutants in the selects.
    * - DR-25
      - With a shallow buffer the eight high data macros never open their
        gates and draw 0.129 mW each, so the level's IR check would pass
@@ -966,9 +969,12 @@ finding has its fix and the test or run that answers it.
        3.0 mW for the 128x64 register file and 1.5 mW for the 64x64 one,
        added to every instance, and the three power-target configurations
        leave the key out. Both figures are recorded (Section 17.7).
-     - the level's sign-off IR check with ``power.macro_mw``, each
-       instance's charged power in the power report; the power runs at
-       line rate, idle and quarter load without the key
+     - The level's sign-off IR check with ``power.macro_mw``, each
+       instance's charged power in the power report, and the power runs
+       at line rate, idle and quarter load without the key, on the final
+       layout. None of these runs has been made yet. The router's
+       estimate on the trial (run R46), with every macro charged its
+       required power, gave 1.35% on VDD and 1.69% on VSS.
    * - DR-26
      - The allowance took release 1.5's measured 91.022 mW and added the
        second link read, nine macros' leakage and 18 gates. It left out
@@ -980,10 +986,13 @@ finding has its fix and the test or run that answers it.
      - The allowance starts from release 1.5's limit of 92.076 mW, which
        keeps its 1.054 mW margin, and adds every term of the depth, each
        derived from the Liberty and the RTL and listed with its source,
-       6.563 mW before the trial and derived again from the trial
-       netlist (Section 17.6).
-     - the line-rate power run of the derivative against the listed
-       allowance, with each port's enable duty in the window
+       6.563 mW before the trial, with the terms that rest on cell kinds,
+       loads and wires to be derived again from the trial netlist
+       (Section 17.6).
+     - The line-rate power run of the derivative against the listed
+       allowance, with each port's enable duty in the window, on the
+       final layout. This run has not been made yet, and the allowance
+       still stands at its figure before the trial, 98.639 mW.
    * - DR-27
      - The data read gates hang at -40 ps less the gate's delay. In
        release 1.5 the read clock of slice 7 could land no earlier than
@@ -993,10 +1002,12 @@ finding has its fix and the test or run that answers it.
        of the strip, where the early nets run, so no size is left and the
        group misses its 15 ps tolerance at SS.
      - medium
-     - The schedule is derived again from the trial. Where the tree
-       cannot bring the end macros within 15 ps of the offset, the offset
-       is derived again from the read address's hold at FF and the read
-       path with its select, or an early branch to the end columns is
-       planned before the tree is built (Section 17.5).
-     - the trial's clock tree and its schedule report, every group within
-       15 ps of its plan
+     - The schedule was derived again from the trial. The data reads of
+       slices 0 and 7 form the group ``data_rclk_end`` at -20 ps, which
+       keeps at least 33.5 ps of read address hold at FF, and slices 1 to
+       6 stay in ``data_rclk`` at -40 ps with 38.9 ps. With ideal clocks
+       every read data path, select included, had at least 366 ps of
+       setup slack at SS (run R45, Section 17.5).
+     - Run R46, the trial's clock trees and its schedule report. Every
+       group came within 15 ps of its plan, ``data_rclk_end`` within
+       -4.2 to +3.8 ps and ``data_rclk`` within -6.1 to +3.1 ps.

@@ -1963,11 +1963,13 @@ memory that goes with it. It is a new hard macro with its own outline,
 laid out from its own floorplan and signed off as the level ``mlb_deep``
 against the limits ``signoff/mlb_deep.limits.toml``. These equal the
 limits of ``mlb_lp`` apart from the planned size of 86,000 cells and the
-die-area goal, which joins them at the derivative's RTL freeze, as the
-outline of release 1.0 did. Its RTL, reference model, bench, cases and
-design description are patches that the build applies after those of
-releases 1.1, 1.3, 1.4 and 1.5, so every released source and patch stays
-as it is and releases 1.0 to 1.5 still rebuild to their recorded hashes.
+die area, for which they hold no goal. The die-area goal of 24,780 um2
+joins the level's sign-off configuration at the derivative's RTL freeze
+(Section 17.5), and the locked limits do not carry it yet. Its RTL,
+reference model, bench, cases and design description are patches that
+the build applies after those of releases 1.1, 1.3, 1.4 and 1.5, so every
+released source and patch stays as it is and releases 1.0 to 1.5 still
+rebuild to their recorded hashes (run R48).
 Software sees the wider ``CLASS_THRESH`` and ``OCCUPANCY`` and the depth
 field ``PARAMS[7]``, which reads 1 on this release and 0 on every earlier
 one (MLB interface and register reference, Section 5.2).
@@ -2090,29 +2092,36 @@ earlier read (cell 255, or X after a collision) and send the reader to
 a wrong cell (design review DR-24). Each select is therefore loaded
 only in the cycle in which its read is issued, at the same edge as the
 macro's read, and holds while the read data is held. The assertions
-``link_select_with_lookup`` and ``data_select_with_read`` hold that a
-select changes only after an edge at which its read was issued.
+``link_select_with_lookup`` and ``data_select_with_read`` (one for each
+slice, in ``g_data_select``) hold that a select changes only after an
+edge at which its read was issued.
 
-The crossing-stall cases of this section stall the reader at a
-crossing from a low cell to a high one and at a crossing from a high
-cell to a low one, once with paced grants and once with a reader that
-has caught up with a copy still being written. The cover properties
-``link_high_read_low_write`` and ``link_low_read_high_write`` count a
-lookup in one link macro in the cycle in which the other is written at
-the same address, and coverage must reach both.
+The case deep_stalls stalls the reader at a crossing from a low cell to
+a high one and at a crossing from a high cell to a low one, once with
+paced grants and once with a reader that has caught up with a copy still
+being written. The case deep_collisions looks up a cell in one link macro
+in the cycle in which the other is written at the same address, in both
+directions. The cover properties ``link_high_read_low_write`` and
+``link_low_read_high_write`` count such lookups, and the bench runs must
+reach both. The sign-off coverage counts lines and branches alone, so
+``make deep-link-covers`` counts the two properties over every bench run
+(MLB verification plan, Section 16.4).
 
 The data select sits in the first beat's path. At a grant latency of 3 the
 first beat leaves in cycle 10 (Section 5.2), the limit, so the select must
-fit within the read cycle (cycle 6) and add no stage. The data macros are
-read at the schedule's -40 ps (Section 16.3), so the path from a data
-macro's read data through the select to a skid register has
+fit within the read cycle (cycle 6) and add no stage. The data macros of
+slices 1 to 6 are read at the schedule's -40 ps and those of slices 0 and
+7 at -20 ps (Section 17.5), so the path from a data macro's read data
+through the select to a skid register has
 (800 + 40 - 24 - 218 x 1.1 x 1.05 - 25) / 1.05 = 513 ps at SS for logic
-and wire, with 5% OCV and the macro's read derated as in Section 6. The
-kit has no two-input multiplexer cell, so each bit takes an AO22, about
-50 to 65 ps at SS in LVT into the 8 fF of the skid's inputs and wire
-(AO22x2 and AO22x1). The select register is loaded at the flop edge and
+and wire, and 494 ps in the end slices, with 5% OCV and the macro's read
+derated as in Section 6. The kit has no two-input multiplexer cell, so
+each bit takes an AO22, about 50 to 65 ps at SS in LVT into the 8 fF of
+the skid's inputs and wire (AO22x2 and AO22x1). The select register is loaded at the flop edge and
 settles within its clock-to-output, well before the macro's read data,
-so the select adds only its own level to the path.
+so the select adds only its own level to the path. On the trial placement
+with ideal clocks every read data path, select included, had at least
+366 ps of slack at SS (run R45).
 
 The link select adds one 2:1 level and a second macro's address load to
 the next-head loop, whose budget at 0.8 ns is 447 ps (Section 15.3).
@@ -2122,8 +2131,10 @@ macro's seven ``raddr_in`` pins add 5 fF each and about 15 um of wire to
 the address drivers, 10 to 20 ps more. With 5% OCV that is about 60 ps,
 so about 95 ps should remain. Bit 7 of the next cell goes only to
 registers (``link_select``, the data read enables and the read cells),
-whose setup is 25 ps against the macro's 55 ps. The trial's loop table
-gives the figure (Section 17.5).
+whose setup is 25 ps against the macro's 55 ps. On the trial placement
+the loop kept +136.4 ps at SS, 26.5 ps less than release 1.5's placement
+by the same scripts, so the select and the second macro cost less than
+this estimate (run R45, Section 17.5).
 
 17.4 Gates and enables
 ----------------------
@@ -2158,112 +2169,270 @@ cell. The data read enables are registers, as released. The write
 enables are decoded from registers, the beat's write and the class's
 tail, through an 8:1 select of the tail bit by the beat's class, so
 they settle well within the enable budget of 646 ps (Section 16.3) and
-no one-cycle loop carries a gate's setup.
+no one-cycle loop carries a gate's setup. On the trial placement, before
+the gates took their places in the schedule, the worst enable setup
+slack of the 38 gates was +137.2 ps, at the data write gate of slice 0's
+low macro (run R45).
 
 The property that each port's enable implies its gate's enable is proved
-on the patched RTL for all 38 ports, and the proof is seen to fail on
-copies with one term of an enable removed. Read data of a gated macro
-keeps its last value, which the selects of Section 17.3 rely on.
+on the patched RTL for all 38 ports, each as a combinational implication
+that holds in every state, in 47.5 s (``make deep-gate-proof``). The
+proof fails on the damaged port alone in each of four damaged copies: the
+high link macro's read gate without its ``continue_ok`` term, the write
+gate of slice 7's low data macro opened for high cells, the read gate of
+that macro following the high macro's read enable, and the statistics
+read clock taken past its gate. Read data of a gated macro keeps its last
+value, which the selects of Section 17.3 rely on.
 
 17.5 Floorplan
 --------------
 
-The outline follows the requirements' rules. It is six times as wide as it
-is tall, at a starting utilization of 52%, counted as for release 1.0
-(standard-cell area after the scan swap, spare cells included, plus macro
-area, over core area). The figures of the outline that are fixed before
-the trial are listed below.
+The outline is six times as wide as it is tall, at a starting utilization
+of 52%, counted as for release 1.0 (standard-cell area after the scan
+swap, spare cells included, plus macro area, over core area). The
+floorplan script sizes it from the netlist as it sized the outlines of
+releases 1.0 and 1.2. It solves for the die height with a margin of
+2.16 um on every side, rounds the core to the nearest whole number of
+rows (0.27 um), and gives the core the whole number of sites (0.054 um)
+nearest to the width that holds the area at 52% in those rows. The west
+and east margins then take what is left of six times the die height, in
+whole sites, as in Section 13.1, so the aspect and the utilization land
+close to their targets rather than on them. The floorplan check holds the level to six to one within 0.01 and to 52%
+within half a point. Under a 128x64 macro the core must keep at least
+14 um of rows, below which rows get no tap cells.
 
-=================================== ========= ========================================
-Figure                              Count     Value
-=================================== ========= ========================================
-128x64 register files (LEF)         18        8.36 by 33.6 um each, 5,056.1 um2
-64x64 register file (LEF)           1         8.36 by 28.0 um, 234.1 um2
-Register files in all               19        5,290.2 um2
-Core margins, as in release 1.0               2.646 um west and east, 2.16 um north
-                                              and south
-Aspect ratio of the die                       6 to 1
-Starting utilization                          52%, within 0.5 point
-=================================== ========= ========================================
+The outline fixed at the RTL freeze comes from the trial netlist (run
+R45) and is listed below with the release 1.0 outline, on which release
+1.5 stands.
 
-The standard-cell area comes from the trial netlist after the scan swap,
-with the spare cells of the derivative. The core area is that area plus
-the macro area, over 0.52. The die height H is the smallest whole number
-of rows (0.27 um) for which the core, (6 H - 5.292) um by (H - 4.32) um,
-holds that area, and the die is 6 H wide, with the core width in whole
-sites (0.054 um), as in Sections 7.1 and 13.1. Under a 128x64 macro the
-core must keep at least 14 um of rows, below which rows get no tap
-cells. The outline and its die-area goal are fixed at the derivative's
-RTL freeze from the trial's figures.
+=============================== ========================================= ====================================
+Figure                          Release 1.6 (R45)                         Release 1.5
+=============================== ========================================= ====================================
+Die                             385.614 by 64.260 um, 24,779.6 um2        336.96 by 56.16 um
+Core                            381.834 by 59.940 um, 22,887.1 um2        331.668 by 51.840 um, 17,193.7 um2
+Core margins                    1.89 um west and east, 2.16 um north      2.646 um west and east, 2.16 um
+                                and south                                 north and south
+Aspect of the die               6.001                                     6.000
+Starting utilization            52.01%                                    52.66%
+Standard cells at the start     6,613.2 um2, spare cells (75.9 um2)
+                                included
+Register files                  5,290.2 um2: 18 of 8.36 by 33.6 um and
+                                1 of 8.36 by 28.0 um
+Utilization after placement     53.65%
+Rows under a 128x64 macro       26.3 um                                   18.24 um
+Data macro pin edges            20.96 to 21.34 um apart in each slice     one macro per slice
+Link macro pin edges            13.08 um apart                            one link macro
+Synthesized cells               33,518: 33,499 standard cells and 19      32,001
+                                register files
+Registers                       11,779                                    11,592
+Clock gates                     609, of which 38 ``ICGx8DC``              590
+Standard-cell area, synthesis   5,679.5 um2                               5,490.5 um2
+Placed cells                    38,087 and 3,489 tap cells                35,850
+Spare cells                     728 in 56 clusters, 1.91% of placed       30 clusters of 13 cells
+                                cells
+=============================== ========================================= ====================================
+
+The RTL of the derivative is frozen at commit 4b54eef, whose patch is
+``eco/1.6/rtl.patch``, and the outline above is frozen with it. From then
+on a change to either needs a reason from a report, a review or a failing
+test. The die-area goal of 24,780 um2 joins the level's sign-off
+configuration at the freeze. The locked limits do not carry it yet.
 
 The data flow is that of release 1.5, so the regions of Section 7.2 stay:
 eight slice columns, a control column in the middle between columns 3 and
 4, and the configuration, time-of-day and scan logic at the west end. Each
-slice column holds its two data macros upright against the north core edge
-at the two sides of the column, with their pin edges facing each other, so
-that the slice's write data reaches both from the middle of the column and
-its read select lies between them. The two link macros stand in the
-control column facing each other across the head logic, so that the loop's
-two reads meet at one select, and the statistics macro stands beside them
-facing its pipeline. Every macro keeps the placement halo, the soft
-keep-out in front of its pin edge and the M5 track rule of the released
-floorplans (Sections 7.2 and 13.3). The placement, pin and macro scripts
-take the outline and the macro count as parameters.
+slice column holds its two data macros upright against the north core
+edge at the two sides of the column, the low macro at the west side
+facing east and the high macro at the east side facing west, so that the
+slice's write data reaches both from the middle of the column and its
+read select lies between them. The two link macros stand in the control
+column facing each other across the head logic, so that the loop's two
+reads meet at one select, and the statistics macro stands at the east
+side of the control column facing west, towards its pipeline. Every macro
+keeps the placement halo, the soft keep-out in front of its pin edge and
+the M5 track rule of the released floorplans (Sections 7.2 and 13.3). The
+placement, pin, macro, spare, schedule and report scripts take the
+level's values, with the released ones as their defaults, and releases
+1.0 to 1.5 rebuilt from a clean clone at commit 260a99f to their recorded
+hashes (run R48).
+
+Each register file also has an M5 keep-out 0.1 um wide inside its pin
+edge (level setting ``m5_pin_keepout``, commit f892b3b). The first
+detailed route of the derivative (run R47) left 6 violations on nets at
+``rdata_out[32]`` of the high data macros of slices 0 and 1, and 3 after
+the reroute stage at ``u_bufmgr.u_data_ram_high[1]``. There a net on M4
+(x 72.84 to 72.89 um, y 33.12 um) came from a via on the M5 track 36 nm
+inside the pin edge, and the via's M4 landing shorted to the macro's VSS
+stripe on M4, which starts 48 nm inside the edge. Rerouting the nets
+within 1, 2 and 4 um, and in a trial within 8 and 16 um (2,361 nets), left
+the short, and the trim stage stopped on it. With the keep-out no M5 via
+lands within 0.1 um inside a pin edge. The route with it (run R49) left no
+violation after detailed route, the reroute stage or the trim, and the
+flow's timing on that routed layout gave +6.2 ps of setup at SS in func
+and +1,948.2 ps in shift, and +25.9 ps of hold at SS and +7.1 ps at FF.
+Only a level that sets the keep-out gets it, so the released layouts are
+not changed by it.
 
 The pins keep the edges, layers and order of Section 7.3, scaled to the
 new outline: under column k lies input slice (k - 2) mod 8, so the
 realign stays inside the column, above column k lies output slice k, and
 the west edge carries ``axil_``, ``tod_load_`` and ``scan_``. The chip
 connects the same port list, so the frozen check starts from the routed
-DEF of release 1.1 and keeps its ports alone. The derivative carries
-spare cells on the rule of release 1.4 (Section 15.4).
+DEF of release 1.1 and keeps its ports alone.
 
-The power grid keeps the layers and widths of Sections 9 and 13.5, with M5
-straps over every macro and the M7 straps as the supply pins. Its pitches
-are derived for the new area and for the power that the sign-off IR check
-charges, which includes every macro at its required figure (Section 17.7).
+The spare cells keep the cluster of Section 13.7 and its three bands, but
+not the rule of release 1.4 that places them (Section 15.4). On this
+outline that rule, one cluster in every column in each band, left a point
+over the west link macro 27.1 um from a spare cell and the column edges
+about 21 um away, against the 20 um reach of the spare-cell report (run
+R45). The derivative gives every free part of a column, between two macros
+or between a macro and the column edge, clusters of its own in each band:
+two in a part 10 um wide or more, one beside each macro that bounds it or
+in the middle of each half, and one in the middle of a narrower part. A
+part under 5 um wide gets none. That gives 56 clusters and 728 cells,
+1.91% of the placed cells, and every point of the core lies within
+17.1 um of a spare cell (run R45).
+
+The power grid keeps the layers and widths of Sections 9 and 13.5, with
+M5 straps over every macro and the M7 straps as the supply pins. The
+straps run every 5.4 um on M5, every 4.32 um on M6 and every 10.8 um on
+M7, where release 1.5 has 5.4 um on M6 too. The sign-off IR check charges
+every register file its required power on top of its own (Section 17.7),
+about two thirds more power per area than release 1.5 draws. In the
+router's IR estimate on the trial placement, at TT with its default
+activity and every macro charged 3 mW or 1.5 mW, the worst node, at the
+statistics macro, dropped 1.68% with M6 straps every 5.4 um and 0.98%
+every 4.32 um, where release 1.5's placement dropped 1.01% without the
+charge (run R45). Closer M5 straps changed nothing there, so only the M6
+pitch is tightened.
 
 Each clock has its own tree, built to the targets of Section 8:
 ``core_clk`` insertion delay at most 350 ps, skew of unscheduled
 ``core_clk`` sinks at most 80 ps, clock-path slew at most 80 ps, and
 ``cfg_clk`` within 30 ps of ``core_clk``. Each register-file gate is hung
 on the tree at its pin's target less the gate's delay (Section 16.3). The
-macro clock schedule starts from that of release 1.5, with the
-derivative's pins in its groups, as listed below.
+macro clock schedule is that of release 1.5 with the derivative's pins in
+its groups, except that the data reads of slices 0 and 7 have a group of
+their own. The groups are listed below with each group's arrivals against
+its plan on the trial's tree at SS (run R46).
 
-============ ======================================= ======== ==============================================
-Group        Pins                                    Offset   Reason
-============ ======================================= ======== ==============================================
-data_rclk    16 data macro ``rclk``                  -40 ps   hold of the read address at the fast corner
-link_rclk    2 link macro ``rclk``                   0 ps     the next-head loop starts and ends at these
-                                                              pins
-stats_wclk   statistics macro ``wclk``               0 ps     written from a register
-data_wclk    16 data macro ``wclk``                  0 ps     hold of the 512-bit write data at the fast
-                                                              corner
-============ ======================================= ======== ==============================================
+============== ================================ ======== ================================ ====================
+Group          Pins                             Offset   Reason                           Against plan, R46
+============== ================================ ======== ================================ ====================
+data_rclk      12 data macro ``rclk``, slices   -40 ps   hold of the read address at FF   -6.1 to +3.1 ps
+               1 to 6
+data_rclk_end  4 data macro ``rclk``, slices    -20 ps   hold of the read address at FF,  -4.2 to +3.8 ps
+               0 and 7                                   20 ps less asked of the tree
+link_rclk      2 link macro ``rclk``            0 ps     the next-head loop starts and    +1.7 and +4.4 ps
+                                                         ends at these pins
+stats_wclk     statistics macro ``wclk``        0 ps     written from a register          +3.0 ps
+data_wclk      16 data macro ``wclk``           0 ps     hold of the 512-bit write data   -6.8 to +10.2 ps
+                                                         at FF
+============== ================================ ======== ================================ ====================
 
 The two link macros' ``wclk`` and the statistics macro's ``rclk`` count
-with the unscheduled flops. The schedule is derived again from the
-trial's tree (design review DR-27). The outer data macros of slices 0
-and 7 stand about 25 um farther from the middle of the strip than in
-release 1.5, where the read clock of slice 7 already needed the SLVT tap
-to land 13.6 ps from its plan (design review L-6, run R38). If the
-trial's tree cannot bring an end macro within 15 ps of its group's
-offset at SS, either the offset is derived again from the read
-address's hold at FF and the read path with its select (Section 17.3),
-or an early branch to the end columns is planned before the tree is
-built. The schedule report of the trial gives every pin against its
-plan.
+with the unscheduled flops. On the trial placement with ideal clocks every
+read data path, select included, had at least 366 ps of slack at SS, so
+an early read clock serves only the hold of the read address at FF.
+Before any offset that hold was -1.1 ps at worst for slices 1 to 6 and
++13.5 to +19.3 ps for slices 0 and 7, whose macros stand farthest from
+the tree's early nets (run R45). At -20 ps the end macros keep at least
+33.5 ps of hold, against 38.9 ps for the others at -40 ps, and the tree
+needs to bring the ends of the strip 20 ps less early. Release 1.5's
+slice 7 read clock could land no earlier than 25.0 ps late at the tree
+(design review L-6), and the outer macros of the derivative stand about
+25 um farther out, where the review expected a group at -40 ps to miss
+its 15 ps tolerance (design review DR-27). On the trial's tree every
+group came within 15 ps of its plan, the highest error being +10.2 ps at
+the write clock of ``u_data_ram_high[0]``, and no early branch to the end
+columns is needed.
 
-The derivative starts with a trial: synthesis and placement at 0.8 ns
-with scan flops, clock gates, 5% OCV and the uncertainties of
-Section 15.1, the cell count, the outline from the trial netlist, and a
-table of the loops and of the worst paths by unit against release 1.5
-(run R38). The RTL is changed until the placed worst slack at SS is
-within 40 ps with no one-cycle loop negative. The trial then runs
-through the clock trees, hold repair and global route, and its density,
-overflow, hold-buffer share and IR estimate are judged before the
-outline is fixed and the RTL frozen.
+The derivative was tried before its outline was fixed: synthesis and
+placement at 0.8 ns with scan flops, clock gates, 5% OCV and the
+uncertainties of Section 15.1 (run R45, RTL at commit 4b54eef and layout
+scripts at commit 260a99f), with the outline iterated from the trial
+netlist. The first iteration, with the spare layout of release 1.4, gave
+-54.8 ps on a ``cfg_clk`` to ``core_clk`` path from a session enable in
+``u_csr`` to the intake's cell count, with 151 um of wire. On the outline
+above with the derivative's spare rule, the placement at SS, with ideal
+clocks and estimated wires, gave +35.98 ps in func with no failing
+endpoint, +1,939.92 ps in shift and +23.57 ps of hold, which meets the
+trial's gate of a worst slack within 40 ps with no loop negative. Two
+other placement seeds gave +16.6 ps and +12.4 ps, also with every loop
+positive. Standard-cell density at
+placement was 46 to 54% in slices 1 to 5 and the control column, 32% in
+slice 0, 35% in slice 6 and 21% in slice 7.
+
+The worst slack of each unit is listed below against release 1.5. The
+placed reports of release 1.5's run R38 are not kept, so its column comes
+from its placement rebuilt by the current scripts, which gave -22.91 ps in
+func (TNS -36.96 ps), +1,832.36 ps in shift and +27.32 ps of hold at SS.
+
+========== ============ ============ =========================================================
+Unit       Release 1.5  Release 1.6  Worst path of release 1.6
+========== ============ ============ =========================================================
+intake     -22.9 ps     +41.7 ps     ``session_hit`` to a sequence counter, 213 um of wire
+admit      +52.7 ps     +42.6 ps
+bufmgr     +98.4 ps     +57.7 ps     link macro ``rdata_out`` to ``data_read_low``
+sched      +41.7 ps     +36.0 ps     a bucket level to ``uncharged``
+output     +104.1 ps    +58.5 ps
+stats      +81.1 ps     +96.9 ps
+tod        +18.9 ps     +64.9 ps
+csr        +161.4 ps    +185.0 ps
+========== ============ ============ =========================================================
+
+The four one-cycle loops of Section 6 are listed below, each with its
+slack, logic levels and wire at SS.
+
+=================== ========================== ==========================
+Loop                Release 1.5                Release 1.6
+=================== ========================== ==========================
+Class pick          +108.0 ps, 15, 42 um       +131.7 ps, 14, 106 um
+Token bucket        +52.2 ps, 18, 46 um        +91.5 ps, 18, 35 um
+Next head           +162.9 ps, 7, 277 um       +136.4 ps, 8, 283 um
+Statistics forward  +81.1 ps, 12, 76 um        +96.9 ps, 13, 86 um
+=================== ========================== ==========================
+
+The next-head loop is the loop to which the depth adds logic. Its link
+select and second link macro cost it 26.5 ps, one logic level more, and
+its head registers stand 110 um from the link macros against 99 um in
+release 1.5. That is less than the estimate of Section 17.3. The data
+read select lies in no loop. Every read data path through it kept at
+least 366 ps at SS, and the buffer manager's worst path runs from the link
+macro's read data to a data read enable, not through a data select.
+
+The trial then ran through the clock trees, hold repair at FF in both
+modes and global route (run R46, ``make deep-groute``), with the figures
+below.
+
+================================== ==================================================================
+Figure                             Trial through global route (R46)
+================================== ==================================================================
+Setup slack at SS, func and shift  +8.33 ps, +1,944.46 ps
+Hold slack at SS and FF            +28.58 ps, +6.58 ps, no failing endpoint
+Density                            56.24%
+Global route overflow              0 at the end: 1,821 tracks on the first routes, then 11 and 4, and 0
+                                   after extra iterations
+Tightest area                      (152.8, 16.0) um at 118% of what detailed routing can fill, 1.5% of
+                                   the die above 100%
+Wire                               425,126 um on 44,511 nets, layer usage M2 11.6%, M3 14.5%, M4 26.1%,
+                                   M5 6.3%, M6 23.4%, M7 4.4%
+Hold buffers                       5,274, 429.6 um2, 5.67% of the standard-cell area (release 1.5,
+                                   R38: 4.61%)
+IR drop estimate                   1.35% on VDD and 1.69% on VSS, every macro charged its required
+                                   power
+``core_clk`` tree at SS            10,264 flops, mean arrival 258.0 ps, insertion 303.9 ps, skew
+                                   43.1 ps
+``cfg_clk``, ``tod_clk``           ``cfg_clk`` -6.3 ps against ``core_clk``, ``tod_clk`` skew
+                                   12.6 ps
+================================== ==================================================================
+
+Setup slack at SS and hold slack at SS and FF are positive with no failing
+endpoint, global route ends without overflow, the hold buffers stay well
+under the 8% limit and the IR estimate under 2% with every macro at its
+required power. Demand above what detailed routing can fill covers 1.5% of
+the die, and the detailed route of run R49 left no violation. The outline
+was therefore fixed as tried, and the RTL frozen with it.
 
 17.6 Power at line rate
 -----------------------
@@ -2402,8 +2571,8 @@ Target                                       Limit                             C
 ============================================ ================================= ===============================
 Function at 256 cells                        bench and cases of the            sign-off bench on the
                                              derivative pass                   derivative's sources
-Selects (DR-24)                              each select changes only after    assertions, crossing-stall
-                                             an issued read; both cover        cases, coverage
+Selects (DR-24)                              each select changes only after    assertions, deep_stalls,
+                                             an issued read, and both cover    ``make deep-link-covers``
                                              properties reached
 Gate enables                                 every port's enable implies its   enable proof, 38 ports
                                              gate's enable
@@ -2425,8 +2594,8 @@ Macro power in the IR check                  >= 3 mW (128x64), >= 1.5 mW       p
 Static IR drop                               <= 2% per rail, with              sign-off ir of the level, IR
                                              ``power.macro_mw``                trace
 Outline, starting utilization                6 to 1, 52% within 0.5 point      floorplan check
-Die area                                     goal joins the limits at RTL      sign-off goals
-                                             freeze
+Die area                                     <= 24,780 um2 from the RTL        sign-off goals, in the level's
+                                             freeze                            configuration
 Synthesized cells                            <= 1.5 times the planned 86,000   sign-off size
 Ports                                        those of release 1.1              sign-off frozen
 Every other target of release 1.5            Sections 15.5 and 16.6, but for   as there

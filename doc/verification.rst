@@ -1539,3 +1539,434 @@ that were covered before.
   generator refuses it. Without the level gates the scheduler case catches
   the mutant, because the level of a full bucket that gains then swings up
   to 32/256 byte above the burst.
+
+16 Release 1.6 deep-buffer derivative
+=====================================
+
+Release 1.6 doubles the copy buffer to 256 cells in sixteen data register
+files, two per slice, and splits the link memory in two by cell bit 7
+(MLB block specification, Section 17). The bench, the reference model,
+the cases and the design description of release 1.5 are used with the
+patches ``eco/1.6/tb.patch``, ``eco/1.6/model.patch``,
+``eco/1.6/cases.patch`` and ``eco/1.6/design.patch``, which ``make
+deep-sources`` applies after the RTL patch into ``build/deep/src``. The
+bench's file list is that of release 1.5. The cases are written by
+``scripts/eco_cases.py --release 1.6`` at the model's depth of 256 cells.
+
+The sign-off bench takes twelve runs at most, so the eight new cases join
+three runs as lists of cases, after the cases that those runs replayed in
+release 1.5. The runs that change are listed below, and the other nine
+are those of release 1.5.
+
+====== =====================================================================================
+Run    Cases
+====== =====================================================================================
+4      admission, length_admission, deep_fill, deep_thresholds, deep_params, deep_rate
+6      grants, deep_stalls
+12     reset_all, idle, quarter_load, slice_ends, deep_slice_ends, deep_crossings,
+       deep_collisions
+====== =====================================================================================
+
+The bench changes in two places. A copy record may ask for idle cycles
+before each beat after its first (bits 34:27, zero in every earlier
+case), so that a reader caught up with its writer waits for each cell,
+and the run's watchdog budget counts those cycles. The case deep_rate is
+held to line rate in a throughput window of 2,000 cycles, as the workload
+cases are. Nothing else in the bench changes.
+
+16.1 Reference model at two depths
+----------------------------------
+
+The model takes the buffer depth as a parameter, 128 or 256 cells, and is
+built at 256 unless told otherwise. ``model/make_cases.py --cells 128``
+writes the cases of release 1.5 word for word. The figures that follow
+the depth are listed below.
+
+================================== ===================== =====================
+Figure                             128 cells             256 cells
+================================== ===================== =====================
+Data cells that admission takes    120                   248
+``CLASS_THRESH`` width             7 bits                8 bits
+Thresholds above the data cells    121 to 127 act as     249 to 255 act as
+                                   120                   248
+Reset threshold of class c         64 + 8c               128 + 16c
+``PARAMS[7]``                      0                     1
+================================== ===================== =====================
+
+The replay keeps the free map with the lowest-free allocation and the
+tails of the classes, so each copy carries the cells it was written into,
+and it can log every cell write, every cell read and every stall of the
+reader, for a full skid or for a cell not yet written. A cell read
+returns to the free map after the free delay of its timing profile, one
+or two cycles, where the buffer manager frees it after two. A drain now
+leaves the next operation after the last cycle it ran, where copies after
+it could be replayed in cycles already past. No case of release 1.5
+changes with it.
+
+Each new case carries checks on the cells of the replay under every one
+of the model's four timing profiles, and the generator refuses a case
+whose check fails. The cases are therefore sure to reach their scenes in
+the model, whatever the timing within the profiles.
+
+``tests/test_deep_model.py`` (``make deep-model-tests``) checks the model
+at both depths with thirteen tests: the figures above, ``PARAMS`` at
+0x032001C0 and 0x03200140, a write of 0xFFFFFFD5 to ``CLASS_THRESH``
+reading back 0xD5 and 0x55, admission around 248 cells, thresholds of
+249 to 255 dropping at 248, a threshold of 121 that admits at 120 cells
+in the deep buffer alone, the reset threshold of class 0, the lowest-free
+allocation, a second copy of 65 cells that takes cells 72 to 136, a full
+buffer of 128 cells whose copies stay below cell 127, the free delay of
+each profile, the beat gap and its field in the copy record, and every
+new case refused at 128 cells.
+
+16.2 New cases
+--------------
+
+The eight cases below are written for the buffer of 256 cells alone and
+added last, so that the copy ids of every other case stay as they are.
+Every case but deep_params uses sessions 56 to 63 for classes 0 to 7 at
+a snap length of 4,095, with every threshold at 255, and holds copies by
+parking the buckets: one copy of each class leaves and charges its bucket
+below zero at a rate of 0, so no later copy of that class is picked until
+the buckets are turned off. Each of those cases ends with a read of the
+statistics of its sessions, and in every case the bench checks every
+byte of every beat on the loopback stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 44 36
+
+   * - Case
+     - Run
+     - Records
+     - Checked
+   * - deep_fill
+     - 4
+     - 247 cells of held copies of every class, of sizes between 1 and
+       65 cells. Then a copy of 2 cells of class 3 at 247, a copy of one
+       cell of class 4 to 248, and a copy of one cell of each class at
+       248. After the drain, one copy of each class writes the tail it
+       was left with.
+     - ``OCCUPANCY`` 247, 248 and 0, the drop count of each class (2 for
+       class 3, 1 for the others). In the model, every one of the 256
+       cells written.
+   * - deep_thresholds
+     - 4
+     - Classes 0 to 5 at thresholds of 121, 128, 160, 200, 240 and 247,
+       class 6 at 249 and class 7 at 255. Class 7 fills the buffer to one
+       cell below each threshold, where one copy of that class fits and
+       the next is dropped. From 247, class 6 at 249 admits one copy to
+       248 and drops the next, then drops one at each of 250 to 255
+       written in turn, and class 7 drops one at 255.
+     - Each ``CLASS_THRESH`` read back at 8 bits, ``OCCUPANCY`` after
+       each probe, the drop count of each class.
+   * - deep_params
+     - 4
+     - One copy, then reads of ``PARAMS``, a write of 0 to it, and a core
+       reset, a configuration reset and all three resets, each followed by
+       a read.
+     - ``PARAMS`` 0x032001C0 at every read, and bit 7 alone under a mask.
+   * - deep_rate
+     - 4
+     - A held backlog of 200 one-cell copies of every class, then the
+       buckets turned off and 2,800 single-beat copies at line rate over
+       every class and port.
+     - ``OCCUPANCY`` 200 while held, line rate in the throughput window
+       of 2,000 cycles, ``OCCUPANCY``, length errors and drops 0 after the
+       drain. In the model, at least one in five of the 2,800 copies in a
+       high cell.
+   * - deep_stalls
+     - 6
+     - Paced grants at one beat in eight cycles, with a held backlog of
+       every class that passes the top of the low cells and leaves every
+       tail high, and the next copy of each class starting in its high
+       tail and going on in low cells. Then classes 0 to 6 hold the low
+       cells, and class 7 is written at one beat in three cycles and read
+       at full rate, from its low tail into the high cells and back into
+       the low cell that the reader frees (design review DR-24).
+     - ``OCCUPANCY`` after the backlog and 0 after each part. In the
+       model, the reader stalled
+       for a full skid at a crossing from low to high and at one from high
+       to low, and stalled for an unwritten cell at both kinds of
+       crossing.
+   * - deep_slice_ends
+     - 12
+     - Every data cell and tail first holds a 64-byte copy. Then 128
+       one-cell copies of every class in turn hold the low cells and
+       leave every tail in a high cell, and class k writes three copies
+       that end in slice k: on its first byte, on its last byte and on its
+       fifth byte two cells further (65, 72 and 133 bytes for slice 0, 73,
+       80 and 141 for slice 1, 8k + 1, 8k + 8 and 128 + 8k + 5 for slices
+       2 to 7).
+     - The bytes past each copy's length read zero (design review DR-19,
+       in the high macros), ``OCCUPANCY`` while held and 0 after. In the
+       model, each of those copies in high cells alone, each cell last
+       written with 64 bytes.
+   * - deep_crossings
+     - 12
+     - Classes 0 to 6 hold the low cells while class 7 is read right
+       behind its writer, its copies of 12, 7, 20, 3, 33, 9, 2 and 17
+       cells going into the high cells and back. Then a held backlog of
+       every class passes the top of the low cells and is read at full
+       rate, and each class's next copy starts in its high tail and goes
+       on in low cells.
+     - ``OCCUPANCY`` while held and 0 after each part. In the model,
+       class 7's copies crossing at least 8 times each way, the backlog
+       crossing up at least once and the copies from the high tails
+       crossing down at least 8 times.
+   * - deep_collisions
+     - 12
+     - Class 4 holds 65 high cells and is read at full rate while class 5
+       writes the low cells that class 2 left, passing the low twin of the
+       cell being read. Then, in three rounds over 4, 20 and 36 high cells
+       held by class 3, class 1 is read from the low cells at one beat in
+       four cycles while class 5 writes in every cycle, climbing through
+       the high cells to the twin of the cell being read.
+     - ``OCCUPANCY`` at each hold and release, 201 at the first and 120
+       plus the cells of class 3 in each round, and 0 after each part. In
+       the model, a read of a high cell in the cycle in which
+       its low twin is written, and the reverse, at least once each.
+
+The model's cell checks hold for the model alone. The bench does not see
+which macro a cell lies in, so a design that placed the copies in other
+cells would pass these cases without reaching their scenes. The cover
+properties of Section 16.4 show that the design reaches the collisions.
+
+16.3 Case patch and case differences
+------------------------------------
+
+``scripts/eco_cases.py --release 1.6`` writes ``eco/1.6/cases.patch``
+from the model patches of releases 1.1, 1.3, 1.4, 1.5 and 1.6, against
+the cases of release 1.5, and ``make deep-cases-check`` regenerates the
+patch and compares. The cases that depend on the depth follow it:
+admission and length_admission fill the buffer to its reset thresholds and
+its 248 cells, and axi, reset_cfg, reset_all, write_strobes and the reads
+of ``PARAMS`` take the width, reset values and depth field of 256 cells.
+
+``scripts/case_diff.py --release 1.6`` (``make deep-case-diff``) compares
+the cases with those of release 1.5 by the rules of Section 14.3. A
+changed word is put down to a change of the derivative when the model of
+release 1.6 writes it and the model with that change alone undone writes
+the word of release 1.5. The changes that it undoes are the depth field
+(``PARAMS[7]`` at 0), the threshold width (7 bits), the reset thresholds
+(64 + 8c) and the depth itself (the model at 128 cells, which undoes the
+others too). Any other difference fails. Each new case must depend on its
+own change: deep_params on the depth field, deep_thresholds on the
+threshold width, and the others on the depth, at which the model of 128
+cells refuses them.
+
+``make deep-case-diff-selftest`` passes only if the real cases pass and
+each of three damaged copies fails with its own message, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Damaged copy
+     - Message it must give
+   * - the first ``ID`` read of axi expecting 0x4D4C4232
+     - ``FAIL: axi.stim.hex word ... (read of 0x0000): ...``, ending
+       ``from no change of release 1.6``
+   * - a record of deep_stalls cut short by one digit
+     - ``FAIL: ... deep_stalls.expect.hex: record 2 is not a word of 32
+       hex digits``
+   * - the first ``CLASS_THRESH`` read of write_strobes keeping its
+       release 1.5 word, masked to 7 bits
+     - ``FAIL: write_strobes.stim.hex is not the file that the model of
+       release 1.6 writes``
+
+16.4 Assertions and cover properties
+------------------------------------
+
+The RTL patch adds the assertions and cover properties below to the
+buffer manager, and the admission's bound on ``OCCUPANCY`` rises from 120
+to 248.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Name
+     - Kind
+     - Holds or counts
+   * - ``link_select_with_lookup``
+     - assertion
+     - ``link_select`` changes only after an edge at which a lookup was
+       issued (design review DR-24)
+   * - ``data_select_with_read``, in ``g_data_select`` for each slice
+     - assertion
+     - the slice's ``data_select`` changes only after an edge at which
+       the low or high data read enable of the slice was set
+   * - ``link_not_read_while_written``
+     - assertion
+     - a lookup and a link write in one cycle never take the same cell
+   * - ``link_high_read_low_write``
+     - cover
+     - a lookup of a high cell in the cycle in which the low link macro is
+       written at the same address
+   * - ``link_low_read_high_write``
+     - cover
+     - a lookup of a low cell in the cycle in which the high link macro is
+       written at the same address
+
+The sign-off coverage counts lines and branches alone, so ``make
+deep-link-covers`` builds the bench in Verilator with the assertions and
+the RTL's cover properties counted, runs every run of the design
+description, and fails unless every run passes and each property is
+reached in some run. ``link_high_read_low_write`` was reached once and
+``link_low_read_high_write`` twice. ``make deep-link-covers-selftest``
+runs the check again with deep_collisions left out of the case lists,
+and fails unless the check then fails with both properties unreached.
+Without deep_collisions the check failed, as it must.
+
+16.5 Enable proof, damaged copies and hand-placed mutants
+----------------------------------------------------------
+
+``make deep-gate-proof`` proves, with ``scripts/gate_enable_proof.py`` on
+the patched RTL, that the enable of each of the 38 register-file ports
+implies the enable of the gate that drives its clock pin. All 38 were
+proven, each as a combinational implication that holds in every state,
+in 47.5 s.
+``make -j4 deep-gate-proof-selftest`` runs the proof side by side on the
+four damaged copies below, and passes only if each fails on its damaged
+port alone. Each did.
+
+============================================= =======================================================
+Port that must fail                           Damaged copy
+============================================= =======================================================
+``u_bufmgr.u_link_ram_high.u_macro`` read     the high link macro's read gate without its
+                                              ``continue_ok`` term
+``u_bufmgr.u_data_ram_low[7].u_macro`` write  the write gate of slice 7's low data macro taking
+                                              ``write_high``, so it opens for high cells
+``u_bufmgr.u_data_ram_low[7].u_macro`` read   the read gate of slice 7's low data macro taking the
+                                              high macro's read enable
+``u_stats.u_stats_ram.u_macro`` read          the statistics read clock taken past its gate
+============================================= =======================================================
+
+``make deep-slice-ends`` repeats the damaged copy of design review DR-19
+in the high macros. In its copy of the RTL each high data macro is
+clocked and written only when the beat holds bytes for its slice. The
+target passes only if deep_slice_ends fails there first at a byte past a
+copy's length, and passes on the real sources. It failed at byte 72 of a
+65-byte copy, and passed on the sources.
+
+``make deep-select-stalls`` gives the damaged copy of design review DR-24.
+In its copy of the RTL ``link_select`` loads bit 7 of the address on the
+lines in every cycle. Built without assertions, deep_stalls failed on its
+own checks, and built with them, ``link_select_with_lookup`` fired. The
+case passed on the real sources.
+
+The sign-off mutant check draws 30 mutants from the whole RTL and 20 from
+its control logic, and may miss the few lines that choose between the low
+and the high register files. ``make -j4 deep-select-mutants`` therefore
+places the eight mutants below by hand, each in its own copy of
+``mlb_bufmgr.sv``, and checks that each changes exactly one line. Each
+copy's bench is built without assertions, so that the bench's own checks
+must catch the mutant, and runs every run of the design description, at
+most 120 s each. A mutant is caught when some run fails. All eight were
+caught, in about 2 minutes side by side.
+
+========================= =================================================================
+Mutant                    Fault
+========================= =================================================================
+link_select_inverted      the link read data takes the low macro when the select is 1
+link_select_stuck         ``link_select`` loads 0
+link_select_address       ``link_select`` loads bit 7 of the address in every cycle (DR-24)
+data_select_inverted      each ``data_select`` loads the low read enable
+data_select_stuck         each ``data_select`` loads 0
+data_read_high_bit        the high read enables take bit 7 of the read cell inverted
+write_high_bit            ``write_high`` takes bit 7 of the written cell inverted, so the
+                          write halves are swapped
+write_low_always          ``write_low`` is high on every write
+========================= =================================================================
+
+16.6 Results, mutants and coverage
+----------------------------------
+
+All twelve runs pass on the derivative's sources (commit 4b54eef for the
+RTL, fa3c4c1 for the bench, model and cases) in the sign-off command's
+bench check, with its design check at 14 of 14, and in the four-state
+simulator from X (``make deep-bench-four-state``). The intake and loopback
+run at 640.0 Gb/s, every beat leaves within 2 cycles of its grant, and the
+first beat of a copy leaves within 8 cycles in the workload run and within
+10 cycles, the limit, in the worst run that times it. The placed netlist of
+the trial is equivalent to the RTL, with the 19 register files compared at
+their pins, in 19 s (``make deep-equivalence``).
+
+``make deep-function`` runs the sign-off command's design, bench, mutant
+and coverage checks on the derivative's sources. The two mutant draws
+below were made, the second with ``--seed 2``. The default draw also
+proved one other mutant equivalent. Lines are 99.66% covered and
+branches 99.44%, against 99.65% and 99.42% in release 1.5.
+
+========= ========== ========== =========================
+Draw      Mutants    Control    Survivors
+========= ========== ========== =========================
+default   27 of 30   20 of 20   8, 17, 29
+seed 2    28 of 30   18 of 20   4, 27, 98, 102
+========= ========== ========== =========================
+
+The survivors are listed below as the draws give them. Mutants 98 and 102
+of the second draw carry the numbers and faults of survivors of release
+1.5's second draw (Section 15.4). Better tests for the survivors are being
+written, and the verdict on each is given here once they have run.
+
+- 8 (default draw): the test enable inverted at ``SE`` of the read gate of
+  ``u_data_ram_low[6]``.
+- 17 (default draw): in the scheduler, ``mlb_sched``.
+- 29 (default draw): in the scheduler, ``mlb_sched``.
+- 4 (second draw): the test enable inverted at ``SE`` of the read gate of
+  ``u_data_ram_low[0]``.
+- 27 (second draw): in the scheduler, ``mlb_sched``.
+- 98 (second draw): ``core_rst`` stuck at 0 in ``core_response``, in
+  ``mlb_csr``.
+- 102 (second draw): ``rate_nonzero`` stuck at 1, in ``mlb_sched``.
+
+16.7 Targets and CI
+-------------------
+
+The checks of the derivative's function and the CI steps that run them
+are listed below. Every target builds or runs on the copy in
+``build/deep/src``. After the sign-off of the final layout, ``make
+signoff-deep`` also runs the enable proof and its self-test, the DR-19
+and DR-24 copies, the cover self-test and the hand-placed mutants, with
+the gates' enable slack on that layout.
+
+====================================== ============================================= ===================
+Target                                 Check                                         CI step
+====================================== ============================================= ===================
+``make deep-sources``                  the patches of releases 1.1, 1.3, 1.4, 1.5    deep-sources
+                                       and 1.6 apply
+``make deep-model-tests``              the model at both depths                      deep-model-tests
+``make deep-cases-check``              the case patch equals what the model writes   deep-cases
+``make deep-case-diff-selftest``       case differences and their damaged copies     deep-case-diff
+``make deep-function``                 design, bench, mutants and coverage           deep-function
+``make deep-gate-proof``               the enable proof of 38 ports                  deep-gate-proof
+``make -j4 deep-gate-proof-selftest``  its four damaged copies                       deep-proof-selftest
+``make deep-slice-ends``               DR-19 in the high macros                      deep-slice-ends
+``make deep-select-stalls``            DR-24 with and without assertions             deep-select-stalls
+``make deep-link-covers-selftest``     both cover properties, and the check without  deep-link-covers
+                                       deep_collisions
+``make -j4 deep-select-mutants``       the eight hand-placed mutants                 deep-select-mutants
+``make deep-bench-four-state``         every run from X in the four-state simulator  deep-four-state
+``make deep-equivalence``              placed netlist against the RTL                deep-equivalence
+====================================== ============================================= ===================
+
+16.8 Weaknesses
+---------------
+
+- The cover properties were reached once and twice, both in
+  deep_collisions. A change of the design's timing could move the writes
+  off the twins of the cells being read, and the cover check would then
+  fail until the case is written again.
+- The new cases place their copies by the lowest-free allocation of the
+  MLB block specification, Section 17.2. The model's cell checks confirm
+  the cells in the model's replays, and the bench sees the cells only
+  through the data.
+- The line-rate workload keeps to the low macros, so the high macros and
+  the selects' high halves are exercised only by the cases that hold more
+  than 128 cells.
+- Runs 4 and 6, like the twelfth, are named by their case lists, since
+  the bench's case list replaces the run name.
+- The seven survivors of Section 16.6 stay open until their tests have
+  run.

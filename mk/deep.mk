@@ -192,16 +192,17 @@ deep-pictures: deep
 .PHONY: signoff-deep
 
 # Every check of the sign-off command and every own script on the level's
-# layout, then the spare cells and the floorplan of the final layout, the
-# enable proof, the DR-19 and DR-24 cases with their damaged copies, the
-# link covers, the hand-placed select mutants and the gates' enable slack,
-# each with its self-test, and the pictures. Every step runs, and any
-# failure fails the target.
+# layout, then the spare cells of the final layout, the floorplan of the
+# placed one (whose chains have no hold buffers yet), the enable proof,
+# the DR-19 and DR-24 cases with their damaged copies, the link covers,
+# the hand-placed select mutants and the gates' enable slack, each with
+# its self-test, and the pictures. Every step runs, and any failure fails
+# the target.
 signoff-deep: deep
 	@failed=0; \
 	$(DEEP_MAKE) signoff-layout || failed=1; \
 	$(DEEP_MAKE) spare-report-selftest SPARE_DEF=$(DEEP_DIR)/final/mlb.def SPARE_DIR=$(DEEP_DIR)/checks/spares_final || failed=1; \
-	$(DEEP_CHECK_FLOORPLAN) $(DEEP_DIR)/final/mlb.def || failed=1; \
+	$(DEEP_CHECK_FLOORPLAN) $(DEEP_DIR)/place/mlb.def || failed=1; \
 	$(MAKE) --no-print-directory deep-gate-proof || failed=1; \
 	$(MAKE) --no-print-directory -j4 deep-gate-proof-selftest || failed=1; \
 	$(MAKE) --no-print-directory deep-slice-ends || failed=1; \

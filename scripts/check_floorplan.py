@@ -21,13 +21,13 @@ import sys
 # fills of that core (specification, Section 15.4). Release 1.5 keeps the
 # grade's floorplan (specification, Section 16). The deep-buffer derivative
 # has an outline of its own at six to one and 52%, with 19 macros, and its
-# die area has no goal until its RTL freeze.
+# die-area goal was fixed at its RTL freeze (specification, Section 17.5).
 LEVELS = {
     "mlb":         {"utilization": 0.52, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
     "mlb_compact": {"utilization": 0.62, "aspect": 4.0, "die_area": 16000.0, "macros": 10},
     "mlb_fast":    {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
     "mlb_lp":      {"utilization": 0.5266, "aspect": 6.0, "die_area": 18924.0, "macros": 10},
-    "mlb_deep":    {"utilization": 0.52, "aspect": 6.0, "die_area": None, "macros": 19},
+    "mlb_deep":    {"utilization": 0.52, "aspect": 6.0, "die_area": 24780.0, "macros": 19},
 }
 UTILIZATION = None
 ASPECT = None
@@ -285,12 +285,9 @@ def check_outline(design, sizes, core, faults, report):
     report.append(f"die            {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}")
     if abs(aspect - ASPECT) > 0.01:
         faults.add(f"die aspect {aspect:.3f}, not {ASPECT}")
-    if DIE_AREA is None:
-        report.append(f"die area       {die_width * die_height:.1f} um2 (no goal before the RTL freeze)")
-    else:
-        report.append(f"die area       {die_width * die_height:.1f} um2 (at most {DIE_AREA:.0f})")
-        if die_width * die_height > DIE_AREA:
-            faults.add(f"die area {die_width * die_height:.1f} um2 is over {DIE_AREA:.0f} um2")
+    report.append(f"die area       {die_width * die_height:.1f} um2 (at most {DIE_AREA:.0f})")
+    if die_width * die_height > DIE_AREA:
+        faults.add(f"die area {die_width * die_height:.1f} um2 is over {DIE_AREA:.0f} um2")
 
     core_area, cell_area, macro_area = layout_utilization(design, sizes, core, faults)
     utilization = (cell_area + macro_area) / core_area

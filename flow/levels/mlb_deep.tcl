@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # The derivative has an outline of its own, sized from its netlist as
-# release 1.0's was: six to one, 52% of the core, the same core margins.
+# release 1.0's was: six to one, 52% of the core, 2.16 um north and south,
+# and the sides taking what whole sites leave.
 set utilization    0.52
 set aspect         6.0
 set core_margin    2.16
