@@ -71,6 +71,11 @@ R41   128543e make signoff     +15.8       +1,985.8    0     +5.1      4        
 R42   128543e 1.5 release      +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R42 <r41_make_signoff.rst>`_
 R43   128543e 1.5 IR line rate n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R43 <r41_make_signoff.rst>`_
 R44   3844f95 1.5 sign-off     +15.8       +1,985.8    0     +5.1      4        0     5,490.5          `R44 <r41_make_signoff.rst>`_
+R45   260a99f 1.6 trial place  +36.0       +1,939.9    0     +23.6     n/a      n/a   5,679.5          `R45 <r45_deep_trial.rst>`_
+R46   260a99f 1.6 trial groute +8.3        +1,944.5    0     +6.6      0        n/a   5,679.5          `R46 <r45_deep_trial.rst>`_
+R47   260a99f 1.6 route        n/a         n/a         n/a   n/a       0        3     5,679.5          `R47 <r45_deep_trial.rst>`_
+R48   260a99f 1.0 to 1.5       n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R48 <r45_deep_trial.rst>`_
+R49   f892b3b 1.6 route        +6.2        +1,948.2    0     +7.1      0        0     5,679.5          `R49 <r45_deep_trial.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -136,3 +141,13 @@ the sign-off command. R41 is the ``make signoff`` of a clean clone of
 clone. R43 is the IR check at line rate on that layout, with the worst
 instance of each rail traced, and R44 the ``make signoff-lp`` of commit
 3844f95 on the build of R41, which adds that trace to the target.
+
+R45 to R49 are the trial and first route of release 1.6, the level
+``mlb_deep``. R45 is the trial's placement, with its hold at SS, and R46
+the trial through the trees, hold repair and global route, with its hold
+at FF. Their timing is the project's own with estimated wires. R47 is
+the first detailed route, which the trim stopped on three violations
+left at one pin, and R49 the route with the M5 keep-out along the pin
+edges, timed by the project on its extraction. R48 is the rebuild of
+releases 1.0 to 1.5 with the layout scripts that take the derivative's
+values, which gave their recorded hashes.
