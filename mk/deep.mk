@@ -174,6 +174,27 @@ deep-gate-slack-selftest: $(DEEP_GATE_DIR)/gates_ss.rpt
 	@echo "the gate slack check failed on a negative slack and on a missing gate, as it must"
 
 # ----------------------------------------------------------------------------
+# Register-file power for the IR check
+# ----------------------------------------------------------------------------
+
+.PHONY: deep-macro-power-selftest
+
+# On the line-rate workload the high data macros draw their leakage alone,
+# so the target check meets the required power of each only with the
+# level's power.macro_mw added (design review DR-25). Without it the check
+# must fail on those eight.
+deep-macro-power-selftest:
+	@mkdir -p $(DEEP_DIR)/reports/selftest
+	@if $(PYTHON) scripts/check_targets.py --def $(DEEP_DIR)/final/mlb.def --power $(DEEP_DIR)/signoff/full/power/instances.tsv \
+	        --hold-report $(DEEP_DIR)/reports/hold_buffers.rpt --schedule-report $(DEEP_DIR)/reports/skew_schedule.rpt \
+	        --macros 19 > $(DEEP_DIR)/reports/selftest/no_macro_mw.log; then \
+	    echo "the target check passed the idle high macros without power.macro_mw"; exit 1; \
+	fi
+	@test $$(grep -cE '^power of u_bufmgr\.u_data_ram_high\[[0-7]\]\.u_macro .* MISSED$$' $(DEEP_DIR)/reports/selftest/no_macro_mw.log) -eq 8 || \
+	    { cat $(DEEP_DIR)/reports/selftest/no_macro_mw.log; echo "the eight idle high macros were not reported"; exit 1; }
+	@echo "the target check failed on the eight idle high macros without power.macro_mw, as it must"
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -197,8 +218,9 @@ deep-pictures: deep
 # the DR-19 and DR-24 cases with their damaged copies, the link covers,
 # the hand-placed select mutants and the gates' enable slack, each with
 # its self-test, and the pictures. Every step runs, and any failure fails
-# the target.
-signoff-deep: deep
+# the target. The frozen check starts from the routed DEF of release 1.1,
+# which is built first where it is missing.
+signoff-deep: deep $(ECO_FINAL_DIR)/mlb.def
 	@failed=0; \
 	$(DEEP_MAKE) signoff-layout || failed=1; \
 	$(DEEP_MAKE) spare-report-selftest SPARE_DEF=$(DEEP_DIR)/final/mlb.def SPARE_DIR=$(DEEP_DIR)/checks/spares_final || failed=1; \
@@ -211,5 +233,6 @@ signoff-deep: deep
 	$(MAKE) --no-print-directory -j4 deep-select-mutants || failed=1; \
 	$(MAKE) --no-print-directory deep-gate-slack || failed=1; \
 	$(MAKE) --no-print-directory deep-gate-slack-selftest || failed=1; \
+	$(MAKE) --no-print-directory deep-macro-power-selftest || failed=1; \
 	$(MAKE) --no-print-directory deep-pictures || failed=1; \
 	exit $$failed

@@ -92,7 +92,8 @@ hold-buffer-report: $(HOLD_REPORT)
 MACRO_COUNT ?= 10
 
 TARGET_CHECK = $(PYTHON) scripts/check_targets.py --def $(FINAL_DIR)/mlb.def \
-                   --power $(SIGNOFF_DIR)/power/instances.tsv --hold-report $(HOLD_REPORT) --macros $(MACRO_COUNT)
+                   --power $(SIGNOFF_DIR)/power/instances.tsv --hold-report $(HOLD_REPORT) --macros $(MACRO_COUNT) \
+                   --config $(SIGNOFF_CONFIG)
 
 check-targets: $(SCHEDULE_REPORT) $(HOLD_REPORT) scripts/check_targets.py
 	$(TARGET_CHECK) --schedule-report $(SCHEDULE_REPORT)

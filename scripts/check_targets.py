@@ -7,6 +7,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 
 import clock_reports
 
@@ -141,7 +142,21 @@ def check_slvt(path, report):
 # Macro power beside the figures for the IR analysis
 # ----------------------------------------------------------------------------
 
-def check_macro_power(path, expected, report):
+def configured_macro_power(path):
+    if path is None:
+        return {}
+    try:
+        with open(path, "rb") as handle:
+            settings = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"sign-off configuration {path} cannot be read: {error}")
+    return {cell: float(power) for cell, power in settings.get("power", {}).get("macro_mw", {}).items()}
+
+
+# A level whose workload leaves some register files idle has the sign-off
+# IR check charge each one power.macro_mw on top of its own, so that is
+# what the IR analysis sees and what is held to the requirement.
+def check_macro_power(path, expected, added, report):
     try:
         rows = list(csv.DictReader(open(path), delimiter="\t"))
     except OSError as error:
@@ -161,10 +176,12 @@ def check_macro_power(path, expected, report):
             continue
         found += 1
         power = 1000.0 * float(row["total_w"])
+        extra = added.get(row["cell"], 0.0)
         # Shown beside the figure of the requirements, which the IR analysis
         # must not undercut.
-        report.add(f"power of {row['instance']}", f"{power:.2f} mW",
-                   f">= {required:.1f} mW for IR", power >= required)
+        value = f"{power:.2f} mW" if extra == 0.0 else f"{power:.2f} + {extra:.2f} mW"
+        report.add(f"power of {row['instance']}", value,
+                   f">= {required:.1f} mW for IR", power + extra >= required)
     if found != expected:
         report.fail(f"power report lists {found} register files, not {expected}")
 
@@ -180,13 +197,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--macros", type=int, default=10, help="register files in the design")
+    parser.add_argument("--config", help="sign-off configuration whose power.macro_mw the IR check adds")
     arguments = parser.parse_args()
 
     report = Report()
     check_schedule(arguments.schedule_report, report)
     check_hold(arguments.hold_report, report)
     check_slvt(arguments.def_file, report)
-    check_macro_power(arguments.power, arguments.macros, report)
+    check_macro_power(arguments.power, arguments.macros, configured_macro_power(arguments.config), report)
 
     # Failure rows carry their whole message, so they set no column width.
     width = max([len(row[0]) for row in report.rows if row[1]] or [0])
