@@ -39,6 +39,7 @@ NEW_CASES_1_6 = {
     "deep_crossings": "copies across the low and high macros",
     "deep_collisions": "the link cover properties",
     "deep_stalls": "DR-24",
+    "deep_bucket_cap": "the bucket cap, a survivor of the default mutant draw",
 }
 
 # The change that the new cases of release 1.6 must depend on, where it is

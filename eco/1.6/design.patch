@@ -3,13 +3,14 @@ Release 1.6: design description of the deep buffer
 The design description of release 1.5 with the sources, bench and cases
 taken from the copy patched for release 1.6. The RTL files are those of
 release 1.5. The sign-off bench takes at most twelve runs, so the new
-cases join three runs as lists of cases: the admission run replays
+cases join four runs as lists of cases: the admission run replays
 admission and length_admission and then deep_fill, deep_thresholds,
 deep_params and deep_rate; the grants run replays grants and then
-deep_stalls, whose reader is paced by the grants; and the last run
-replays reset_all, idle, quarter_load and slice_ends and then
-deep_slice_ends, deep_crossings and deep_collisions. Applied with patch
--p1 after the release 1.5 patches.
+deep_stalls, whose reader is paced by the grants; the buckets run
+replays buckets, scheduler, reload, weights and high_rates and then
+deep_bucket_cap; and the last run replays reset_all, idle, quarter_load
+and slice_ends and then deep_slice_ends, deep_crossings and
+deep_collisions. Applied with patch -p1 after the release 1.5 patches.
 
 --- a/design.json
 +++ b/design.json
@@ -86,7 +87,7 @@ deep_slice_ends, deep_crossings and deep_collisions. Applied with patch
 +      "+test=length_errors +cases=build/deep/src/tests/cases/",
 +      "+case=grants,deep_stalls +cases=build/deep/src/tests/cases/",
 +      "+test=statistics +cases=build/deep/src/tests/cases/",
-+      "+test=buckets +cases=build/deep/src/tests/cases/",
++      "+case=buckets,scheduler,reload,weights,high_rates,deep_bucket_cap +cases=build/deep/src/tests/cases/",
 +      "+test=registers +cases=build/deep/src/tests/cases/",
 +      "+test=time_load +cases=build/deep/src/tests/cases/",
 +      "+test=resets_alone +cases=build/deep/src/tests/cases/",
