@@ -1553,9 +1553,9 @@ deep-sources`` applies after the RTL patch into ``build/deep/src``. The
 bench's file list is that of release 1.5. The cases are written by
 ``scripts/eco_cases.py --release 1.6`` at the model's depth of 256 cells.
 
-The sign-off bench takes twelve runs at most, so the eight new cases join
-three runs as lists of cases, after the cases that those runs replayed in
-release 1.5. The runs that change are listed below, and the other nine
+The sign-off bench takes twelve runs at most, so the nine new cases join
+four runs as lists of cases, after the cases that those runs replayed in
+release 1.5. The runs that change are listed below, and the other eight
 are those of release 1.5.
 
 ====== =====================================================================================
@@ -1563,6 +1563,7 @@ Run    Cases
 ====== =====================================================================================
 4      admission, length_admission, deep_fill, deep_thresholds, deep_params, deep_rate
 6      grants, deep_stalls
+8      buckets, scheduler, reload, weights, high_rates, deep_bucket_cap
 12     reset_all, idle, quarter_load, slice_ends, deep_slice_ends, deep_crossings,
        deep_collisions
 ====== =====================================================================================
@@ -1622,7 +1623,7 @@ new case refused at 128 cells.
 16.2 New cases
 --------------
 
-The eight cases below are written for the buffer of 256 cells alone and
+The nine cases below are written for the buffer of 256 cells alone and
 added last, so that the copy ids of every other case stay as they are.
 Every case but deep_params uses sessions 56 to 63 for classes 0 to 7 at
 a snap length of 4,095, with every threshold at 255, and holds copies by
@@ -1726,6 +1727,16 @@ byte of every beat on the loopback stream.
        plus the cells of class 3 in each round, and 0 after each part. In
        the model, a read of a high cell in the cycle in which
        its low twin is written, and the reverse, at least once each.
+   * - deep_bucket_cap
+     - 8
+     - Class 7 at a burst of 63 bytes and a rate of 3/256 byte a cycle.
+       In each of 12 rounds a copy of 17 bytes, whose refill steps from
+       2/256 below the burst to 1/256 above it, and a copy of 64 bytes
+       charged one cycle later each round. A second copy of class 7 waits
+       86 cycles for its bucket, and a copy of one cell of class 1, at a
+       threshold of 1, arrives before that copy is read.
+     - The copy of class 1 dropped under every timing profile, and the
+       copies of class 7 in order (Section 16.6, survivor 17).
 
 The model's cell checks hold for the model alone. The bench does not see
 which macro a cell lies in, so a design that placed the copies in other
@@ -1884,7 +1895,7 @@ write_low_always          ``write_low`` is high on every write
 ----------------------------------
 
 All twelve runs pass on the derivative's sources (commit 4b54eef for the
-RTL, fa3c4c1 for the bench, model and cases) in the sign-off command's
+RTL, 1d4ecc1 for the bench, model and cases) in the sign-off command's
 bench check, with its design check at 14 of 14, and in the four-state
 simulator from X (``make deep-bench-four-state``). The intake and loopback
 run at 640.0 Gb/s, every beat leaves within 2 cycles of its grant, and the
@@ -1895,32 +1906,66 @@ their pins, in 19 s (``make deep-equivalence``).
 
 ``make deep-function`` runs the sign-off command's design, bench, mutant
 and coverage checks on the derivative's sources. The two mutant draws
-below were made, the second with ``--seed 2``. The default draw also
-proved one other mutant equivalent. Lines are 99.66% covered and
-branches 99.44%, against 99.65% and 99.42% in release 1.5.
+below were made, the second with ``--seed 2``, first on the cases of
+fa3c4c1 and again with deep_bucket_cap (1d4ecc1). Lines are 99.66%
+covered (875 of 878) and branches 99.44% (353 of 355), against 99.65%
+and 99.42% in release 1.5, the same with either set of cases.
 
-========= ========== ========== =========================
-Draw      Mutants    Control    Survivors
-========= ========== ========== =========================
-default   27 of 30   20 of 20   8, 17, 29
-seed 2    28 of 30   18 of 20   4, 27, 98, 102
-========= ========== ========== =========================
+========= ============= ========== ========== ===================
+Draw      Cases         Mutants    Control    Survivors
+========= ============= ========== ========== ===================
+default   fa3c4c1       27 of 30   20 of 20   8, 17, 29
+default   1d4ecc1       28 of 30   20 of 20   8, 29
+seed 2    fa3c4c1       28 of 30   18 of 20   4, 27, 98, 102
+seed 2    1d4ecc1       28 of 30   18 of 20   4, 27, 98, 102
+========= ============= ========== ========== ===================
 
-The survivors are listed below as the draws give them. Mutants 98 and 102
-of the second draw carry the numbers and faults of survivors of release
-1.5's second draw (Section 15.4). Better tests for the survivors are being
-written, and the verdict on each is given here once they have run.
+Each survivor and its verdict is listed below. Mutants 98 and 102 of the
+second draw carry the numbers and faults of survivors of release 1.5's
+second draw (Section 15.4).
 
-- 8 (default draw): the test enable inverted at ``SE`` of the read gate of
-  ``u_data_ram_low[6]``.
-- 17 (default draw): in the scheduler, ``mlb_sched``.
-- 29 (default draw): in the scheduler, ``mlb_sched``.
-- 4 (second draw): the test enable inverted at ``SE`` of the read gate of
-  ``u_data_ram_low[0]``.
-- 27 (second draw): in the scheduler, ``mlb_sched``.
-- 98 (second draw): ``core_rst`` stuck at 0 in ``core_response``, in
-  ``mlb_csr``.
-- 102 (second draw): ``rate_nonzero`` stuck at 1, in ``mlb_sched``.
+- 17 (default draw), the cap test of class 7's bucket stuck so that a
+  refill that steps just past the burst is not cut back, is killed by
+  deep_bucket_cap. Class 7 has a burst of 63 bytes and a rate of 3/256
+  byte a cycle. In each of 12 rounds a copy of 17 bytes empties the
+  bucket by 17 bytes, its refill steps from 2/256 below the burst to
+  1/256 above it, and a copy of 64 bytes is charged one cycle later each
+  round, so the rounds cover the whole span of the step. On the mutant
+  the level stays up to 34/256 byte above the burst, the next copy of
+  class 7 is read up to 12 cycles early, and a copy of one cell of class
+  1, whose threshold is 1, arrives while the buffer is still full and is
+  admitted where it must be dropped. The check compares against the
+  copy's arrival at the intake, which the bench sets to the cycle, so it
+  does not rest on the model's charge timing (the reason mutant 16 of
+  release 1.5 stays a miss, Section 15.5). The new default draw catches
+  it in the buckets run, and the bucket level proof fails on a copy with
+  this mutant, so it is not equivalent.
+- 8 (default draw) and 4 (second draw), the test enable inverted at
+  ``SE`` of the read gate of ``u_data_ram_low[6]`` and ``[0]``, only hold
+  that gate open. The register file reads on an edge at which its
+  ``ren_in`` is high, and the enable proof shows that ``ren_in`` implies
+  the gate's enable at both macros, so the gate passes every such edge
+  anyway. The read data is the same in every cycle and only the power
+  changes, so no test at the ports can show them.
+- 29 (default draw) and 102 (second draw) make ``rate_nonzero`` of a
+  bucket always 1, since ``rate_fixed`` never has bit 20 set. The bucket
+  level proof against release 1.4's scheduler proves all 2,844 cells
+  equal with either mutant, and with ``rate_nonzero`` forced to 1 in all
+  eight buckets, so both are equivalent.
+- 27 (second draw), bit 2 of the count of picks not yet charged stuck
+  at 0, cannot show. The buffer manager charges a copy exactly two
+  registers after it starts, both cleared by the core reset, and a
+  k-induction proof of the scheduler with that pipeline assumed shows
+  that the count never passes 3 and that no pick adds to a count of 3
+  without a charge. A copy that charges one cycle later fails that proof
+  from reset at step 4. The line of ``mlb_sched`` that coverage leaves
+  unreached is this state.
+- 98 (second draw), ``core_rst`` stuck at 0 in ``core_response``, shows
+  only on a register read taken two cycles before a core reset, where
+  the design answers SLVERR with 0 and the mutant OKAY with the loaded
+  word. The MLB interface and register reference, Section 6.2, allows
+  either answer for a read taken before the reset, so the bench accepts
+  both and no test written from it can kill the mutant.
 
 16.7 Targets and CI
 -------------------
@@ -1968,5 +2013,6 @@ Target                                 Check                                    
   than 128 cells.
 - Runs 4 and 6, like the twelfth, are named by their case lists, since
   the bench's case list replaces the run name.
-- The seven survivors of Section 16.6 stay open until their tests have
-  run.
+- Six survivors of Section 16.6 stand: two change power alone, two are
+  proved equivalent, one is proved unreachable, and one differs only
+  where the interface reference allows either answer.
