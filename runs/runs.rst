@@ -76,6 +76,7 @@ R46   260a99f 1.6 trial groute +8.3        +1,944.5    0     +6.6      0        
 R47   260a99f 1.6 route        n/a         n/a         n/a   n/a       0        3     5,679.5          `R47 <r45_deep_trial.rst>`_
 R48   260a99f 1.0 to 1.5       n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R48 <r45_deep_trial.rst>`_
 R49   f892b3b 1.6 route        +6.2        +1,948.2    0     +7.1      0        0     5,679.5          `R49 <r45_deep_trial.rst>`_
+R50   11460f4 1.6 sign-off     +13.6       +1,973.0    0     +2.9      0        0     5,679.5          `R50 <r45_deep_trial.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -150,4 +151,6 @@ the first detailed route, which the trim stopped on three violations
 left at one pin, and R49 the route with the M5 keep-out along the pin
 edges, timed by the project on its extraction. R48 is the rebuild of
 releases 1.0 to 1.5 with the layout scripts that take the derivative's
-values, which gave their recorded hashes.
+values, which gave their recorded hashes. R50 is the first ``make
+signoff-deep``, in the project's folder, whose timing is the sign-off
+command's.
