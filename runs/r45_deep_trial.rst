@@ -191,7 +191,15 @@ without it is now a self-test. Two scripts failed:
 The hand-off models ask 10.5 to 14.2 ps more hold at SS than the routed
 netlist on ``mir_tuser[0]`` to ``[3]`` and ``[15]``, the kind of design
 review G-7, and ``axil_rready`` setup reads 4.39 ps more, past its
-4.0 ps waiver. They were not traced. The floorplan check, which the
+4.0 ps waiver. Both come from the cause of G-7. Timed on the layout of
+R49 with its SPEF at SS, the path from ``mir_tuser[15]`` to
+``u_intake.head_user[15]`` passes the falling A2 to Y arc of the AO32x1
+``_38925_``, which the router's timer, the one that writes the models,
+gives 20.53 ps and the netlist's timer 34.20 ps, for min slacks of
+52.70 and 67.01 ps. The path from ``axil_rready`` passes the falling B1
+to Y arc of the AO32x1 ``_54778_`` at 52.99 ps against 48.71 ps. No
+waiver was added, since the hand-off views are work of the release's
+second part. The floorplan check, which the
 target ran on the final DEF, found scan chains broken, because the
 check does not trace the hold buffers in them; the target now runs it on
 the placed DEF, where it passes.
