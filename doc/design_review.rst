@@ -741,7 +741,11 @@ none, and the test or run that shows it.
        script. The differences are pessimistic: the chip is asked for
        more hold than the block needs. Listed in the release notes.
        Release 1.5's models read back within 0.3 ps on these ports with
-       no waiver (run R38).
+       no waiver (run R38). The first pass of release 1.6 (run R50) shows
+       the same cause on ``mir_tuser[0]`` to ``[3]`` and ``[15]`` (10.5
+       to 14.2 ps of hold at SS, the AO32x1 arc at 20.5 ps in the router's
+       timer against 34.2 ps) and on ``axil_rready`` setup (4.39 ps), with
+       no waiver for that level yet.
      - ``make handoff-1.4`` (arcs read back)
    * - G-8
      - On the 1.0 outline the control column is 52 um wide and its link
