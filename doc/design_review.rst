@@ -990,13 +990,13 @@ finding has its fix and the test or run that answers it.
      - The allowance starts from release 1.5's limit of 92.076 mW, which
        keeps its 1.054 mW margin, and adds every term of the depth, each
        derived from the Liberty and the RTL and listed with its source,
-       6.563 mW before the trial, with the terms that rest on cell kinds,
-       loads and wires to be derived again from the trial netlist
-       (Section 17.6).
+       6.563 mW before the trial and 6.128 mW with the terms that rest on
+       cell kinds, loads and wires derived again from the trial netlist and
+       its global route (runs R45 and R46, Section 17.6).
      - The line-rate power run of the derivative against the listed
        allowance, with each port's enable duty in the window, on the
-       final layout. This run has not been made yet, and the allowance
-       still stands at its figure before the trial, 98.639 mW.
+       final layout. This run has not been made yet. The allowance from
+       the trial is 98.204 mW.
    * - DR-27
      - The data read gates hang at -40 ps less the gate's delay. In
        release 1.5 the read clock of slice 7 could land no earlier than

@@ -2116,8 +2116,10 @@ through the select to a skid register has
 (800 + 40 - 24 - 218 x 1.1 x 1.05 - 25) / 1.05 = 513 ps at SS for logic
 and wire, and 494 ps in the end slices, with 5% OCV and the macro's read
 derated as in Section 6. The kit has no two-input multiplexer cell, so
-each bit takes an AO22, about 50 to 65 ps at SS in LVT into the 8 fF of
-the skid's inputs and wire (AO22x2 and AO22x1). The select register is loaded at the flop edge and
+each bit takes an AND-OR cell, estimated at 50 to 65 ps at SS in LVT
+into the 8 fF of the skid's inputs and wire for an AO22. Synthesis of
+the trial built the 512 data selects as AO32x1 in RVT (run R45). The
+select register is loaded at the flop edge and
 settles within its clock-to-output, well before the macro's read data,
 so the select adds only its own level to the path. On the trial placement
 with ideal clocks every read data path, select included, had at least
@@ -2125,8 +2127,9 @@ with ideal clocks every read data path, select included, had at least
 
 The link select adds one 2:1 level and a second macro's address load to
 the next-head loop, whose budget at 0.8 ns is 447 ps (Section 15.3).
-Release 1.4 left +157.5 ps on that loop at SS (run R27). The select, an
-AO22x1 in LVT, takes about 44 ps at SS into 3 fF, and the second
+Release 1.4 left +157.5 ps on that loop at SS (run R27). The select,
+estimated as an AO22x1 in LVT at about 44 ps at SS into 3 fF (synthesis
+of the trial built the 31 link selects as AO32x1 and AO32x2), and the second
 macro's seven ``raddr_in`` pins add 5 fF each and about 15 um of wire to
 the address drivers, 10 to 20 ps more. With 5% OCV that is about 60 ps,
 so about 95 ps should remain. Bit 7 of the next cell goes only to
@@ -2444,7 +2447,8 @@ the depth adds. Starting from the limit rather than from release 1.5's
 figure (91.022 mW, run R38) keeps the 1.054 mW by which release 1.5 met it
 as the margin for a new layout (design review DR-26). Each term is derived
 below from the kit's TT views, at which the sign-off power check runs
-(0.7 V, 25 C), with counts from the RTL and toggle rates from the
+(0.7 V, 25 C), with counts from the RTL and the trial netlist, loads and
+wires from the trial's global route (run R46), and toggle rates from the
 line-rate window.
 
 In that window one lookup, one write and one read are issued in every
@@ -2455,73 +2459,152 @@ taken at 0.5 transitions a cycle. The bench's payload bytes step by 31
 from one copy to the next, which toggles 0.454 of their bits, and the
 stamp and addresses toggle less. A net's switching power is 0.5 C V^2
 times its transitions a second, which is 0.306 uW a fF at one transition a
-cycle. Wire is taken at 0.173 fF a um, the signal wire capacitance of the
-kit's flow platform. Internal energy is read from the VDD and VSS tables
-together, which is how the power check charges it. The released free
-bitmap drew 0.194 mW at idle with its data steady (run R35), where both
-tables of its flops give 0.193 mW and the VDD tables alone 0.097 mW.
-Section 16.6 took the gate's VDD table alone.
+cycle. Wire capacitance is the router's estimate on the global route by
+the layer values of the kit's flow platform, 0.16 to 0.20 fF a um on the
+nets below. Internal energy is read from the VDD and VSS tables together,
+which is how the power check charges it. The released free bitmap drew
+0.194 mW at idle with its data steady (run R35), where both tables of its
+flops give 0.193 mW and the VDD tables alone 0.097 mW. Section 16.6 took
+the gate's VDD table alone.
 
-The terms are listed below. The ten rows add up to 6.563 mW.
+Each cell of a term is charged by the timer's power engine at the slews
+and loads of the trial's global route, with the activity of each of its
+pins set to that of the window. On release 1.5's final layout the same
+engine and activities give its 20 register-file gates 0.415 mW and their
+taps 0.272 mW, against 0.415 mW and 0.274 mW in its line-rate run (run
+R38).
+
+The terms are listed below. The ten rows add up to 6.128 mW.
 
 ===== =============================== =============================================== ======================== ========
 Term  Part                            Source in the Liberty (TT)                      Count and rate           mW
 ===== =============================== =============================================== ======================== ========
 1     Second link macro, read clock   ``fakeregfile_128x64``, ``rclk`` internal       1 pin, 2 transitions a   3.362
                                       power, 1.345 pJ a transition                    cycle, 1.25 GHz
-2     Second link macro, address and  ``raddr_in`` 5 fF with 15 um of wire, 7.6 fF;   7 address and 31 data    0.022
-      read data                       ``AO22x1_ASAP7_75t_R`` B1 0.40 fF with 15 um    bits, 0.5 a cycle
+2     Second link macro, address and  ``raddr_in`` 5 fF and 18.7 um of added wire     7 address and 31 data    0.011
+      read data                       on the seven nets (3.7 fF); read data to the    bits, 0.5 a cycle
+                                      select inputs, 31 nets of 3.3 um, 31.0 fF
+                                      with the inputs
 3     Leakage of nine more register   ``fakeregfile_128x64``                          9                        1.160
       files                           ``cell_leakage_power`` 128.9 uW
-4     18 more register-file gates,    open: ``GCLK`` from ``CLK`` at 40 ps into       1 open (high link        0.159
-      ``ICGx8DC_ASAP7_75t_L``         25 fF and ``CLK`` with ``ENA`` high, 5.578 fJ   read), 17 shut
-                                      a cycle (6.97 uW), the macro clock pin of 25 fF
-                                      (15.31 uW); shut: ``CLK`` with ``ENA`` low,
-                                      0.809 fJ a cycle (1.01 uW); each: ``CLK`` pin
-                                      6.17 fF (3.78 uW), tap wire 4.63 fF as in
-                                      Section 16.6 (2.83 uW), leakage 0.01 uW;
-                                      28.90 uW open, 7.63 uW shut
+4     18 more register-file gates,    open: ``CLK`` with ``ENA`` high, 5.30 uW, and   1 open (high link        0.293
+      ``ICGx8DC_ASAP7_75t_L``, and    ``GCLK`` into the 25 fF macro pin and 0.5 fF    read), 17 shut, 18 taps
+      their taps                      of wire, 15.63 uW; shut: ``CLK`` with ``ENA``
+                                      low, 0.86 uW; each: its own tap (13
+                                      ``BUFx12f`` and 5 ``BUFx8``, LVT), 6.66 uW,
+                                      and the tap net, 6.34 fF of wire and the
+                                      6.17 fF ``CLK`` pin at 2 transitions a cycle,
+                                      7.66 uW
 5     Free bitmap, 128 more flops     ``SDFHx1_ASAP7_75t_R``, ``CLK`` internal power  128, clocked every       0.230
                                       with ``D`` and ``QN`` steady and ``SE`` low,    cycle, data steady
                                       1.206 fJ a cycle (1.507 uW), ``CLK`` pin        (every high cell free)
                                       0.477 fF (0.292 uW); 1.799 uW a flop
-6     Other new and wider flops       as term 5                                       51 clocked every cycle,  0.092
-                                                                                      data steady
-7     Read selects                    ``AO22x1_ASAP7_75t_R``, A1 to Y at 20 ps into   512 data and 31 link     0.163
-                                      8 fF, 0.390 fJ a transition, A1 pin 0.37 fF;    cells, 0.5 a cycle on
-                                      0.301 uW a cell                                 the low input
-8     Second write-data load          ``wdata_in`` 5 fF with 10 um of wire, 6.73 fF,  512 bits, 0.5 a cycle    0.528
-                                      1.031 uW a bit
-9     Second address loads            ``waddr_in``, ``raddr_in`` as term 8            63 write and 56 read     0.123
-                                                                                      address pins, 0.5 a
+6     Other new and wider flops       as term 5, at each flop's cell (47              51 clocked every cycle,  0.092
+                                      ``SDFHx1``, 2 ``SDFHx2``, 2 ``SDFHx3``),        data steady
+                                      1.80 uW a flop
+7     Read selects                    ``AO32x1_ASAP7_75t_R``, low input to ``Y`` at   512 data and 31 link     0.183
+                                      12 ps into 5.3 fF, 0.409 fJ a transition,       cells, 0.5 a cycle on
+                                      ``A1`` pin 0.50 fF, 0.332 uW a cell; link       the low input
+                                      selects ``AO32x1`` and ``AO32x2``, 0.417 uW a
+                                      cell
+8     Second write-data load          ``wdata_in`` 5 fF, added wire 2,925 um on the   512 data and 31 link     0.497
+                                      512 data nets (511.6 fF) and 106 um on the 31   bits, 0.5 a cycle
+                                      link nets (17.3 fF)
+9     Second address loads            ``waddr_in``, ``raddr_in`` 5 fF, added wire     63 write and 56 read     0.110
+                                      211 um (42.4 fF) and 438 um (78.5 fF)           address pins, 0.5 a
                                                                                       cycle
-10    Longer clock trees              release 1.5's tree, 4.482 mW at line rate       197 more sinks on        0.724
-                                      (run R38), times the square root of the growth  10,097 (run R9), core
-                                      in sinks and core area, less 1                  of about 22,750 um2 on
-                                                                                      17,194 um2
+10    Longer clock trees              release 1.5's tree less its taps, 4.208 mW      676 buffers (713 in      0.190
+                                      at line rate (run R38), times the growth of     release 1.5), nets at
+                                      the tree's C V^2 f from release 1.5's global    their clock's or gate's
+                                      route to the trial's (2.978 to 3.112 mW),       rate
+                                      less 1
 ===== =============================== =============================================== ======================== ========
 
-The 51 flops of term 6 are the one more bit of the eight copy counts,
-the eight cell counts, the eight tails and the eight heads, the eight
-registered read enables of the high data macros, the eight data selects,
-the link select, and the one more bit of the freed cell and of the
-occupancy. The eight threshold bits that ``CLASS_THRESH`` gains are
+Synthesis of the trial (run R45) adds 187 registers to release 1.5's
+11,592. They are the 128 bitmap flops of term 5, the 51 flops of term 6
+and the eight threshold bits that ``CLASS_THRESH`` gains, which are
 ``cfg_clk`` flops behind the write gates and draw nothing in the window.
-The core of term 10 is the plan's estimate for the derivative (Section
-17.5 replaces it) against the core of release 1.5. Wire lengths are
-estimates before placement: about 15 um across the head logic to the
-second link macro, and about half the distance between the two facing
-pin edges of a slice column for the second data macro.
+The 51 are the one more bit of the eight copy counts, the eight cell
+counts, the eight tails and the eight heads, the eight registered read
+enables of the high data macros, the eight data selects, the link select,
+and the one more bit of the freed cell and of the occupancy. All but the
+freed cell's bit take ``core_clk`` without a gate, and that bit is counted
+as clocked in every cycle as well. Of the 19 clock gates that synthesis
+adds, 18 are the register-file gates of term 4. The other is a gate that
+it inferred over six clear-entry flops of the statistics unit, which is
+left to the margin.
 
-The line-rate limit is therefore 92.076 + 6.563 = 98.639 mW. Terms 1, 3
-and 5 rest on the Liberty and the RTL alone. Terms 2, 4 and 6 to 10 are
-derived again from the trial netlist and its placement (cell kinds and
-loads, flop count after synthesis, wire lengths, tap wires and the
-tree's own power), before the layout is carried on, and the limit is
-the sum that the trial gives. The allowance holds only while the
-line-rate window keeps to the low macros. The power report shows the
-enable duty of every port in the window, and a high data port that
+Synthesis built the read selects as ``AO32`` cells, most of which take
+the inverted output of the select register on two of their inputs. On the
+global route the 512 data selects are ``AO32x1`` in RVT, and repair has
+sized the 31 link selects for the next-head loop. A data select drives
+the six skid inputs that the macro drove in release 1.5. On the two global routes the
+low macros' read data and the select outputs hold 3.99 pF, against
+4.22 pF for the read data of release 1.5, so term 7 adds no wire.
+
+The wire that a second macro pin adds is the growth of its net's
+half-perimeter when the pin is taken in, at the net's own capacitance per
+um. Where hold repair has given the second pin a net of its own, the whole
+net counts. The data macros of a slice face each other 21 um apart and the
+link macros 13 um apart. Three in four write-data drivers stand between
+the two data macros, and the link address drivers stand beyond the high
+link macro on the way to the low one, so the second pins add less wire
+than the 10 um and 15 um estimated before placement.
+
+Each register-file gate is fed by a tap buffer of its own, which the tree
+builder hangs at the gate's target in the schedule, so the 18 new gates
+bring 18 taps. The taps take 0.258 mW of term 4. The estimate before the
+trial (0.159 mW) left out the taps' own power and took the mean tap wire
+of release 1.4's layout, 4.63 fF (Section 16.6).
+
+Term 10 compares the clock nets of the trial's global route with those of
+release 1.5's layout at the same stage, rebuilt to its recorded hashes
+(DEF 347e5b65..., runs R41 and R48). Each net driven by a clock port or a
+tree buffer is charged C V^2 f, at its clock's rate in the top trees and,
+behind a gate, at that gate's clock rate in release 1.5's line-rate
+window. The taps of the register-file gates and the clock pins of the new
+flops are left out, since terms 4 to 6 carry them. That gives 3.112 mW
+for the trial's tree (676 buffers, 11.91 pF) and 2.978 mW for release
+1.5's (713 buffers, 11.62 pF), 4.5% more. The estimate holds no internal
+power of the buffers, and by it release 1.5's tree with its taps comes to
+3.153 mW, against 4.482 mW measured. The term therefore scales the
+measured tree less its taps (4.208 mW) by the ratio of the two estimates,
+rather than taking their difference of 0.134 mW.
+
+On the final layout (run R49, with the flow's extraction) the same method
+gives the ten terms 6.09 mW, the gates and taps 0.282 mW, and the tree a
+ratio of 1.041. The sign-off run R50 ran the level's whole workload, not
+the window. Its instance figures leave ``power.macro_mw`` out, and against
+release 1.5's whole run (run R38) they show the tree at 4.569 mW against
+4.201 mW, of which the taps take 0.518 mW against 0.274 mW.
+
+The toggle rates remain estimates: 0.5 a cycle on data and address bits
+and on the selects' low inputs, and release 1.5's gate rates on the
+trial's gated clock nets. In the whole run of R50 the data and address
+pins of the macros toggled 0.26 to 0.31 times a cycle, the link data
+0.08, and the high link macro's read data not at all, since that macro is
+never written. Terms 2, 7, 8 and 9 are therefore high rather than low.
+Terms 1, 3 and 5 rest on the Liberty and the RTL alone, and the trial has
+the 128 bitmap flops of term 5 as ``SDFHx1``. No power run of the
+derivative's line-rate window has been made yet.
+
+The line-rate limit is therefore 92.076 + 6.128 = 98.204 mW, the sum that
+the trial gives (98.639 mW before the trial). The allowance holds only
+while the line-rate window keeps to the low macros. The power report shows
+the enable duty of every port in the window, and a high data port that
 opens there puts the run outside the allowance's basis.
+
+No term carries hold repair, which is left to the margin, and the trial
+needs more of it than release 1.5 did, 5,274 hold buffers (run R46)
+against 4,055 (run R38). Of these, 601 sit on the write data of the eight
+slices, over half of them ahead of the split to the two macros, where
+release 1.5's layout has 5. With them the write data's nets, from their
+source to the macro pins, switch 8.65 pF against 3.77 pF on the two
+global routes. At 0.5 a cycle and with the buffers' own power that is
+0.99 mW more, of which term 8 carries 0.47 mW. In the whole run of R50
+the hold buffers drew 2.125 mW, against 1.287 mW in release 1.5's. Hold
+repair can therefore take most of the 1.054 mW margin, and a miss at line
+rate must be read unit by unit, starting with the hold buffers.
 
 The power check charges no internal energy to the register files'
 address, data and mask pins (run R33, Section 8), so their 0.013 pJ a
@@ -2585,8 +2668,8 @@ Next-head loop, data read select             >= 0 at SS                        p
 Clock trees and schedule                     Section 17.5, every group within  schedule report, clock slew
                                              15 ps of its plan                 report
 Power at line rate, steady window            <= 92.076 mW and the terms of     power report
-                                             Section 17.6, 98.639 mW before
-                                             the trial
+                                             Section 17.6, 98.204 mW from the
+                                             trial
 Power at idle                                <= 18.298 mW                      power report
 Power at quarter load                        <= 39.722 mW                      power report
 Macro power in the IR check                  >= 3 mW (128x64), >= 1.5 mW       power report, each instance
