@@ -77,6 +77,7 @@ R47   260a99f 1.6 route        n/a         n/a         n/a   n/a       0        
 R48   260a99f 1.0 to 1.5       n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R48 <r45_deep_trial.rst>`_
 R49   f892b3b 1.6 route        +6.2        +1,948.2    0     +7.1      0        0     5,679.5          `R49 <r45_deep_trial.rst>`_
 R50   11460f4 1.6 sign-off     +13.6       +1,973.0    0     +2.9      0        0     5,679.5          `R50 <r45_deep_trial.rst>`_
+R51   1d4ecc1 make signoff     +13.6       +1,973.0    0     +2.9      0        0     5,679.5          `R51 <r51_make_signoff.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -153,4 +154,5 @@ edges, timed by the project on its extraction. R48 is the rebuild of
 releases 1.0 to 1.5 with the layout scripts that take the derivative's
 values, which gave their recorded hashes. R50 is the first ``make
 signoff-deep``, in the project's folder, whose timing is the sign-off
-command's.
+command's. R51 is the ``make signoff`` of a clean clone of 1d4ecc1 that
+signs off seven levels in two lanes, whose row is its ``mlb_deep`` run.

@@ -50,6 +50,23 @@ mlb_compact_eco,setup_slack_ns,0.01895
 mlb_compact_eco,synth_cells,30676
 mlb_compact_eco,timed_endpoints,51546
 mlb_compact_eco,wire_length_um,260256
+mlb_deep,bench_first_beat_latency_cycles,8
+mlb_deep,bench_grant_to_beat_cycles,2
+mlb_deep,bench_intake_gbps,640
+mlb_deep,bench_loopback_gbps,640
+mlb_deep,cell_area_um2,7569.21
+mlb_deep,core_area_um2,22887.1
+mlb_deep,die_area_um2,24779.6
+mlb_deep,excepted_endpoints,296
+mlb_deep,exceptions,16
+mlb_deep,hold_slack_ns,0.00285
+mlb_deep,max_delays_ns,10.6
+mlb_deep,period_ns,0.8
+mlb_deep,power_mw,140.829
+mlb_deep,setup_slack_ns,0.013569
+mlb_deep,synth_cells,33499
+mlb_deep,timed_endpoints,54946
+mlb_deep,wire_length_um,331993
 mlb_eco,bench_first_beat_latency_cycles,8
 mlb_eco,bench_grant_to_beat_cycles,2
 mlb_eco,bench_intake_gbps,576
