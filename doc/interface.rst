@@ -126,9 +126,13 @@ A copy with a length error counts once in ``LENGTH_ERRORS`` when
 admission admitted it. A discarded copy counts in exactly one counter:
 ``DROPS[c]`` when its session is enabled and admission drops it
 (Section 2.3), ``DISABLED_DROPS`` when its session is disabled. The
-session's state and the admission decision are both taken on the copy's
-first beat, so a change of ``SESSION_CFG`` or of a threshold during the
-copy does not move its count. Earlier releases counted differently:
+session's state and sequence number are read in the cycle in which the
+copy's first beat leaves the intake's input register, when the stamp's
+time is sampled, and admission uses the threshold in force one cycle
+later. That can be many cycles after the beat is accepted on ``mir_``,
+while the intake pads the copy before or adds that copy's extra output
+beat. A change of ``SESSION_CFG`` or of a threshold after these cycles
+does not move the copy's count. Earlier releases counted differently:
 
 =========== ===================================================================
 Release     Copies with a length error counted in ``LENGTH_ERRORS``
@@ -151,13 +155,15 @@ above ``SESSIONS`` are never enabled. A copy for a disabled session is
 discarded, gets no sequence number and counts in ``DISABLED_DROPS``.
 
 Every copy of an enabled session takes the session's next 32-bit sequence
-number, which wraps. The number is assigned before admission, so a dropped
-copy leaves a gap.
+number, which wraps. The first copy of a session after a core reset takes
+number 0. The number is assigned before admission, so a dropped copy
+leaves a gap.
 
-Admission is decided on the first beat. With occupancy O (cells reserved by
-copies in the buffer or being written) and the class threshold T, a copy of
-class c needing N cells is admitted when O + N <= min(T[c], D), where D is
-the number of cells that carry data. A dropped copy is consumed at full
+Admission is decided once for each copy, at the time given in Section
+2.2. With occupancy O (cells reserved by copies in the buffer or being
+written) and the class threshold T, a copy of class c needing N cells is
+admitted when O + N <= min(T[c], D), where D is the number of cells that
+carry data. A dropped copy is consumed at full
 rate, discarded and counted in ``DROPS[c]``. With the reset thresholds the
 lowest class, class 0, is dropped first. Eight cells are always held as
 the empty tails of the class queues, so the buffer's depth sets D as
@@ -184,8 +190,9 @@ The scheduler picks among classes that hold a whole first cell, are
 eligible by their token bucket and have round-robin credit. Each class has
 a credit of ``CLASS_WEIGHT`` copies per round; a weight of 0 counts as 1.
 A class is eligible when it holds a whole first cell and its bucket allows
-it. When no eligible class has credit, every credit is reloaded from its
-weight, and a new weight takes effect there. Among eligible classes with
+it. Credits are reloaded from the weights only when some class is eligible
+and none of the eligible classes has credit, so an idle buffer keeps them.
+A new weight takes effect at the reload. Among eligible classes with
 credit the pick goes round robin from the class after the last one
 picked. The next copy is picked while the current one is read, and a
 class that becomes eligible later does not replace that pick.
@@ -220,8 +227,10 @@ outstanding is ignored and counted in ``STRAY_GRANTS``.
 While ``lb_fp_demand`` is high the block requests a slot only while its
 reserved-rate bucket holds at least one beat of credit, and each such
 request takes one beat from it. The bucket gains ``RESERVED_RATE.rate /
-256`` beats each cycle, capped at ``RESERVED_RATE.burst`` beats. While
-``lb_fp_demand`` is low requests need no credit and take none.
+256`` beats each cycle, capped at ``RESERVED_RATE.burst`` beats. If the
+burst is written to 0 before a request's beat is taken, that take is
+dropped and the bucket stays at zero. While ``lb_fp_demand`` is low
+requests need no credit and take none.
 
 3.3 Statistics
 --------------
@@ -254,16 +263,30 @@ transfer. The value is not corrected for that delay.
 
 Every register is 32 bits wide, at a word address. ``axil_wstrb`` is
 honoured on the writable fields. Each read and write is answered once,
-with the responses below.
+with the responses below and within the longest times listed, which hold
+on every release. A time is counted in ``cfg_clk`` cycles from the cycle
+of the address handshake, for a write the later of its address and data
+handshakes, to the first cycle of ``axil_rvalid`` or ``axil_bvalid``.
 
-================== ========== ===========================================
-Access             Response   Effect
-================== ========== ===========================================
-mapped register    OKAY (0)   as the register says
-write to read-only SLVERR (2) nothing written
-unmapped address   DECERR (3) read data 0, nothing written
-core side, lost    SLVERR (2) read data 0: see Section 6.2
-================== ========== ===========================================
+================== ========== ============================ =====================
+Access             Response   Effect                       Longest time, cycles
+================== ========== ============================ =====================
+cfg-side register  OKAY (0)   as the register says         read 4, write 2
+core-side register OKAY (0)   as the register says         read 4
+statistics entry   OKAY (0)   as the register says         read 40
+write to read-only SLVERR (2) nothing written              2
+unmapped address   DECERR (3) read data 0, nothing written read 4, write 2
+core side, lost    SLVERR (2) read data 0: see Section 6.2 that of the read
+================== ========== ============================ =====================
+
+A cfg-side read takes 3 cycles, or 4 when a write takes effect in the
+cycle after its handshake, and a high word answered from the hold
+register is timed as one. A statistics read takes 7 cycles with no update
+in its way. After the wait of 64 ``core_clk`` cycles and the stall
+(Section 5.2) it enters the pipeline three cycles after the stall and is
+answered 40 cycles after its handshake. The first core-side read after a
+configuration reset can take up to 23 cycles more, while the core half
+finishes a statistics read that the reset abandoned.
 
 The slave takes one read and one write at a time. A read and a write
 arriving in the same cycle are both accepted, and the write takes effect
@@ -359,13 +382,17 @@ listed below.
 Reset         In its domain                               What the other domains see                   Ports that refuse
 ============= =========================================== ============================================ ==============================
 core_rst_n    buffered copies and partial copies dropped, STATUS[0] low; core-side addresses not       ``mir_tready``, ``lb_slot_req``,
-              counters, time and sequence numbers zero,   accepted; time loads held off                ``lb_tvalid`` low;
-              then the 64 statistics entries cleared in                                                ``axil_arready`` for core side;
-              64 cycles                                                                                ``tod_load_ready`` low
+              counters and time zero, the next sequence   accepted; time loads held off                ``lb_tvalid`` low;
+              number of every session 0, then the 64                                                   ``axil_arready`` for core side;
+              statistics entries cleared in 64 cycles                                                  ``tod_load_ready`` low
 cfg_rst_n     every session disabled, thresholds,         copies of disabled sessions are discarded;   every ``axil_`` ready low
               weights and buckets at their reset values   copies already admitted are delivered
 tod_rst_n     load in flight abandoned                    a load already seen by the core completes    ``tod_load_ready`` low
 ============= =========================================== ============================================ ==============================
+
+``axil_arready`` can still take a core-side read up to the fifth
+``core_clk`` edge after ``core_rst_n`` falls, and such a read is answered
+with SLVERR and data 0.
 
 6.2 Rules across a reset
 ------------------------
@@ -375,13 +402,16 @@ tod_rst_n     load in flight abandoned                    a load already seen by
   reset is a first beat, and the first beat that it sends is a first beat.
   A copy cut off on ``lb_`` by the reset never gets ``lb_tlast``.
 - Grants owed by the port scheduler when the block alone is reset never
-  put a beat on ``lb_``. Those that arrive while the core is in reset are
-  ignored, and those that arrive after it are counted in
-  ``STRAY_GRANTS``. With the minimum reset length and a grant latency of
-  at most 3, every owed grant arrives during the reset.
+  put a beat on ``lb_``. Those that arrive before the third ``core_clk``
+  edge after ``core_rst_n`` rises are ignored, and later ones, during the
+  statistics clear too, are counted in ``STRAY_GRANTS``. With the minimum
+  reset length and a grant latency of at most 3, every owed grant arrives
+  during the reset.
 - A core-side read that the slave has accepted is always answered. If the
   core domain enters reset before the value is returned, the read is
-  answered with SLVERR and data 0.
+  answered with SLVERR and data 0. A high word that the hold register
+  holds is answered either with OKAY and the captured bits or with SLVERR
+  and data 0, and either keeps the pair one value.
 - A core reset zeroes the time, so software loads the time again once
   ``STATUS[0]`` is high. A time load that the core has not applied when
   the core reset comes takes effect once the core domain has left reset
@@ -419,10 +449,12 @@ below.
   cycle: the read returns the value including the update.
 - A read and a write of one register in one cycle: the write first.
 - An AXI4-Lite write to a session's configuration while its copies are in
-  flight: a copy uses the snap length and enable read on its first beat;
-  later copies use the new value.
+  flight: a copy uses the snap length and enable read when its first beat
+  leaves the intake's input register (Section 2.2), and later copies use
+  the new value.
 - A threshold change in mid-traffic: each admission decision uses the
-  threshold in force on its first beat; copies already admitted stay.
+  threshold in force one cycle after the copy's first beat leaves the
+  intake's input register, and copies already admitted stay.
 - A read of ``OCCUPANCY`` in a cycle in which a copy is admitted or a
   cell is freed: the order is free, and the read returns the count
   before or after that change.

@@ -111,16 +111,18 @@ skid and output stages) are not reset. Valid bits, which are reset, qualify
 them, so every control output is known after reset.
 
 After a reset is released, its ports accept again within the bounds below.
-In the reset tests, the first cycle after a reset is the first cycle in
-which its ports accept.
+A bound counts edges of the reset's own clock after the release, and the
+ports' ready signals are high from that edge on at the latest. In the
+reset tests, the first cycle after a reset is the first cycle in which its
+ports accept.
 
 ============ ================================ =====================================================
 Reset        Ports accept again, at most      Made up of
 ============ ================================ =====================================================
-core_rst_n   70 core_clk cycles after release 3 synchronizer, 64 statistics clear, 3 registers
+core_rst_n   70 core_clk edges after release  3 synchronizer, 64 statistics clear, 3 registers
                                               between the clear and the ports
-cfg_rst_n    4 cfg_clk cycles after release   3 synchronizer, 1 ready register
-tod_rst_n    6 tod_clk cycles after release,  3 synchronizer, 2 for the synchronizer of the core
+cfg_rst_n    4 cfg_clk edges after release    3 synchronizer, 1 ready register
+tod_rst_n    6 tod_clk edges after release,   3 synchronizer, 2 for the synchronizer of the core
              with the core running            state to refill, 1 ready register
 ============ ================================ =====================================================
 
@@ -196,10 +198,10 @@ occupancy is 0, whose class is eligible by its token bucket, while
 ``lb_fp_demand`` is low or the reserved-rate bucket holds credit, and with
 a grant latency of at most 3 cycles. A copy held back by a bucket waits for
 credit and is not counted against the bound. Nor is a copy whose first
-beat the intake takes while it still pads the copy before it (Section 5.4):
-the beat waits behind the padding beats, whether that copy is admitted or
-dropped, and a dropped copy of 1,000 bytes in 9 beats delays it by 7
-cycles.
+beat the intake takes while it still pads the copy before it or adds that
+copy's extra output beat (Section 5.4), whether that copy is admitted or
+dropped. The beat waits behind those beats, and a dropped copy of 1,000
+bytes in 9 beats delays it by 7 cycles.
 
 5.3 Slot grants and output skid
 -------------------------------
@@ -214,11 +216,12 @@ skid holds 6 beats of 512 data bits, 64 keep bits, 9 user bits and
 
 The output counts its outstanding requests, which a conforming port
 scheduler keeps at 3 or fewer. A grant that arrives with none outstanding
-is ignored and counted in ``STRAY_GRANTS``. Like every other core input,
-a grant that arrives during a core reset is ignored and not counted. The
-minimum core reset (16 cycles) outlasts the grant latency
-bound, so the grants owed by a conforming port scheduler at a reset of the
-block alone arrive during the reset and are not counted.
+is ignored and counted in ``STRAY_GRANTS``. After a core reset grants are
+taken from the third ``core_clk`` edge after ``core_rst_n`` rises, during
+the statistics clear too, and earlier ones are ignored and not counted.
+The minimum core reset (16 cycles) outlasts the grant latency bound, so the
+grants owed by a conforming port scheduler at a reset of the block alone
+arrive during the reset and are not counted.
 
 ``lb_slot_grant`` and ``lb_fp_demand`` are registered on entry. A request
 on the port in cycle t follows the value of ``lb_fp_demand`` in cycle
@@ -301,12 +304,14 @@ class counts its picks that are not yet charged, and each of them reserves
 4,111 bytes, the longest copy. A class is eligible by its bucket only while
 the level less its reservations is at or above zero, so a class with a
 small burst takes its copies one charge apart, and one with a burst of at
-least 12,333 bytes can still be picked in every cycle. The level goes below
-zero by at most one copy, and the 26-bit bucket holds that.
+least 12,333 bytes plus the copy length, 12,397 bytes for every single-beat
+copy, can still be picked in every cycle. The level goes below zero by at
+most one copy, and the 26-bit bucket holds that.
 
-Credits are reloaded from the weights when no class that holds a whole
-first cell and is eligible by its bucket has credit. A class held back by
-its bucket thus never blocks the others.
+Credits are reloaded from the weights only at a pick, when some class holds
+a whole first cell and is eligible by its bucket and none of these classes
+has credit, so an idle buffer keeps them. A class held back by its bucket
+thus never blocks the others.
 
 Buckets count in 1/256 byte. Each cycle a bucket becomes
 min(bucket + rate, 256 x burst) - charge, where the charge is 256 L in the
@@ -315,9 +320,10 @@ cycle in which a copy of that class is charged and 0 otherwise. A bucket whose
 zero after a core reset. A new rate or burst applies from the next cycle
 and a new weight at the next reload.
 
-The reserved-rate bucket counts in 1/256 beat and follows the same rule.
-Each request made while ``lb_fp_demand`` is high takes one beat from it,
-and such a request needs at least one beat in the bucket.
+The reserved-rate bucket counts in 1/256 beat and follows the same rule,
+but never goes below zero (MLB interface and register reference, Section
+3.2). Each request made while ``lb_fp_demand`` is high takes one beat from
+it, and such a request needs at least one beat in the bucket.
 
 5.7 Statistics
 --------------
@@ -1534,13 +1540,16 @@ Interface                        Clock    Outside  Inside   Inside at 1.125 GHz
 Every cycle count stays as released: one single-beat copy every cycle
 each way, now 640 Gb/s (512 bits at 1.25 GHz), a beat on the loopback
 stream within 4 cycles of a slot grant, and the first beat of a copy
-within 10 cycles.
+within 10 cycles. At 0.8 ns the shortest wraps of Section 5.7 are 3.44 s
+for the 32-bit counters and the sequence numbers and 0.429 s for the
+statistics entries, and the bound on ``tod_load_ready`` of Section 5.8 is
+41.6 ns.
 
 15.2 Time of day and PARAMS
 ---------------------------
 
 The time advances by one core period a cycle. The grade's time unit adds
-0.8 ns a cycle, 13,421,773 in units of 2^-24 ns (0.8 ns less 0.02 fs),
+0.8 ns a cycle, 13,421,773 in units of 2^-24 ns (0.8 ns plus 0.012 fs),
 and carries into the ns count from fractions at or above 2^24 -
 13,421,773 = 3,355,443. Release 1.3 uses 14,913,081 and 1,864,135. The
 carry rule of Section 5.8 holds for any step of at least half a ns. The
