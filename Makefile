@@ -606,7 +606,8 @@ signoff:
 
 # Every check of the sign-off command on the GDS, then the scan flush of the
 # final netlist, the four-state reset run, the target, clock slew and path
-# reports, and the hand-off views with their read-backs. Every step runs,
+# reports, the registers timed in shift mode, and the hand-off views with
+# their read-backs. Every step runs,
 # and any failure fails the target.
 signoff-layout: gds
 	@failed=0; \
@@ -618,6 +619,8 @@ signoff-layout: gds
 	$(MAKE) --no-print-directory check-targets-selftest || failed=1; \
 	$(MAKE) --no-print-directory clock-slew || failed=1; \
 	$(MAKE) --no-print-directory clock-slew-selftest || failed=1; \
+	$(MAKE) --no-print-directory shift-coverage || failed=1; \
+	$(MAKE) --no-print-directory shift-coverage-selftest || failed=1; \
 	$(MAKE) --no-print-directory clock-tree-report || failed=1; \
 	$(MAKE) --no-print-directory path-report || failed=1; \
 	$(MAKE) --no-print-directory -j2 handoff-views || failed=1; \
@@ -662,3 +665,4 @@ include mk/deep.mk
 include mk/deep_bench.mk
 include mk/deep_proof.mk
 include mk/deep_mutants.mk
+include mk/shift.mk

@@ -18,8 +18,15 @@ create_clock -name tod_clk  -period $shift_period [get_ports tod_clk]
 set_clock_uncertainty -setup 150.0 [all_clocks]
 set_clock_uncertainty -hold  8.0   [all_clocks]
 
-# Shift mode: every scan flop loads its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop loads its scan input. The case is held on the
+# flops' SE pins and not on scan_en, because a kit clock gate whose test
+# enable is a constant passes no rising edge in the timer, which would leave
+# every register behind a gate untimed. The spare flops keep their ties.
+# A timing model of the block has no flops to hold.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF* && full_name !~ spare_*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -56,7 +63,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 
 set outside [at_mean_arrival core_clk]
 set core_inputs  [get_ports {mir_tvalid mir_tdata[*] mir_tkeep[*] mir_tlast mir_tuser[*]
-                              lb_slot_grant lb_fp_demand}]
+                              lb_slot_grant lb_fp_demand scan_en}]
 set core_outputs [get_ports {mir_tready lb_tvalid lb_tdata[*] lb_tkeep[*] lb_tlast lb_tuser[*] lb_slot_req}]
 set_input_delay  {*}$outside -max $port_delay $core_inputs
 set_input_delay  {*}$outside -min 0.0         $core_inputs
