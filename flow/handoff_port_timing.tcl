@@ -130,7 +130,7 @@ proc output_figure {end port} {
 }
 
 # Every port but the clocks, in the order of its name. A port that no path
-# reaches, such as scan_en held by case analysis, is written as none.
+# reaches, such as scan_en in functional mode, is written as none.
 set names [lsort [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]]
 set shown {}
 set out [open $table w]

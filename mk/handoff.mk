@@ -15,16 +15,13 @@ HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_DIR
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,mlb.v mlb.spef mlb.gds $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/mlb.lef $(HANDOFF_MODELS) $(HANDOFF_COPIES)
 
-# The timer reads every model and lists the arcs of every port. Those of the
-# func models are held against the netlist at the same corner. The shift
-# models are not: with scan_en held at 1 the timer times the kit's clock
-# gates by their conditional arcs alone, which carry only the falling edge,
-# so the gated registers of the netlist get no rising clock. These ports are
-# shown with their paths: two data bits and a handshake of each stream, and
-# the other interfaces in each direction.
+# The timer reads every model and lists the arcs of every port, and those of
+# each model are held against the netlist in the same mode and corner. These
+# ports are shown with their paths: two data bits and a handshake of each
+# stream, and the other interfaces in each direction.
 HANDOFF_PORTS   := mir_tdata[0] mir_tdata[511] mir_tvalid lb_slot_grant axil_wdata[0] axil_awaddr[15] tod_load_time[0] \
                    lb_tdata[0] lb_tdata[511] lb_tvalid mir_tready axil_rdata[0] axil_bvalid tod_load_ready
-HANDOFF_COMPARED := func_ss func_ff
+HANDOFF_COMPARED := func_ss func_ff shift_ss shift_ff
 HANDOFF_TABLES   := $(foreach arcs,$(HANDOFF_COMPARED),$(HANDOFF_WORK)/arcs_netlist_$(arcs).txt) \
                     $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/arcs_model_$(patsubst mlb_%.lib,%,$(notdir $(model))).txt)
 HANDOFF_PASSED   := $(HANDOFF_WORK)/lef_readback.passed $(HANDOFF_WORK)/gds_readback.passed \
@@ -136,6 +133,9 @@ HANDOFF_NETLIST := $(HANDOFF_DIR)/mlb.v $(HANDOFF_DIR)/mlb.spef flow/handoff_por
 
 $(HANDOFF_WORK)/arcs_netlist_func_%.txt: $(call handoff_sdc,func) $(HANDOFF_NETLIST)
 	$(call port_timing,netlist,func,$*)
+
+$(HANDOFF_WORK)/arcs_netlist_shift_%.txt: $(call handoff_sdc,shift) $(HANDOFF_NETLIST)
+	$(call port_timing,netlist,shift,$*)
 
 COMPARE_ARCS = $(PYTHON) scripts/compare_port_arcs.py --level $(LEVEL)
 
