@@ -666,3 +666,4 @@ include mk/deep_bench.mk
 include mk/deep_proof.mk
 include mk/deep_mutants.mk
 include mk/shift.mk
+include mk/reserve.mk

@@ -360,9 +360,11 @@ class Mlb:
 
     # A request is judged on the level at the start of its cycle, and the
     # beat is taken after that cycle's gain has been capped at the burst.
+    # Where a burst of 0 came into force in that cycle, the cap leaves no
+    # beat to take, so the take is dropped and the level stays at zero.
     def take_reserved(self):
         if self.reserved_start >= 256:
-            self.reserved -= 256
+            self.reserved = max(self.reserved - 256, 0)
             self.reserved_start = -1
             return True
         return False

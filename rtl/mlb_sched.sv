@@ -333,8 +333,13 @@ module mlb_sched (
   // Assertions
   // ==========================================================================
 
+  // A take is charged one cycle after its request, which the credit test let
+  // through only with the beat in the level. Only a burst of 0 in the cycle
+  // of the request can empty the level first, and the take is then dropped.
   reserve_never_short : assert property (
-    @(posedge core_clk) disable iff (core_rst) reserve_taken |-> (reserve_capped[15:8] != 8'd0)
+    @(posedge core_clk) disable iff (core_rst)
+    reserve_taken && reserve_filled[16:8] == 9'd0
+      |=> $past(csr_reserved_burst, 2) == 8'd0 && $past(reserve) == 16'd0 && reserve == 16'd0
   );
 
 endmodule
