@@ -623,7 +623,7 @@ signoff-layout: gds
 	$(MAKE) --no-print-directory shift-coverage-selftest || failed=1; \
 	$(MAKE) --no-print-directory clock-tree-report || failed=1; \
 	$(MAKE) --no-print-directory path-report || failed=1; \
-	$(MAKE) --no-print-directory -j2 handoff-views || failed=1; \
+	$(MAKE) --no-print-directory -k -j2 handoff-views || failed=1; \
 	$(MAKE) --no-print-directory handoff-selftest || failed=1; \
 	$(MAKE) --no-print-directory routed-image || failed=1; \
 	exit $$failed
