@@ -67,8 +67,10 @@ Time-of-day load (``tod_load_``), in and out     tod_clk      1,120 ps     1,984
 Scan (``scan_in``, ``scan_out``), shift mode     chain clock  2,500 ps     2,350 ps
 ================================================ ============ ============ ==========
 
-The resets are asynchronous and have no budget. The block bounds them by a
-maximum delay of one shift period in its constraints.
+In shift mode ``scan_en`` is timed as a ``core_clk`` input with 2,500 ps
+outside, as the scan ports are. The resets are asynchronous and have no
+budget. The block bounds them by a maximum delay of one shift period in
+its constraints.
 
 3 Clocks
 ========
@@ -193,7 +195,11 @@ Chains     Clock      Flops   Inverting stages
 
 In functional mode ``scan_en`` must be held low, and ``scan_out`` is not
 used. The scan inputs are timed in shift mode with 2,500 ps outside the
-block.
+block. The shift constraints hold the ``SE`` pin of every scan flop at 1,
+not ``scan_en``. The test enable of every clock gate is ``scan_en``, and
+a kit clock gate whose test enable is held constant passes no rising edge
+in OpenSTA, so a chip's shift constraints that hold ``scan_en`` leave
+every gated register untimed.
 
 7 Streams
 =========
@@ -335,8 +341,8 @@ late   647    +0.01 to +0.60    -0.05 to +0.53
 early  647    -0.21 to +0.13    -0.16 to +0.08
 ====== ====== ================= =================
 
-Thirteen arcs have no path in either view: ``scan_en``, which the
-constraints hold constant, bits 0 and 1 of ``axil_araddr`` and
+Thirteen arcs have no path in either view: ``scan_en``, which the func
+constraints hold at 0, bits 0 and 1 of ``axil_araddr`` and
 ``axil_awaddr``, which the register decode does not use, and the hold of
 the three resets, which the constraints cut.
 
@@ -347,13 +353,11 @@ the model, times the AO32x1 gate on that port's worst path 3.65 ps slower
 than ``sta`` does on the same netlist and parasitics. The port has 470 ps
 of slack inside the block.
 
-The timer reads the shift models in the same way, but does not hold them
-against the netlist. With ``scan_en`` at 1 it times the kit's clock gates
-by their conditional arcs alone, which carry only the falling edge, so the
-gated registers of the netlist get no rising clock. The shift models are
-therefore read back but not compared. Their port arcs equal those of the
-func models at the same corner, and only their minimum periods and
-clock-tree delays differ.
+The shift models are read back and held against the netlist in the same
+way, with the shift constraints. Their 2,825 arcs add the setup and hold
+of ``scan_en`` to those of the func models, and on release 1.0 they agree
+with the netlist within the tolerance at SS and FF but for the same
+waived setup of ``axil_rready`` (+3.73 ps at SS, run R52).
 
 10.3 Netlist and parasitics
 ---------------------------
@@ -383,7 +387,9 @@ and fF, as the timer writes them after reading the project's copies on the
 final layout. The project's copies count each port delay from the mean
 clock arrival at the block's registers through a helper script of the
 sign-off tool, and the written copies hold the result as a reference pin
-on each port delay, so they read without that script. The timer reads the
+on each port delay, so they read without that script. The written shift
+constraints hold each scan flop's ``SE`` pin at 1 by name, one line a
+flop (11,572 in release 1.0). The timer reads the
 func constraints, less their driving cells, in both read-back sessions.
 
 10.6 Release
@@ -477,7 +483,8 @@ layout into ``build/compact/handoff``, and reads them back as for release
 1.0. In run R18 the 2,823 port arcs of the func models agreed with the
 routed netlist's timing within 3 ps at SS and FF, but for the setup arc of
 ``axil_rready`` at SS (+3.08 ps, the model pessimistic), waived for the
-same reason as in release 1.0 (Section 10.2). The files and the cell keep the name ``mlb``, because a chip takes
+same reason as in release 1.0 (Section 10.2). The 2,825 arcs of the
+shift models agree in the same way (run R55). The files and the cell keep the name ``mlb``, because a chip takes
 one of the two hard macros. A chip library that holds both must rename
 one of them in every view.
 
@@ -522,7 +529,8 @@ release 1.3 into ``build/metal/handoff`` and reads them back as for
 release 1.2. The 2,823 port arcs of the func models agree with the routed
 netlist's timing within 3 ps at SS and FF, but for the setup arc of
 ``axil_rready`` at SS (+3.08 ps, the model pessimistic), waived as in
-release 1.0 (Section 10.2). The cell keeps the name ``mlb``. A chip takes
+release 1.0 (Section 10.2), and the 2,825 arcs of the shift models agree
+in the same way (run R55). The cell keeps the name ``mlb``. A chip takes
 either release 1.2 or release 1.3, never both, since they share the
 outline and pins.
 
@@ -647,7 +655,8 @@ models ask 12.3 and 13.1 ps (SS) and 4.5 and 5.0 ps (FF) more than the
 netlist needs. The router's timer, which writes the models, times an
 AO32x1 arc on the path into ``u_intake.head_user[31]`` 14 ps faster than
 the netlist's timer does, so the models are pessimistic there (design
-review G-7). The cell keeps the name ``mlb``, and a chip takes one of the
+review G-7). The 2,825 arcs of the shift models agree with the same
+three arcs waived (run R55). The cell keeps the name ``mlb``, and a chip takes one of the
 grades, never both.
 
 14 Low-power revision, release 1.5
@@ -746,6 +755,7 @@ balance the spine to these figures.
 ``make handoff-1.5`` writes the views of Section 10 from the layout into
 ``build/lp/handoff`` and reads them back. The LEF equals that of release
 1.1 byte for byte. The 2,823 port arcs of the func models agree with the
-routed netlist's timing within 3 ps at SS and FF, with no arc waived. The
+routed netlist's timing within 3 ps at SS and FF, with no arc waived,
+and so do the 2,825 arcs of the shift models (run R55). The
 gates change no port: every gate
 and its enable lie inside the block.

@@ -6,6 +6,14 @@
 MLB release notes
 =================
 
+The shift constraints of every release hold the ``SE`` pin of each scan
+flop at 1 and time ``scan_en`` as a ``core_clk`` input, so that every
+register behind a clock gate is timed in scan shift, and the shift timing
+models of every release are held against its netlist (MLB integration
+notes, Sections 6 and 10.2). The netlist, layout and LEF of each release
+are the ones recorded for it, and its resolved shift constraints and
+shift models are written again from them by ``make signoff``.
+
 1 Release 1.5
 =============
 
@@ -442,9 +450,6 @@ was checked. They hold for releases 1.0 and 1.1, and in kind for release 1.2.
 - The setup arc of ``axil_rready`` in the SS func model is 3.73 ps more
   pessimistic than ``sta``'s timing of the netlist, past the 3 ps
   tolerance of the comparison, and is waived with its reason.
-- The shift-mode timing models are read back but not compared with the
-  netlist, because ``sta`` gives the gated registers no rising clock with
-  the clock gates' test enable held high.
 - The hold slack at FF is +3.4 ps in sign-off and +4.5 ps in the
   project's own timing of the same layout, because the two extract
   apart. The block leaves no further margin for flat timing at the top.
@@ -561,8 +566,8 @@ release 1.4.
 - The weaknesses of releases 1.0 and 1.1 above hold for the grade too:
   typical-only register-file views, RVT flops and SLVT clock gates
   against the plan's LVT, the tree builder's tree, the macro schedule at
-  TT and FF met against the scaled offset, shift models not compared, and
-  the thin hold margin at FF.
+  TT and FF met against the scaled offset, and the thin hold margin at
+  FF.
 
 The items below pass their targets but limit what was checked for
 release 1.5.

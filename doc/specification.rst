@@ -82,12 +82,19 @@ two-flop synchronizers (``mlb_sync``).
 Two modes are signed off. Their names, listed below, are used in the
 constraints, the sign-off configuration and the limits.
 
-====== ======================================================== ==============
+====== ======================================================== ====================
 Mode   Clocks                                                   Case analysis
-====== ======================================================== ==============
+====== ======================================================== ====================
 func   as in Section 2.1                                        scan_en = 0
-shift  all three at 5.0 ns (200 MHz), setup uncertainty 150 ps  scan_en = 1
-====== ======================================================== ==============
+shift  all three at 5.0 ns (200 MHz), setup uncertainty 150 ps  SE of every scan
+                                                                flop = 1
+====== ======================================================== ====================
+
+In shift mode ``scan_en`` is high. The case is held on the scan flops'
+``SE`` pins and not on ``scan_en``, because a clock gate of the kit whose
+test enable is a constant passes no rising edge in the timer, and the
+registers behind it would go untimed. ``scan_en`` is then timed as a
+``core_clk`` input.
 
 3 Resets
 ========

@@ -750,6 +750,9 @@ LEF read-back                 the M3 obstruction removed, the size       no obst
 GDS read-back                 the same LEF                               the outline differs from the LEF size
 Model against netlist         10 ps more on the late clock-to-output     the arc of ``lb_tdata[0]``, and ARCS FAIL
                               of ``lb_tdata[0]``
+Shift-mode count              shift constraints with ``scan_en`` held at 887 of 11,572 scan inputs and 0 of 563
+                              1 on its port                              gate outputs timed, and SHIFT COVERAGE
+                                                                         FAIL (run R52)
 ============================= ========================================== ==========================================
 
 The first run of the clock slew report, on the R8 layout, failed on 17
@@ -2016,3 +2019,61 @@ Target                                 Check                                    
 - Six survivors of Section 16.6 stand: two change power alone, two are
   proved equivalent, one is proved unreachable, and one differs only
   where the interface reference allows either answer.
+
+17 Reserved-rate take at a burst of 0
+=====================================
+
+``RESERVED_RATE`` can be written at any time, and a burst of 0 is legal
+(MLB interface and register reference, Section 3.2). A request made under
+front-panel demand registers a take that is charged one cycle later, so a
+take can be pending when a burst of 0 comes into force. The cap then
+empties the level, and the take is dropped. The assertion
+``reserve_never_short`` of the scheduler, in every release, states that a
+charged take finds a beat in the level before the cap unless the burst in
+the cycle of its request was 0, and that the level was and stays empty
+when the take is dropped. Synthesis does not read it, and every level
+rebuilt to its recorded netlist with it (runs R52 and R55).
+
+The case reserve_burst_zero is written by ``scripts/reserve_case.py`` from
+the model of each release, with sessions 0 to 3 at a snap length of 4,095,
+every threshold at its top and ``lb_fp_demand`` high throughout. It runs
+in two parts.
+
+- Low rates (16 to 64) from a full bucket at grant latencies 1 to 3, with
+  60 single-beat copies each, so that takes come in consecutive cycles
+  while the bucket holds two beats.
+- Twelve trials at rates of 128 to 511 and bursts of 2 to 20. The copies
+  wait for held grants, whose reads then run on reserved credit, and the
+  burst is written to 0 (rate 0 to 64) while a take is pending, then back
+  to 8 before the drain. The bench sends no copy during a register write,
+  so the grants are held to keep the reads going when the write lands.
+
+The generator replays the model cycle by cycle and stops unless each of
+the twelve trials drops a take. The model kept the level at -256 after
+such a take until it was made to drop it, as the design does. No
+expected copy or register read of any other case changed.
+
+``make reserve-burst-zero`` runs the case in the four-state simulator on
+releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6, each on its own patched sources
+and model, and passes on BENCH PASS with the simulator's exit status 0 and
+no failure of the assertion. Before the assertion was mended every release
+failed it, with 24 failures of ``reserve_never_short``, two in each trial
+at the cycle in which the burst of 0 lands and the next (run R53). ``make
+reserve-burst-zero-selftest`` runs the case on a copy of release 1.0 whose
+credit test ignores the pending take, and passes only if the assertion
+fails there (313 failures, the first at 365.824 ns). Both run in CI.
+
+The weaknesses below stand.
+
+- The bench targets that run every case from X (``make
+  bench-four-state`` and those of the later releases) judge a run by its
+  last line and not by the simulator's exit status, and ``make bench``
+  builds Verilator without ``--assert``. Neither would have seen this
+  assertion fail, since the bench's own checks passed.
+- Whether each trial's burst of 0 meets a pending take is checked in the
+  model's replay, not in the RTL. A change of the design's timing could
+  move the write off the takes, and the case would then still pass. A
+  copy of the RTL that keeps the level's gain under a burst of 0 failed
+  the mended assertion once in each trial when tried by hand, but it is
+  not a self-test.
+
