@@ -78,6 +78,10 @@ R48   260a99f 1.0 to 1.5       n/a         n/a         n/a   n/a       n/a      
 R49   f892b3b 1.6 route        +6.2        +1,948.2    0     +7.1      0        0     5,679.5          `R49 <r45_deep_trial.rst>`_
 R50   11460f4 1.6 sign-off     +13.6       +1,973.0    0     +2.9      0        0     5,679.5          `R50 <r45_deep_trial.rst>`_
 R51   1d4ecc1 make signoff     +13.6       +1,973.0    0     +2.9      0        0     5,679.5          `R51 <r51_make_signoff.rst>`_
+R52   f61203f 7 layouts        n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R52 <r52_shift_and_reserve.rst>`_
+R53   f61203f testbench        n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R53 <r52_shift_and_reserve.rst>`_
+R54   33e9102 timing, 5 levels n/a         n/a         n/a   n/a       n/a      n/a   n/a              `R54 <r52_shift_and_reserve.rst>`_
+R55   1b6a467 make signoff     +13.6       +884.0      0     +2.9      0        0     5,679.5          `R55 <r52_shift_and_reserve.rst>`_
 ===== ======= ================ =========== =========== ===== ========= ======== ===== ================ ==========================
 
 The RTL of R1 and R2 is that of commit ac22f09, with the flow scripts that
@@ -156,3 +160,15 @@ values, which gave their recorded hashes. R50 is the first ``make
 signoff-deep``, in the project's folder, whose timing is the sign-off
 command's. R51 is the ``make signoff`` of a clean clone of 1d4ecc1 that
 signs off seven levels in two lanes, whose row is its ``mlb_deep`` run.
+
+R52 to R55 follow the repair of the shift constraints and of the
+reserved-rate assertion. R52 is the rebuild of the seven layouts in an
+empty build folder of the project, which gave the hashes of R51, with
+the hand-off views of release 1.0 and the shift-mode count on the new
+constraints. R53 is the case reserve_burst_zero on every release before
+and after the assertion's mend. R54 is the sign-off command's timing
+group on five levels with the new constraints, stopped after its slack
+checks passed. R55 is the ``make signoff`` of a clean clone of 1b6a467,
+whose row is its ``mlb_deep`` run, with the shift figures of the new
+constraints.
+
