@@ -49,11 +49,11 @@ f61203f in 16.1 minutes, each to the DEF and netlist hashes of R51. Its
 hand-off views of release 1.0, written with the new constraints, agree
 with the netlist on the 2,825 arcs of each shift model, which add
 ``scan_en``'s setup and hold to the 2,823 of the func models, with the
-one waived ``axil_rready`` setup at SS (+3.73 ps). The project's own
-timing of the routed 1.0 netlist on its SPEF gave a worst shift-mode hold
-at FF of +3.71 ps with the new constraints, at a register-file address
-pin, against +9.26 ps with the old ones, which left the gated registers
-out.
+one waived ``axil_rready`` setup at SS (+3.73 ps). A probe in OpenSTA,
+not kept among the project's scripts, timed the routed 1.0 netlist on its
+SPEF: the worst shift-mode hold at FF was +3.71 ps with the new
+constraints, at a register-file address pin, against +9.26 ps with the
+old ones, which left the gated registers out.
 
 R54 ran the sign-off command's timing group on five levels (``mlb``,
 ``mlb_eco``, ``mlb_fast``, ``mlb_lp``, ``mlb_deep``) at 33e9102 in the
@@ -111,8 +111,9 @@ same input and register-file paths set in both modes, since the kit's
 scan flops keep their ``D`` hold check whatever ``SE`` holds. The worst
 shift setup is now the path from ``scan_en`` to a clock gate's test
 enable, where R51 saw only ungated registers (+1,963.1 ps on ``mlb``).
-Scan-input hold is the project's own timing of the scan inputs alone in
-shift mode at FF on each level's SPEF.
+Scan-input hold is the worst hold of the scan inputs alone in shift mode
+at FF, timed in OpenSTA on each level's layout and SPEF by a probe that is
+not kept among the project's scripts.
 
 =================== ======================== ======= ========= ====== ========== ==========
 Level               Sign-off command         Setup   Setup     Hold   Scan-input Scan inputs
